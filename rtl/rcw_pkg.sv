@@ -16,6 +16,14 @@ package rcw_pkg;
   parameter int RAW_KEEP = 4;
   parameter int GOLOMB_ORDERS = 8;
 
+  // Search costs. A code of order k is at least k+1 bits long, so orders whose 32 shortest
+  // codes already exceed the budget can never be chosen and are not searched. The cost of
+  // (step, order) is (S - 32) / 2, the sum of floor(log2((u >> k) + 1)) plus 16k, so a step
+  // fits when some cost is at most SEARCH_FIT_LIMIT.
+  parameter int SEARCH_ORDERS = CODE_BUDGET / BLOCK_COMPONENTS;
+  parameter int SEARCH_FIT_LIMIT = (CODE_BUDGET - BLOCK_COMPONENTS) / 2;
+  parameter int SEARCH_COST_BITS = 10;
+
   // Cube and banks
   parameter int ADDR_BITS = 11;
   parameter int ROW_BITS = 9;

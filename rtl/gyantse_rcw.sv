@@ -1,0 +1,152 @@
+// gyantse_rcw: compressing radar-cube writer, always-on control, clamps and switched core
+
+module gyantse_rcw
+  import rcw_pkg::*;
+(
+  // Core clock and reset
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Sample stream from the range FFT
+  input  logic         rfft_valid,
+  output logic         rfft_ready,
+  input  logic [63:0]  rfft_data,
+  input  logic [1:0]   rfft_chan,
+  input  logic [6:0]   rfft_bin,
+  input  logic [5:0]   rfft_chirp,
+
+  // Doppler read port
+  input  logic         dop_req_valid,
+  output logic         dop_req_ready,
+  input  logic [10:0]  dop_req_addr,
+  output logic         dop_rsp_valid,
+  output logic [191:0] dop_rsp_data,
+
+  // AXI4-Lite configuration port
+  input  logic         axi_clk,
+  input  logic         axi_rst_n,
+  input  logic         s_axi_awvalid,
+  output logic         s_axi_awready,
+  input  logic [11:0]  s_axi_awaddr,
+  input  logic         s_axi_wvalid,
+  output logic         s_axi_wready,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  output logic         s_axi_bvalid,
+  input  logic         s_axi_bready,
+  output logic [1:0]   s_axi_bresp,
+  input  logic         s_axi_arvalid,
+  output logic         s_axi_arready,
+  input  logic [11:0]  s_axi_araddr,
+  output logic         s_axi_rvalid,
+  input  logic         s_axi_rready,
+  output logic [31:0]  s_axi_rdata,
+  output logic [1:0]   s_axi_rresp,
+
+  // Power handshake
+  input  logic         pwr_down_req,
+  output logic         pwr_down_ack,
+
+  // Test
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  logic isolate;
+  logic port_enable;
+  logic cube_reset;
+  logic axi_phase;
+  logic [3:0] cfg_keep_base;
+  logic [2:0] cfg_keep_step;
+  logic cube_idle;
+  logic idle;
+  logic [2*EVENT_CLASSES-1:0] cube_event_increment;
+  logic [2*EVENT_CLASSES-1:0] event_increment;
+  logic cube_rfft_ready;
+  logic cube_dop_req_ready;
+  logic cube_dop_rsp_valid;
+  logic [FRAME_BITS-1:0] cube_dop_rsp_data;
+
+  // Chains are stitched in layout, so the scan ports stay open here
+  assign scan_out = '0;
+
+  // Always-on control
+  rcw_ao u_ao (
+    .axi_clk         (axi_clk),
+    .axi_rst_n       (axi_rst_n),
+    .scan_mode       (scan_mode),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .pwr_down_req    (pwr_down_req),
+    .pwr_down_ack    (pwr_down_ack),
+    .cube_idle       (idle),
+    .event_increment (event_increment),
+    .isolate         (isolate),
+    .port_enable     (port_enable),
+    .cube_reset      (cube_reset),
+    .axi_phase       (axi_phase),
+    .cfg_keep_base   (cfg_keep_base),
+    .cfg_keep_step   (cfg_keep_step)
+  );
+
+  // Clamps on VDD_AO
+  rcw_iso u_iso (
+    .isolate              (isolate),
+    .cube_rfft_ready      (cube_rfft_ready),
+    .cube_dop_req_ready   (cube_dop_req_ready),
+    .cube_dop_rsp_valid   (cube_dop_rsp_valid),
+    .cube_dop_rsp_data    (cube_dop_rsp_data),
+    .cube_idle            (cube_idle),
+    .cube_event_increment (cube_event_increment),
+    .rfft_ready           (rfft_ready),
+    .dop_req_ready        (dop_req_ready),
+    .dop_rsp_valid        (dop_rsp_valid),
+    .dop_rsp_data         (dop_rsp_data),
+    .idle                 (idle),
+    .event_increment      (event_increment)
+  );
+
+  // Switched core on VDD_CUBE
+  rcw_cube u_cube (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .port_enable     (port_enable),
+    .cube_reset      (cube_reset),
+    .axi_phase       (axi_phase),
+    .cfg_keep_base   (cfg_keep_base),
+    .cfg_keep_step   (cfg_keep_step),
+    .rfft_valid      (rfft_valid),
+    .rfft_ready      (cube_rfft_ready),
+    .rfft_data       (rfft_data),
+    .rfft_chan       (rfft_chan),
+    .rfft_bin        (rfft_bin),
+    .rfft_chirp      (rfft_chirp),
+    .dop_req_valid   (dop_req_valid),
+    .dop_req_ready   (cube_dop_req_ready),
+    .dop_req_addr    (dop_req_addr),
+    .dop_rsp_valid   (cube_dop_rsp_valid),
+    .dop_rsp_data    (cube_dop_rsp_data),
+    .cube_idle       (cube_idle),
+    .event_increment (cube_event_increment)
+  );
+
+endmodule

@@ -1,0 +1,46 @@
+// Event increments for the always-on counters. Each class is summed over the
+// two core edges before every axi_clk edge and offered as a 0 to 2 increment
+// in a register that the counters add at that axi_clk edge. The axi_clk phase
+// comes from the always-on toggle register.
+
+module rcw_events #(
+  parameter int CLASSES = 7
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic axi_phase,
+
+  input  logic [CLASSES-1:0] event_pulse,
+  output logic [2*CLASSES-1:0] event_increment,
+  output logic event_pending
+);
+
+  logic phase_last;
+  logic pair_end;
+  logic [CLASSES-1:0] event_first;
+
+  always_ff @(posedge clk) begin
+    phase_last <= axi_phase;
+  end
+
+  // The phase toggled at the last edge, so the next edge closes the pair and
+  // the axi_clk edge after it adds the increment
+  assign pair_end = axi_phase != phase_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_first <= '0;
+      event_increment <= '0;
+    end else if (pair_end) begin
+      event_first <= '0;
+      for (int event_class = 0; event_class < CLASSES; event_class++) begin
+        event_increment[2*event_class +: 2] <= 2'(event_first[event_class]) + 2'(event_pulse[event_class]);
+      end
+    end else begin
+      event_first <= event_pulse;
+    end
+  end
+
+  assign event_pending = |event_first | |event_increment;
+
+endmodule

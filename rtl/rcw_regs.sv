@@ -1,0 +1,138 @@
+// Configuration, status and event counters. Each counter adds the core's
+// 0 to 2 increment for its event class at every edge, and a write to the
+// counter clears it at that edge while the increment is still added. Reads and
+// write decodes are combinational and are registered in the AXI slave.
+
+module rcw_regs
+  import rcw_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        write_enable,
+  input  logic [11:0] write_address,
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_strobe,
+  output logic        write_error,
+
+  input  logic [11:0] read_address,
+  output logic [31:0] read_data,
+  output logic        read_error,
+
+  input  logic [2*EVENT_CLASSES-1:0] event_increment,
+
+  input  logic        port_enable,
+  input  logic        isolate,
+  input  logic        cube_reset,
+  input  logic        pwr_down_ack,
+  input  logic        cube_idle,
+
+  output logic [3:0]  keep_base,
+  output logic [2:0]  keep_step
+);
+
+  localparam logic [3:0] BASE_MIN = 4'(KEEP_BASE_MIN);
+  localparam logic [3:0] BASE_MAX = 4'(KEEP_BASE_MAX);
+  localparam logic [2:0] STEP_MIN = 3'(KEEP_STEP_MIN);
+  localparam logic [2:0] STEP_MAX = 3'(KEEP_STEP_MAX);
+
+  // Word address of each register (byte address bits 1:0 are ignored)
+  localparam logic [9:0] CONFIG_WORD = REG_CONFIG[11:2];
+  localparam logic [9:0] STATUS_WORD = REG_STATUS[11:2];
+
+  function automatic logic [9:0] counter_word(int event_class);
+    if (event_class < TRUNC_STEPS) begin
+      counter_word = 10'(int'(REG_STEP_COUNT[11:2]) + event_class);
+    end else begin
+      counter_word = 10'(int'(REG_RAW_COUNT[11:2]) + event_class - TRUNC_STEPS);
+    end
+  endfunction
+
+  logic [9:0] write_word;
+  logic [9:0] read_word;
+  logic write_config;
+  logic [EVENT_CLASSES-1:0] write_counter;
+  logic [31:0] event_count [EVENT_CLASSES];
+
+  assign write_word = write_address[11:2];
+  assign read_word = read_address[11:2];
+
+  // Write decode
+  always_comb begin
+    write_config = write_enable && write_word == CONFIG_WORD;
+    write_error = !(write_word == CONFIG_WORD || write_word == STATUS_WORD);
+    for (int event_class = 0; event_class < EVENT_CLASSES; event_class++) begin
+      write_counter[event_class] = write_enable && write_word == counter_word(event_class);
+      if (write_word == counter_word(event_class)) begin
+        write_error = 1'b0;
+      end
+    end
+  end
+
+  // Configuration, saturated to the supported ranges on write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keep_base <= KEEP_BASE_RESET;
+      keep_step <= KEEP_STEP_RESET;
+    end else begin
+      if (write_config && write_strobe[0]) begin
+        if (write_data[3:0] < BASE_MIN) begin
+          keep_base <= BASE_MIN;
+        end else if (write_data[3:0] > BASE_MAX) begin
+          keep_base <= BASE_MAX;
+        end else begin
+          keep_base <= write_data[3:0];
+        end
+      end
+      if (write_config && write_strobe[1]) begin
+        if (write_data[10:8] < STEP_MIN) begin
+          keep_step <= STEP_MIN;
+        end else if (write_data[10:8] > STEP_MAX) begin
+          keep_step <= STEP_MAX;
+        end else begin
+          keep_step <= write_data[10:8];
+        end
+      end
+    end
+  end
+
+  // Event counters
+  always_ff @(posedge clk) begin
+    for (int event_class = 0; event_class < EVENT_CLASSES; event_class++) begin
+      if (reset) begin
+        event_count[event_class] <= '0;
+      end else if (write_counter[event_class]) begin
+        event_count[event_class] <= 32'(event_increment[2*event_class +: 2]);
+      end else begin
+        event_count[event_class] <= event_count[event_class] + 32'(event_increment[2*event_class +: 2]);
+      end
+    end
+  end
+
+  // Read mux
+  always_comb begin
+    read_data = '0;
+    read_error = 1'b1;
+    if (read_word == CONFIG_WORD) begin
+      read_data[3:0] = keep_base;
+      read_data[10:8] = keep_step;
+      read_error = 1'b0;
+    end
+    if (read_word == STATUS_WORD) begin
+      read_data[0] = port_enable;
+      read_data[1] = isolate;
+      read_data[2] = cube_reset;
+      read_data[3] = pwr_down_ack;
+      read_data[4] = cube_idle;
+      read_data[15:8] = 8'(TRUNC_STEPS);
+      read_error = 1'b0;
+    end
+    for (int event_class = 0; event_class < EVENT_CLASSES; event_class++) begin
+      if (read_word == counter_word(event_class)) begin
+        read_data = event_count[event_class];
+        read_error = 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,205 @@
+// Input staging. Accepted beats are written straight from the port into one of two block
+// buffers, while the beat rules decide whether a beat starts, continues or leaves alone the
+// block being filled. A completed block swaps the buffers and is read out, one beat a cycle,
+// during the eight cycles that the next block needs to fill the other buffer, so the port
+// never has to wait for a buffer and rfft_ready simply follows the port enable.
+module rcw_stage
+  import rcw_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  input  logic                 port_enable,
+  input  logic [3:0]           cfg_keep_base,
+  input  logic [2:0]           cfg_keep_step,
+
+  input  logic                 rfft_valid,
+  output logic                 rfft_ready,
+  input  logic [63:0]          rfft_data,
+  input  logic [1:0]           rfft_chan,
+  input  logic [6:0]           rfft_bin,
+  input  logic [5:0]           rfft_chirp,
+
+  output logic                 block_start,
+  output logic [14:0]          block_magnitude,
+  output logic [3:0]           block_keep_base,
+  output logic [2:0]           block_keep_step,
+  output logic [ADDR_BITS-1:0] block_addr,
+
+  output logic                 read_valid,
+  output logic [2:0]           read_beat,
+  output logic [63:0]          read_data,
+
+  output logic                 evt_drop,
+  output logic                 evt_discard,
+  output logic                 partial_busy,
+  output logic                 block_busy
+);
+
+  localparam int BUFFERS = 2;
+  localparam int LANES = 4;
+
+  logic                 accept;
+  logic [2:0]           beat_index;
+  logic                 beat_odd;
+  logic                 beat_restart;
+  logic                 beat_match;
+  logic                 beat_continue;
+  logic                 beat_keep;
+  logic                 beat_last;
+  logic                 park_discard;
+  logic [14:0]          beat_magnitude;
+  logic [ADDR_BITS-1:0] beat_addr;
+
+  logic                 fill_partial;
+  logic [2:0]           fill_expected;
+  logic                 fill_buffer;
+  logic [ADDR_BITS-1:0] fill_addr;
+  logic [14:0]          fill_magnitude;
+  logic [3:0]           fill_keep_base;
+  logic [2:0]           fill_keep_step;
+
+  logic                 read_buffer;
+  logic [63:0]          buffer_data [BUFFERS][BLOCK_BEATS];
+
+  // Port handshake
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rfft_ready <= 1'b0;
+    end else begin
+      rfft_ready <= port_enable;
+    end
+  end
+
+  assign accept = rfft_valid & rfft_ready;
+
+  // Beat rules
+  assign beat_odd = rfft_bin[0];
+  assign beat_index = rfft_bin[3:1];
+  assign beat_addr = {rfft_chan, rfft_bin[6:4], rfft_chirp};
+  assign beat_restart = ~beat_odd & (beat_index == 3'd0);
+  assign beat_match = (beat_addr == fill_addr) & (beat_index == fill_expected);
+  assign beat_continue = ~beat_odd & (beat_index != 3'd0) & fill_partial & beat_match;
+  assign beat_keep = accept & (beat_restart | beat_continue);
+  assign beat_last = accept & beat_continue & (beat_index == 3'(BLOCK_BEATS - 1));
+  assign park_discard = ~port_enable & ~rfft_ready & fill_partial;
+
+  // Magnitude bits of the beat
+  always_comb begin
+    beat_magnitude = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_magnitude = beat_magnitude | (rfft_data[16*lane +: 15] ^ {15{rfft_data[16*lane + 15]}});
+    end
+  end
+
+  // Fill state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_partial <= 1'b0;
+      fill_expected <= 3'd0;
+      fill_buffer <= 1'b0;
+    end else if (beat_last) begin
+      fill_partial <= 1'b0;
+      fill_expected <= 3'd0;
+      fill_buffer <= ~fill_buffer;
+    end else if (beat_keep) begin
+      fill_partial <= 1'b1;
+      fill_expected <= beat_index + 3'd1;
+    end else if (park_discard) begin
+      fill_partial <= 1'b0;
+      fill_expected <= 3'd0;
+    end
+  end
+
+  // Block tags and running magnitude
+  always_ff @(posedge clk) begin
+    if (accept & beat_restart) begin
+      fill_addr <= beat_addr;
+      fill_keep_base <= cfg_keep_base;
+      fill_keep_step <= cfg_keep_step;
+      fill_magnitude <= beat_magnitude;
+    end else if (beat_keep) begin
+      fill_magnitude <= fill_magnitude | beat_magnitude;
+    end
+  end
+
+  // Events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evt_drop <= 1'b0;
+      evt_discard <= 1'b0;
+    end else begin
+      evt_drop <= accept & ~beat_restart & ~beat_continue;
+      evt_discard <= (accept & beat_restart & fill_partial) | park_discard;
+    end
+  end
+
+  // Block buffers, one gated slice per beat
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : gen_buffer
+    for (genvar beat = 0; beat < BLOCK_BEATS; beat++) begin : gen_beat
+      logic slice_write;
+      logic slice_clock;
+
+      assign slice_write = beat_keep & (fill_buffer == 1'(buffer)) & (beat_index == 3'(beat));
+
+      rcw_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slice_write),
+        .test_enable (scan_en),
+        .gated_clock (slice_clock)
+      );
+
+      logic [63:0] slice_data;
+
+      always_ff @(posedge slice_clock) begin
+        slice_data <= rfft_data;
+      end
+
+      assign buffer_data[buffer][beat] = slice_data;
+    end
+  end
+
+  // Completed block
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      block_start <= 1'b0;
+    end else begin
+      block_start <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_last) begin
+      block_magnitude <= fill_magnitude | beat_magnitude;
+      block_keep_base <= fill_keep_base;
+      block_keep_step <= fill_keep_step;
+      block_addr <= fill_addr;
+      read_buffer <= fill_buffer;
+    end
+  end
+
+  // Read-out to the search, beat 0 in the cycle after completion
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      read_beat <= 3'd0;
+    end else if (beat_last) begin
+      read_valid <= 1'b1;
+      read_beat <= 3'd0;
+    end else if (read_valid) begin
+      read_valid <= (read_beat != 3'(BLOCK_BEATS - 1));
+      read_beat <= read_beat + 3'd1;
+    end
+  end
+
+  assign read_data = buffer_data[read_buffer][read_beat];
+
+  // Idle status
+  assign partial_busy = fill_partial;
+  assign block_busy = read_valid;
+
+  // A completion never falls inside the read-out of the previous block
+  read_spacing: assert property (@(posedge clk) disable iff (reset) beat_last |-> !read_valid || read_beat == 3'(BLOCK_BEATS - 1));
+
+endmodule
