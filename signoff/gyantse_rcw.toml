@@ -1,0 +1,41 @@
+# Sign-off configuration of gyantse_rcw: the implementation's part; the limits are the specification's.
+include = "signoff/gyantse_rcw.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+patience = 4
+
+[files]
+synth = "build/synth/gyantse_rcw.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gyantse_rcw.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gyantse_rcw.sdc"]
+
+# Resets enter through two-flop synchronizers in func; in shift they come straight from the ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized on assertion and release in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes each reset straight from its port, which the tester holds static while shifting"
+
+# Scan chains and their clamps are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clamps on PD_CUBE scan outputs are added by the layout flow"
