@@ -1,0 +1,70 @@
+# Tool steps of the gyantse_rcw flow: synthesis (gatesyn), place and route (laypnr),
+# simulation (poppy) and equivalence (eqcheck). Included by the Makefile.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR := $(BUILD)/pnr
+
+# A stage reruns when the content of its inputs changes, not their dates
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=gyantse_rcw \
+	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/gyantse_rcw.v) \
+	SDC_FILE=$(abspath $(SDC)) RESULTS_DIR=$(abspath $(PNR)) REPORTS_DIR=$(abspath $(PNR)) \
+	NUM_CORES=$(THREADS)
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl
+	$(stamp)
+
+$(BUILD)/synth/gyantse_rcw.v: $(BUILD)/synth/inputs.sha
+	gatesyn tools/synth.tcl $(BUILD)/synth $(THREADS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/gyantse_rcw.v
+
+# Floorplan, grid and placement
+$(PNR)/floorplan.sha: $(BUILD)/synth/gyantse_rcw.v flow/floorplan.tcl flow/domains.tcl $(SDC)
+	$(stamp)
+
+$(PNR)/2_floorplan.odb: $(PNR)/floorplan.sha
+	$(PNR_ENV) laypnr -exit flow/floorplan.tcl > $(PNR)/floorplan.log 2>&1 || (tail -20 $(PNR)/floorplan.log; exit 1)
+
+$(PNR)/pdn.sha: $(PNR)/2_floorplan.odb flow/pdn.tcl
+	$(stamp)
+
+$(PNR)/2_pdn.odb: $(PNR)/pdn.sha
+	$(PNR_ENV) laypnr -exit flow/pdn.tcl > $(PNR)/pdn.log 2>&1 || (tail -20 $(PNR)/pdn.log; exit 1)
+
+$(PNR)/place.sha: $(PNR)/2_pdn.odb flow/place.tcl flow/domains.tcl
+	$(stamp)
+
+$(PNR)/3_place.def: $(PNR)/place.sha
+	$(PNR_ENV) laypnr -exit flow/place.tcl > $(PNR)/place.log 2>&1 || (tail -20 $(PNR)/place.log; exit 1)
+
+$(PNR)/place.def: $(PNR)/3_place.def
+	cp $< $@
+
+$(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/domains.tcl $(SDC)
+	$(stamp)
+
+$(PNR)/3_resize.def: $(PNR)/resize.sha
+	$(PNR_ENV) laypnr -exit flow/resize.tcl > $(PNR)/resize.log 2>&1 || (tail -20 $(PNR)/resize.log; exit 1)
+
+floorplan: $(PNR)/2_floorplan.odb
+place: $(PNR)/place.def
+resize: $(PNR)/3_resize.def
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level below.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+eqcheck: $(PNR)/place.def
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top gyantse_rcw --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
+	$(PYTHON) flow/strip_scan_outputs.py $(PNR)/3_place.v $(EQ_DIR)/in/net.v
+	sed -e "s|@LIB@|$(PLATFORM_DIR)/lib|g" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
