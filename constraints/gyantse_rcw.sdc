@@ -29,10 +29,14 @@ set_timing_derate -late 1.05 -net_delay
 
 # Mode
 if {$mode eq "shift"} {
+    # Shift holds the test mode, which takes resets from the ports and isolation off
     set_case_analysis 1 [get_ports scan_mode]
+    # Shift holds scan enable, so every scan flop takes its chain input
     set_case_analysis 1 [get_ports scan_en]
 } else {
+    # Functional mode holds the test mode off
     set_case_analysis 0 [get_ports scan_mode]
+    # Functional mode holds scan enable off, so every flop takes its data input
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -40,6 +44,10 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
+
+# The banks' read data pins state a limit of 6.4e-14 pF, a unit slip that no
+# wire can meet. Their delay tables reach 0.064 pF, which is held here instead.
+set_max_capacitance 0.064 [get_pins */A_DOUT[*]]
 
 # Port groups
 set rfft_in [get_ports {rfft_valid rfft_data[*] rfft_chan[*] rfft_bin[*] rfft_chirp[*]}]
@@ -105,15 +113,16 @@ set_input_delay {*}$axi_outside -min 0.0 $pwr_in
 set_output_delay {*}$axi_outside -max 4.6 $pwr_out
 set_output_delay {*}$axi_outside -min 0.0 $pwr_out
 
-# Scan ports idle in func; held to 40% of the core period so that their wires stay short
+# Scan ports idle in func, held to 40% of their clock's period so that their wires stay short
 set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$axi_outside -max $scan_budget $ao_scan_in
+set ao_scan_budget [expr {0.4 * $axi_period}]
+set_input_delay {*}$axi_outside -max $ao_scan_budget $ao_scan_in
 set_input_delay {*}$axi_outside -min 0.0 $ao_scan_in
-set_output_delay {*}$axi_outside -max $scan_budget $ao_scan_out
+set_output_delay {*}$axi_outside -max $ao_scan_budget $ao_scan_out
 set_output_delay {*}$axi_outside -min 0.0 $ao_scan_out
 
 # Resets

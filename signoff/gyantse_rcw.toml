@@ -9,6 +9,19 @@ synth = "build/synth/gyantse_rcw.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Scan ports in func, and every port in shift: 40% of the period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
