@@ -1,0 +1,179 @@
+# Power domains: PD_AO on VDD_AO, PD_CUBE on VDD_CUBE, VSS shared
+
+set block [ord::get_db_block]
+
+# Domain of a cell by its place in the hierarchy. Synthesis names only
+# registers and wrapped cells, so the rest are "unowned" and go by what they drive.
+proc owner_domain {inst} {
+  set name [$inst getName]
+  if {[regexp {^\\?u_(ao|iso)[./]} $name]} {
+    return PD_AO
+  }
+  if {[regexp {^\\?u_cube[./]} $name]} {
+    return PD_CUBE
+  }
+  return unowned
+}
+
+# A clamp's data input (pin A of its gate) comes from PD_CUBE, and reaching it
+# does not make a cell always-on
+proc is_clamp_data_input {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[regexp {^\\?u_iso[./]} [$inst getName]] \
+    && [regexp {^sg13g2_(and|or)2_1$} [[$inst getMaster] getName]] \
+    && [[$iterm getMTerm] getName] eq "A"}]
+}
+
+# True when a cell's output reaches an always-on input or an output port
+proc reaches_always_on {inst} {
+  global reach_memo
+  if {[info exists reach_memo($inst)]} {
+    return $reach_memo($inst)
+  }
+  set reach_memo($inst) 0
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set net [$out getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set reach_memo($inst) 1
+        return 1
+      }
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      switch [owner_domain $load_inst] {
+        PD_AO {
+          if {![is_clamp_data_input $load]} {
+            set reach_memo($inst) 1
+            return 1
+          }
+        }
+        unowned {
+          if {[reaches_always_on $load_inst]} {
+            set reach_memo($inst) 1
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Puts every standard cell into its domain's group and ties its supply pins to
+# that domain's nets. Run after each step that adds cells and before each legalization.
+proc assign_domains {} {
+  global reach_memo
+  array unset reach_memo
+  set block [ord::get_db_block]
+  set supply(PD_AO) [$block findNet VDD_AO]
+  set supply(PD_CUBE) [$block findNet VDD_CUBE]
+  set ground [$block findNet VSS]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set domain [owner_domain $inst]
+    if {$domain eq "unowned"} {
+      set domain [expr {[reaches_always_on $inst] ? "PD_AO" : "PD_CUBE"}]
+    }
+    set group [$block findGroup $domain]
+    set old [$inst getGroup]
+    if {$old ne "NULL" && [$old getName] ne $domain} {
+      $old removeInst $inst
+      incr moved
+    }
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+    foreach iterm [$inst getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER {
+          $iterm connect $supply($domain)
+          $iterm setSpecial
+        }
+        GROUND {
+          $iterm connect $ground
+          $iterm setSpecial
+        }
+      }
+    }
+  }
+  set ao [llength [[$block findGroup PD_AO] getInsts]]
+  set cube [llength [[$block findGroup PD_CUBE] getInsts]]
+  puts "Domains: $ao cells in PD_AO, $cube in PD_CUBE, $moved moved"
+}
+
+# Regions, groups and supply nets, made once at the floorplan
+if {[$block findRegion PD_AO] eq "NULL"} {
+  set core [$block getCoreArea]
+  set lx [$core xMin]
+  set ly [$core yMin]
+  set ux [$core xMax]
+  set uy [$core yMax]
+  set row [expr {round($row_height * $dbu)}]
+  set halo [expr {round($bank_halo * $dbu)}]
+
+  # Center gaps between the bank halves, from the placed banks
+  set bank_edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+      set box [$inst getBBox]
+      lappend bank_edges [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set bank_edges [lsort -integer -index 0 $bank_edges]
+  set gap_x0 [expr {[lindex $bank_edges 2 1] + $halo}]
+  set gap_x1 [expr {[lindex $bank_edges 3 0] - $halo}]
+  set north_band [expr {[lindex $bank_edges 0 2] - $halo}]
+  set north_band [expr {$ly + (($north_band - $ly) / $row) * $row}]
+  set south_band [expr {$ly + ($uy - $north_band)}]
+
+  # Always-on shapes: west region, corridors along both core edges, pockets in the gaps
+  # Each pocket takes the corridor beside it, so that the grid can treat every box on its own.
+  set ao_x [expr {$lx + round($ao_width * $dbu)}]
+  set corridor [expr {$corridor_rows * $row}]
+  set south_pocket [expr {$ly + $corridor + 12 * $row}]
+  set north_pocket [expr {$uy - $corridor - 2 * $row}]
+  set always_on_boxes [list \
+    [list $lx $ly $ao_x $uy] \
+    [list $ao_x $ly $gap_x0 [expr {$ly + $corridor}]] \
+    [list $gap_x0 $ly $gap_x1 $south_pocket] \
+    [list $gap_x1 $ly $ux [expr {$ly + $corridor}]] \
+    [list $ao_x [expr {$uy - $corridor}] $gap_x0 $uy] \
+    [list $gap_x0 $north_pocket $gap_x1 $uy] \
+    [list $gap_x1 [expr {$uy - $corridor}] $ux $uy]]
+
+  # Switched shapes: the center band and what the pockets leave of the gaps
+  # A vertical domain edge would join two supplies' rails, so PD_CUBE starts six
+  # sites east of PD_AO. Above and below the pockets one row is left empty,
+  # because the grid generator can't strap a rail that two domains share.
+  set domain_gap [expr {round(6 * $site_width * $dbu)}]
+  set switched_boxes [list \
+    [list [expr {$ao_x + $domain_gap}] $south_band $ux $north_band] \
+    [list $gap_x0 [expr {$south_pocket + $row}] $gap_x1 $south_band] \
+    [list $gap_x0 $north_band $gap_x1 [expr {$north_pocket - $row}]]]
+
+  foreach {name boxes} [list PD_AO $always_on_boxes PD_CUBE $switched_boxes] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    odb::dbGroup_create $region $name
+  }
+
+  foreach net {VDD_AO VDD_CUBE VSS} {
+    set supply [odb::dbNet_create $block $net]
+    $supply setSpecial
+    $supply setSigType [expr {$net eq "VSS" ? "GROUND" : "POWER"}]
+  }
+  assign_domains
+}

@@ -1,0 +1,277 @@
+# Placement: scan flops, global placement, scan chains, repair, legalization
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+
+read_db $::env(RESULTS_DIR)/2_pdn.odb
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+source $flow_dir/domains.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Scan flops
+# The scan twin has two more pins, so each flop is made anew under its own name.
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scan_twin $master]} {
+    continue
+  }
+  set name [$inst getName]
+  set group [$inst getGroup]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master]] $name]
+  foreach {pin net} $pins {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SCE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
+  incr swapped
+}
+puts "Scan: $swapped flops swapped"
+
+# Global placement
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_thread_count $::env(NUM_CORES)
+
+# The corridors are kept for the buffers of AO nets: soft blockages leave
+# them to the repair steps, so global placement puts u_ao in the west region.
+set corridor_height [expr {round(3 * 3.78 * [$block getDefUnits])}]
+foreach box [[$block findRegion PD_AO] getBoundaries] {
+  if {[$box getDY] == $corridor_height} {
+    [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]] setSoft
+  }
+}
+# Timing-driven placement adds buffers outside every region, which the
+# placer can't hold, so it runs on wire length and routability alone.
+global_placement -density 0.5 -routability_driven
+
+# Group registers at the banks' outputs
+# The banks' output pins allow 64 fF and their data arrives late, so each
+# register that a DOUT pin drives moves beside that pin before legalization.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set inward [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set offset [expr {$inward * round(12.0 * [$block getDefUnits])}]
+        [$load getInst] setLocation [$pin xMin] [expr {[$pin yMin] + $offset}]
+      }
+    }
+  }
+}
+
+# Scan chains by location
+# The clock of a flop is the port that its clock pin traces back to, through
+# clock gates and buffers.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst getFirstInput]
+    }
+  }
+  return none
+}
+
+set chains(ao) {}
+set chains(cube) {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set domain [[$inst getGroup] getName]
+  set clock [clock_port [$inst findITerm CLK]]
+  if {$domain eq "PD_AO" && $clock eq "axi_clk"} {
+    lappend chains(ao) [list $inst {*}[$inst getLocation]]
+  } elseif {$domain eq "PD_CUBE" && $clock eq "clk"} {
+    lappend chains(cube) [list $inst {*}[$inst getLocation]]
+  } else {
+    error "Scan: [$inst getName] in $domain on $clock has no chain"
+  }
+}
+
+# PD_CUBE flops are cut into 15 chains by x, each walked in a snake over
+# 60 um bands of y. The AO chain walks the west region the same way.
+set cube_chains 15
+set band [expr {60 * [$block getDefUnits]}]
+proc snake {flops band} {
+  set rows {}
+  foreach flop [lsort -integer -index 2 $flops] {
+    dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
+  }
+  set order {}
+  set forward 1
+  foreach key [lsort -integer [dict keys $rows]] {
+    set row [lsort -integer -index 1 [dict get $rows $key]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    set forward [expr {!$forward}]
+    lappend order {*}$row
+  }
+  return $order
+}
+set chain_list [list [snake $chains(ao) $band]]
+set cube_flops [lsort -integer -index 1 $chains(cube)]
+set per_chain [expr {int(ceil([llength $cube_flops] / double($cube_chains)))}]
+for {set chain 0} {$chain < $cube_chains} {incr chain} {
+  set slice [lrange $cube_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  lappend chain_list [snake $slice $band]
+}
+
+# Stitching
+# A chain never ends on a synchronizer's first stage, whose output must reach
+# only the second stage outside shift.
+set isolation_enable [[[$block findInst {u_iso.u_clamp_cube_idle.gen_low.u_cell}] findITerm B] getNet]
+set and_master [$db findMaster sg13g2_and2_1]
+set tie_offs {}
+set iso_group [$block findGroup PD_AO]
+for {set chain 0} {$chain < [llength $chain_list]} {incr chain} {
+  set flops {}
+  foreach entry [lindex $chain_list $chain] {
+    lappend flops [lindex $entry 0]
+  }
+  if {[regexp {first_stage} [[lindex $flops end] getName]]} {
+    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  }
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SCD] connect $previous
+    set output [$flop findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+    }
+    set previous [$output getNet]
+  }
+
+  # The old tie-off of scan_out comes off, a clamp on VDD_AO goes on for PD_CUBE chains
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend tie_offs [$iterm getInst]
+      $iterm disconnect
+    }
+  }
+  if {$chain == 0} {
+    $port disconnect
+    $port connect $previous
+  } else {
+    set clamp [odb::dbInst_create $block $and_master "u_iso.u_clamp_scan_out_$chain"]
+    [$clamp findITerm A] connect $previous
+    [$clamp findITerm B] connect $isolation_enable
+    [$clamp findITerm X] connect $port_net
+    $iso_group addInst $clamp
+    set pin [$port getBBox]
+    $clamp setLocation [$pin xMin] [$pin yMin]
+    $clamp setPlacementStatus PLACED
+  }
+  puts "Scan: chain $chain has [llength $flops] flops, last [[lindex $flops end] getName]"
+}
+
+# The tie-off cells, and the ties behind them once they drive nothing
+while {[llength $tie_offs] > 0} {
+  set inst [lindex $tie_offs 0]
+  set tie_offs [lrange $tie_offs 1 end]
+  if {[catch {$inst getName}]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend tie_offs [$driver getInst]
+        }
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Scan enable splits at the port, so that each domain's flops get their own buffer tree
+set ao_enable [odb::dbNet_create $block scan_en_ao]
+set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] u_ao.u_scan_en_buffer]
+[$buffer findITerm A] connect $scan_enable
+[$buffer findITerm X] connect $ao_enable
+foreach entry $chains(ao) {
+  [[lindex $entry 0] findITerm SCE] connect $ao_enable
+}
+set pin [[$block findBTerm scan_en] getBBox]
+$buffer setLocation [$pin xMin] [$pin yMin]
+$buffer setPlacementStatus PLACED
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+assign_domains
+detailed_placement
+check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/3_electrical.rpt
+report_worst_slack -max
+report_tns
+
+# Routability estimate
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt -allow_congestion
+report_design_area
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
