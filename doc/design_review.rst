@@ -1,0 +1,134 @@
+=============
+Design review
+=============
+
+Each row is a finding that the review of the plan, or the second review of the
+changed architecture (S1 to S3), showed with a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The clamp pockets in the gaps sat 2.2 mm from the west always-on
+       region with switched rows between them, so the buffers of the isolation
+       enable and of axi_clk would have been placed on VDD_CUBE, and after a
+       park the block could never wake.
+     - high
+     - PD_AO is one connected region, with three-row corridors along the north
+       and south core edges. Inserted cells take their domain from what they
+       drive, before every legalization.
+     - ``flow/check_floorplan.py``, and the park run on the final netlist with
+       every VDD_CUBE instance forced unknown
+   * - R2
+     - With KEEP_BASE 8, KEEP_STEP 2 and T = 4, a block of uniform noise in
+       -16 to 15 fitted no step at r = 0 and was coded with r = 2, where raw
+       would have stored it exactly.
+     - high
+     - Raw competes as a truncation with r_raw = max(0, E - 4), and rate
+       control takes the smallest shift.
+     - ``model/test_model.py`` (ReviewBlocksTest, SweepTest), config run
+   * - R3
+     - A request held valid across a park, or across an AXI reset, was
+       accepted up to five times behind closed clamps, so every later
+       response was paired with the wrong request.
+     - high
+     - A port enable from the power controller gates acceptance. It is low
+       while parked and in reset, falls first on park and rises last on wake.
+     - park run, resets run
+   * - R4
+     - A read accepted just before the ready fell left the queue a cycle
+       later, so the drain saw an empty queue while the response was still
+       three stages away, and isolation clamped it.
+     - high
+     - The drain waits for a count of reads accepted and not yet answered.
+     - park run (park request in the cycle of a read handshake, at both
+       axi_clk phases)
+   * - R5
+     - Beat 0 of chirp 6 after beats 0 to 2 of chirp 5 was both out of order
+       and the start of a block, and under the drop rule no frame was ever
+       written again.
+     - high
+     - A beat 0 always starts a new block and discards a partial one. Any
+       other beat that does not continue the block is dropped. Both are
+       counted.
+     - malformed run
+   * - R6
+     - The header held the step index, so after a CONFIG write the blocks in
+       flight decoded with another shift, and KEEP_BASE 15 gave a 33-bit code
+       for -32768.
+     - medium
+     - The header holds E, r, the raw flag and k. The configuration is
+       sampled at a block's first beat and travels with it, and KEEP_BASE and
+       KEEP_STEP saturate to 1 to 14 and 1 to 4.
+     - config run (T = 2 and 6, configuration extremes, a CONFIG write in
+       mid-cube), ``model/test_model.py`` (SweepTest)
+   * - R7
+     - Events sent as two-cycle pulses merged when they came in consecutive
+       cycles, so seven dropped beats in a row counted as 4.
+     - medium
+     - Each class is counted over each pair of core cycles that ends on an
+       axi_clk edge and sent as a 0 to 2 increment.
+     - malformed run (1, 2, 3 and 8 consecutive drops, at both axi_clk
+       phases)
+   * - R8
+     - A read accepted in the cycle before the write reached the banks
+       returned the new frame, against the plan's rule.
+     - medium
+     - The write edge is W = L + 26 for every block, and the interface
+       specification gives the outcome by acceptance edge and queue
+       occupancy.
+     - reads run (one address read every cycle from W - 3 to W + 1, with an
+       empty and a one-deep queue)
+   * - R9
+     - The cell limit of 62,000 lets synthesis reach 93,000 cells under the
+       size check.
+     - medium
+     - No change. The count is an estimate that synthesis settings alone move by
+       half, and the outline, fixed at RTL freeze at 50% utilization, holds
+       the cell area.
+     - cell count per unit of the first synthesis, in the run records
+   * - R10
+     - With two alignment slots, more than 4 stages added before the encoder
+       would have encoded another block's samples.
+     - low
+     - Three slots, and an assertion that no slot is rewritten before its
+       eighth encoder read.
+     - the assertion, in every bench run
+   * - R11
+     - A combinational drop of the readies from ``pwr_down_req`` had
+       -0.72 ns of slack, and any AXI input-to-output path -0.18 ns.
+     - low
+     - The readies follow a power controller register, and every output
+       comes from a register.
+     - sign-off timing report, func and shift (no input-to-output path)
+   * - S1
+     - An asynchronous core reset asserted during a write changed the bank
+       pins and the event increments between clock edges, which could corrupt
+       a bank row and a counter.
+     - high
+     - Both resets are synchronized on assertion as well as release and act
+       as synchronous resets.
+     - resets run (core reset alone in mid-traffic, every frame and counter
+       checked after it, an access in the first cycle after)
+   * - S2
+     - A transfer accepted in the core cycle after the port enable fell was
+       not seen by the drain, and its block or response was cut off by
+       isolation.
+     - high
+     - Every handshake is honoured. The controller waits two axi_clk cycles
+       after dropping the enable before it looks at the idle status.
+     - park run (valid held on both ports as the enable falls)
+   * - S3
+     - After an AXI reset ``pwr_down_ack`` was high while the core was waking,
+       and a manager that raised ``pwr_down_req`` on that stale ack could have
+       isolation released after it had removed VDD_CUBE.
+     - high
+     - A request while the ack is high returns the controller to parked, and
+       the ack falls one cycle before isolation is released.
+     - resets run (AXI reset, then a park request during the wake), park run

@@ -1,0 +1,687 @@
+=====================
+gyantse_rcw interface
+=====================
+
+gyantse_rcw has four interfaces: the sample stream from the range FFT on the
+north edge, the Doppler read port on the south edge, and on the west edge the
+AXI4-Lite configuration port and the handshake with the chip's power manager.
+This document gives everything that is seen at the ports and registers, and
+the outcome wherever two requests meet on one address or resource. The
+compression rule, the frame format and the power sequence are in the
+specification.
+
+Edges are rising clock edges. "Accepted at edge A" means that valid and ready
+are both high at edge A. Core edges are counted on core_clk. Every axi_clk
+rising edge is also a core_clk rising edge, and every other core_clk edge is
+an axi_clk edge.
+
+Ports
+=====
+
+Input budgets are the external delay before the edge, and output budgets the
+external delay after it, both within the clock period. Reset values are the
+values of outputs while the logic behind them is in reset or, for PD_CUBE
+outputs, while isolation is on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 12 8 24 20
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Budget
+     - Reset value
+   * - ``clk``
+     - 1
+     - in
+     - (core_clk)
+     - north
+     - 8.333 ns period
+     - 
+   * - ``rst_n``
+     - 1
+     - in
+     - core_clk
+     - north
+     - synchronized, no budget
+     - 
+   * - ``rfft_valid``
+     - 1
+     - in
+     - core_clk
+     - north
+     - 3.3 ns
+     - 
+   * - ``rfft_ready``
+     - 1
+     - out
+     - core_clk
+     - north
+     - 3.3 ns
+     - 0
+   * - ``rfft_data``
+     - 64
+     - in
+     - core_clk
+     - north
+     - 3.3 ns
+     - 
+   * - ``rfft_chan``
+     - 2
+     - in
+     - core_clk
+     - north
+     - 3.3 ns
+     - 
+   * - ``rfft_bin``
+     - 7
+     - in
+     - core_clk
+     - north
+     - 3.3 ns
+     - 
+   * - ``rfft_chirp``
+     - 6
+     - in
+     - core_clk
+     - north
+     - 3.3 ns
+     - 
+   * - ``dop_req_valid``
+     - 1
+     - in
+     - core_clk
+     - south
+     - 3.75 ns
+     - 
+   * - ``dop_req_ready``
+     - 1
+     - out
+     - core_clk
+     - south
+     - 4.2 ns
+     - 0
+   * - ``dop_req_addr``
+     - 11
+     - in
+     - core_clk
+     - south
+     - 3.75 ns
+     - 
+   * - ``dop_rsp_valid``
+     - 1
+     - out
+     - core_clk
+     - south
+     - 4.2 ns
+     - 0
+   * - ``dop_rsp_data``
+     - 192
+     - out
+     - core_clk
+     - south
+     - 4.2 ns
+     - 0
+   * - ``axi_clk``
+     - 1
+     - in
+     - (axi_clk)
+     - west
+     - 16.666 ns period
+     - 
+   * - ``axi_rst_n``
+     - 1
+     - in
+     - axi_clk
+     - west
+     - synchronized, no budget
+     - 
+   * - ``s_axi_awvalid``
+     - 1
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_awready``
+     - 1
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``s_axi_awaddr``
+     - 12
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_wvalid``
+     - 1
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_wready``
+     - 1
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``s_axi_wdata``
+     - 32
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_wstrb``
+     - 4
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_bvalid``
+     - 1
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``s_axi_bready``
+     - 1
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_bresp``
+     - 2
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``s_axi_arvalid``
+     - 1
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_arready``
+     - 1
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``s_axi_araddr``
+     - 12
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_rvalid``
+     - 1
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``s_axi_rready``
+     - 1
+     - in
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 
+   * - ``s_axi_rdata``
+     - 32
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``s_axi_rresp``
+     - 2
+     - out
+     - axi_clk
+     - west
+     - 8.3 ns
+     - 0
+   * - ``pwr_down_req``
+     - 1
+     - in
+     - axi_clk
+     - west
+     - 4.6 ns
+     - 
+   * - ``pwr_down_ack``
+     - 1
+     - out
+     - axi_clk
+     - west
+     - 4.6 ns
+     - 1
+   * - ``scan_mode``
+     - 1
+     - in
+     - none
+     - west
+     - constant in each mode (0 func, 1 shift)
+     - 
+   * - ``scan_en``
+     - 1
+     - in
+     - none
+     - west
+     - constant in each mode (0 func, 1 shift)
+     - 
+   * - ``scan_in``
+     - 16
+     - in
+     - chain 0 axi_clk, 1 to 15 core_clk
+     - west
+     - 16 ns in shift (40% of 40 ns)
+     - 
+   * - ``scan_out``
+     - 16
+     - out
+     - chain 0 axi_clk, 1 to 15 core_clk
+     - west
+     - 16 ns in shift (40% of 40 ns)
+     - 0
+
+That is 83 pins on the north edge, 206 on the south edge, 144 on the west edge
+and none on the east edge. Every output comes from a register, through a clamp
+for PD_CUBE outputs and an output buffer, and no input reaches an output
+without a register in between. ``scan_out`` is 0 in functional operation. In
+shift each ``scan_out`` follows the last flop of its chain.
+
+Sample stream
+=============
+
+A beat carries two complex samples of one channel and chirp. ``rfft_bin`` is
+the first bin of the beat and is even. ``rfft_data`` is {Q1, I1, Q0, I0}, so
+bits 15:0 hold I of bin ``rfft_bin``, bits 31:16 its Q, bits 47:32 I of bin
+``rfft_bin`` + 1 and bits 63:48 its Q, each in 16-bit two's complement. A block
+is the eight beats with bin[3:1] = 0 to 7, in that order, with the same
+channel, chirp and bin[6:4]. The beats of one block need not be back to back,
+and blocks may come in any order of channel, range block and chirp.
+
+Every beat accepted at an edge at which ``rfft_valid`` and ``rfft_ready`` are
+both high is taken by the beat rules below, including a beat accepted at the
+edge after the port enable has fallen. ``rfft_ready`` is a register whose next
+value is the power controller's port enable. It is low in reset, and at full
+rate (a beat every cycle, blocks back to back) it never falls for lack of a
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Accepted beat
+     - Action
+     - Counted in
+   * - bin[0] = 1
+     - dropped, the block being filled is left alone
+     - DROP_COUNT
+   * - bin[0] = 0 and bin[3:1] = 0, no partial block
+     - starts a new block
+     - 
+   * - bin[0] = 0 and bin[3:1] = 0, 1 to 7 beats of a block held
+     - the partial block is discarded and the beat starts a new block
+     - DISCARD_COUNT
+   * - bin[3:1] is the next expected beat and chan, chirp and bin[6:4] match
+     - continues the block, and the eighth beat completes it
+     - 
+   * - any other beat
+     - dropped, the block being filled is left alone
+     - DROP_COUNT
+
+A completed block is compressed and its frame is written at address
+``{chan, bin[6:4], chirp}`` at edge W = L + 26, where L is the edge that
+accepted its eighth beat. A frame is never written for a discarded block.
+
+Doppler read port
+=================
+
+A request carries a frame address ``{chan[1:0], rblk[2:0], chirp[5:0]}``.
+Requests are accepted into a two-entry queue. ``dop_req_ready`` is a register
+whose next value is high when the port enable is high and the queue will have
+room. The banks take one read at each edge that does not carry a frame write,
+and reads go to them in request order. A read accepted at edge A with no read
+ahead of it and no write in its way is captured by the banks at edge A + 1,
+loaded into its group register at A + 2 and into the response register at
+A + 3. ``dop_rsp_valid`` is then high for exactly one cycle, with the frame on
+``dop_rsp_data``, and is sampled at edge A + 4, so the read latency without
+contention is 4 cycles. In general a read captured by the banks at edge B is
+answered in the cycle after edge B + 2.
+
+Each accepted request gets exactly one response, in request order. There is
+no back-pressure on responses, so the Doppler engine throttles by its
+requests. ``dop_rsp_data`` holds the 192-bit frame with bit 191 first, so the
+header is in bits 191:180. A frame whose address has not been written since
+VDD_CUBE last came up holds unknown data.
+
+AXI4-Lite configuration port
+============================
+
+The slave has 12-bit byte addresses and 32-bit data, and ignores address bits
+1:0. A write is taken only with its address and data together. The slave
+raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, in the
+cycle after it sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both high with no
+write response waiting. The register is written at the edge that completes the
+handshake, and ``s_axi_bvalid`` is high from that edge until ``s_axi_bready``
+is seen. Reads work alike. ``s_axi_arready`` is high for one cycle in the
+cycle after ``s_axi_arvalid`` is seen with no read response waiting, and
+``s_axi_rdata`` holds the register's value from before the handshake edge. One
+write and one read can be in progress at a time, independently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 14 46
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - CONFIG
+     - RW
+     - 0x0000020A
+     - compression settings for the blocks that start after the write
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x0000040E
+     - power controller and core state
+   * - 0x010 + 4i
+     - STEP_COUNT_i (i < T)
+     - RW, write clears
+     - 0
+     - blocks coded at step i
+   * - 0x028
+     - RAW_COUNT
+     - RW, write clears
+     - 0
+     - blocks stored raw
+   * - 0x02C
+     - DROP_COUNT
+     - RW, write clears
+     - 0
+     - dropped beats
+   * - 0x030
+     - DISCARD_COUNT
+     - RW, write clears
+     - 0
+     - discarded partial blocks
+
+With T = 4 the step counters are at 0x010, 0x014, 0x018 and 0x01C, and with
+T = 6 they reach 0x024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 10 50
+
+   * - Register
+     - Field
+     - Bits
+     - Reset
+     - Function
+   * - CONFIG
+     - KEEP_BASE
+     - 3:0
+     - 10
+     - magnitude bits kept at step 0. Written by byte strobe 0. A value
+       below 1 is stored as 1 and a value above 14 as 14.
+   * - CONFIG
+     - KEEP_STEP
+     - 10:8
+     - 2
+     - bits dropped per further step. Written by byte strobe 1. A value below
+       1 is stored as 1 and a value above 4 as 4.
+   * - STATUS
+     - port_enable
+     - 0
+     - 0
+     - the ports may accept transfers
+   * - STATUS
+     - isolate
+     - 1
+     - 1
+     - the clamps are closed
+   * - STATUS
+     - cube_reset
+     - 2
+     - 1
+     - the power controller holds the core in reset
+   * - STATUS
+     - pwr_down_ack
+     - 3
+     - 1
+     - value of the ``pwr_down_ack`` port
+   * - STATUS
+     - cube_idle
+     - 4
+     - 0
+     - no partial block, no block in the pipeline, no read outstanding and no
+       event on its way to a counter. It reads 0 while isolation is on,
+       because it passes a clamp.
+   * - STATUS
+     - TRUNC_STEPS
+     - 15:8
+     - T
+     - number of truncation steps (4)
+   * - counters
+     - count
+     - 31:0
+     - 0
+     - events, wrapping from 0xFFFFFFFF to 0
+
+Bits not listed read 0 and ignore writes. A write to a counter clears it,
+whatever its data and strobes. Writes to STATUS are ignored and answered OKAY.
+Any other address, including STEP_COUNT_i for i >= T, reads 0, ignores writes
+and is answered SLVERR (2'b10). Every other response is OKAY (2'b00).
+
+Each counter counts the events of one class, which the core raises as follows.
+A dropped beat and a discarded block raise their event at the edge that
+accepts the beat (or, for the park discard, at the edge that discards the
+block). A block raises its step or raw event when rate control decides, before
+its frame is written. An event raised at core edge e is added to its counter at
+core edge e + 2 or e + 3, whichever is an axi_clk edge, so a counter read
+whose handshake is at core edge e + 4 or later includes it.
+
+Power handshake
+===============
+
+``pwr_down_req`` and ``pwr_down_ack`` are on axi_clk, and the edges in this
+section are axi_clk edges. To park, the power manager raises ``pwr_down_req``
+and may remove VDD_CUBE once ``pwr_down_ack`` is high. If the controller first
+sees the request at edge X in normal operation and the core is idle, the ack
+rises at X + 5, and later by the time the core takes to drain. To wake, the
+manager restores VDD_CUBE and lowers ``pwr_down_req`` once the supply is
+stable. If the controller first sees the request low at edge Y while parked,
+it releases the core reset at Y + 4, lowers the ack at Y + 8 and releases
+isolation and raises the port enable at Y + 9. The first transfer can then be
+accepted at the second core edge after Y + 9. ``pwr_down_ack`` is high after an
+AXI reset, and isolation is on whenever it is high. The states behind these
+figures are in the specification.
+
+Where requests meet
+===================
+
+Read against the write of its frame
+-----------------------------------
+
+A frame is written at edge W = L + 26. The banks capture one read at each edge
+except W, and reads reach them in order. A read accepted at edge A with n reads
+ahead of it in the queue (n is 0 or 1, the queue's occupancy in the cycle that
+ends at A) reaches the banks at edge A + 1 + n, one edge later if W falls
+within A + 1 to A + 1 + n. It returns the new frame exactly when it reaches the
+banks after W, and the old frame otherwise. The response is sampled three edges
+after the read reaches the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accepted at
+     - Reads ahead
+     - Reaches the banks
+     - Returns
+     - Response sampled at
+   * - W - 3
+     - 0
+     - W - 2
+     - old frame
+     - W + 1
+   * - W - 2
+     - 0
+     - W - 1
+     - old frame
+     - W + 2
+   * - W - 1
+     - 0
+     - W + 1
+     - new frame
+     - W + 4
+   * - W
+     - 0
+     - W + 1
+     - new frame
+     - W + 4
+   * - W + 1
+     - 0
+     - W + 2
+     - new frame
+     - W + 5
+   * - W - 3
+     - 1
+     - W - 1
+     - old frame
+     - W + 2
+   * - W - 2
+     - 1
+     - W + 1
+     - new frame
+     - W + 4
+   * - W - 1
+     - 1
+     - W + 2
+     - new frame
+     - W + 5
+   * - W
+     - 1
+     - W + 2
+     - new frame
+     - W + 5
+   * - W + 1
+     - 1
+     - W + 3
+     - new frame
+     - W + 6
+
+The reads that the write delays by one edge are those accepted at W - 1 with an
+empty queue and those accepted at W - 2 or W - 1 behind another read. They
+return the new frame, with a latency of 5 or 6 cycles. Two blocks with the same
+address leave the later frame, and a read returns whichever was written last
+before it reached the banks by the same rule.
+
+Other meetings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - CONFIG write against blocks in flight
+     - A block uses the CONFIG value held when its first beat is accepted. A
+       CONFIG write completed at axi_clk edge X applies to blocks whose first
+       beat is accepted after X. Blocks whose first beat was accepted at X or
+       earlier keep the old value to the end, and their frames decode from
+       their own headers.
+   * - Counter write against an increment at the same edge
+     - The counter is cleared and that edge's increment is added, so it holds
+       the increment (0, 1 or 2). No event is lost.
+   * - Counter read against an increment at the same edge
+     - The read returns the value from before the edge.
+   * - AXI read and write to one register in the same cycle
+     - The read returns the value from before the write. The order is fixed,
+       not free.
+   * - Two reads on the Doppler port
+     - Served and answered in request order.
+   * - Park request against traffic on both ports
+     - The port enable falls at the axi_clk edge X at which the request is
+       first seen. ``rfft_ready`` and ``dop_req_ready`` fall at core edge
+       X + 1, so transfers accepted at edges up to X + 1 are taken. A block
+       completed by then is written, and every read accepted by then is
+       answered before isolation. A partial block left at core edge X + 2 is
+       discarded and counted in DISCARD_COUNT, and every event raised before
+       the park reaches its counter before isolation. The AXI port is not
+       affected.
+   * - Park request during a wake
+     - While ``pwr_down_ack`` is high the request returns the controller to
+       parked at the next axi_clk edge. In the cycle after the ack falls it
+       parks again without a drain, because the core is still empty. Once a
+       park has begun the request is not looked at until the ack has risen.
+   * - Traffic while parked or waking
+     - ``rfft_ready`` and ``dop_req_ready`` are low (clamped), no transfer is
+       accepted, and ``dop_rsp_valid`` is 0.
+
+Resets
+======
+
+Each reset port is sampled by a two-flop synchronizer in its own domain on
+assertion and on release, and every register uses the result as a synchronous
+reset. Let t be the first edge of the domain's clock at which the port is
+sampled low. The domain's readies are low from edge t + 2, one edge before the
+domain takes its reset values at edge t + 3, so no port accepts a transfer at
+an edge at which the logic behind it is in reset. Work still in flight at edge
+t + 3 is lost. Let s be the first edge at which the port is sampled high again.
+Edge s + 2 is the last edge in reset, and a transfer held valid from the first
+cycle after it is accepted at edge s + 3 or s + 4, given the port enable. In
+scan_mode both resets come straight from their ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset alone
+     - Seen at the ports and registers
+     - First access after it
+   * - ``rst_n`` (core)
+     - ``rfft_ready`` and ``dop_req_ready`` low. Blocks and reads in flight
+       are lost, so no frame is written for them, no response comes for them
+       and their step or raw events are not counted. A frame is either
+       written whole or not at all. The bank contents, the registers, the
+       counters and the power controller are not changed, and the AXI port
+       works throughout.
+     - A beat or read request held valid from the first cycle after the reset
+       is accepted by core edge s + 4 and handled normally, if the power
+       controller is running. A read of a frame written before the reset
+       returns it unchanged.
+   * - ``axi_rst_n`` (AXI)
+     - AXI readies low and ``s_axi_bvalid`` and ``s_axi_rvalid`` 0. CONFIG,
+       STATUS and the counters take their reset values. The power controller
+       goes to parked, so isolation is on from edge t + 3, ``pwr_down_ack``
+       is 1, the core is reset through the controller, and responses and
+       blocks in flight are lost. The bank contents are kept as long as
+       VDD_CUBE stays up.
+     - An AXI access held valid from the first cycle after the reset is
+       accepted at axi_clk edge s + 4 and sees the reset values. If
+       ``pwr_down_req`` is low the core goes through a full wake, and the
+       sample and read ports accept transfers again at the second core edge
+       after the port enable rises (axi_clk edge Y + 9, with Y the first edge
+       after the reset at which the controller sees the request low).

@@ -1,0 +1,992 @@
+=========================
+gyantse_rcw specification
+=========================
+
+gyantse_rcw is the radar-cube writer of a 77 GHz corner-radar SoC. It takes the
+range FFT's output for one cube (4 receive channels, 128 range bins, 64 chirps),
+cuts it into blocks of 16 complex samples of one channel and chirp, and
+compresses every block into a frame of exactly 192 bits. The 2,048 frames of a
+cube are stored in twelve 512x64 SRAM banks, from which the Doppler engine reads
+them back by address. A block arrives every 8 cycles at 120 MHz and a frame
+leaves for the banks every 8 cycles, so nothing after the input stage ever
+stalls. The design is one flat level in IHP SG13G2 with two power domains. The
+switched domain (banks and datapath) is powered down between bursts, and the
+always-on domain keeps the configuration, the counters, the power handshake and
+the clamps.
+
+The cube is written in range order and read back in chirp order, because the
+Doppler FFT runs across the chirps of each range bin after the range FFT has
+run along each chirp (*Embedded Data Compression in Automotive FMCW Radar
+System*, L. Li, section 2.2.2 and chapter 3). Every frame has the same size,
+so a frame's place in the banks follows from its address alone and the cube
+never overflows. The same thesis makes the case for fitting compressed data
+into a regular memory of fixed size (sections 5.5 and 5.7). Each block carries
+its own exponent, which is the per-block scaling of *LTE/LTE-A Signal
+Compression on the CPRI Interface* (B. Guo, W. Cao, A. Tao, D. Samardzija,
+section "Block Scaling").
+
+Targets
+=======
+
+These are the specification's limits, which ``signoff/gyantse_rcw.limits.toml``
+also holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Limit
+   * - Core clock, AXI clock
+     - 120 MHz (8.333 ns), 60 MHz (16.666 ns), synchronous
+   * - Scan shift clock
+     - 25 MHz (40 ns) on both clocks
+   * - Throughput
+     - one block every 8 core cycles, sustained
+       (``bench_block_interval_cycles`` at most 8.0)
+   * - Write latency without contention
+     - at most 32 cycles from a block's last beat to its frame written
+       (``bench_max_write_latency_cycles``)
+   * - Read latency without contention
+     - at most 6 cycles from read address to frame
+       (``bench_max_read_latency_cycles``)
+   * - Timing corners
+     - setup at the slow corner (1.08 V, 125 C), hold at the slow and fast
+       corners, 5% OCV
+   * - Clock uncertainty
+     - 250 ps setup, 50 ps hold
+   * - Static IR drop
+     - 2% on each rail at 1.25 times peak power, so 1.6% at peak power
+   * - Size
+     - about 31,000 cells (estimate) and the twelve banks (1,801,228.8 um2 of
+       macro)
+
+Function
+========
+
+Samples and blocks
+------------------
+
+Each beat on the sample stream carries two complex samples of one channel and
+chirp, with 16-bit I and Q in two's complement. Beat j of a block (j = 0 to 7)
+carries range bins 16*rblk + 2j and 16*rblk + 2j + 1, where rblk is the range
+block (bin divided by 16). We number a block's 32 components c0 to c31 in the
+order I0, Q0, I1, Q1, up to I15, Q15, so beat j carries c(4j) to c(4j+3). The
+exact beat layout and the rules for beats that break this order are in the
+interface specification.
+
+Compression rule
+----------------
+
+Every component of a block is treated alike. The rule is exact, and the
+reference model in ``model/rcw_model.py`` is its executable form.
+
+1. The block exponent E is the number of magnitude bits that the largest
+   component needs. We OR together ``x ^ {16{x[15]}}`` over the 32 components.
+   E is the index of the leading one plus 1, or 0 when the OR is zero, so E is
+   0 to 15 and every component fits in E + 1 bits.
+2. The configuration (KEEP_BASE and KEEP_STEP) is sampled when the block's
+   first beat is accepted and travels with the block. Truncation step i
+   (0 to T - 1) keeps q_i = max(1, KEEP_BASE - i * KEEP_STEP) magnitude bits.
+   Its shift is r_i = max(0, E - q_i), and each component becomes
+   v = x >>> r_i (arithmetic shift, which rounds toward minus infinity).
+3. v is mapped to u = 2v for v >= 0 and u = -2v - 1 for v < 0. u is coded with
+   the exponential-Golomb code of order k (0 to 7), which is the value
+   u + 2^k written MSB first in len_k(u) = 2 * floor(log2(u + 2^k)) - k + 1
+   bits. KEEP_BASE is at most 14, so u is at most 2^15 - 1 and no code is
+   longer than 31 bits.
+4. The raw format keeps 4 magnitude bits. Its shift is r_raw = max(0, E - 4),
+   and it stores every v in 5-bit two's complement (160 bits), so it always
+   fits.
+5. For every step i and order k we form S(i, k), the sum of len_k over the 32
+   components. Step i fits when some k gives S(i, k) <= 180. Let i* be the
+   smallest step that fits. Because r_i never decreases with i, i* has the
+   smallest shift among the fitting steps.
+
+   * If i* exists and r_i* <= r_raw, the block is coded at step i* with
+     r = r_i*, and k is the order with the smallest S(i*, k). A tie between
+     orders goes to the smaller k.
+   * Otherwise the block is stored raw with r = r_raw and k = 0.
+
+   A coded step therefore wins a tie with raw, and a step that would shift
+   further than raw is never taken, because raw would keep more bits.
+6. The frame holds a 12-bit header and then the 32 codes (or the 32 raw
+   values) in component order. All bits after the last code are 0. A frame
+   decodes from its own header, whatever the registers hold later.
+
+T is the parameter ``TRUNC_STEPS`` in ``rcw_pkg`` (4 in this design, 2 to 6
+allowed). It sets the number of steps searched in parallel, and with it the
+granularity of rate control, but never the throughput. Every block raises one
+event, "step i*" when it is coded and "raw" otherwise, which the step and raw
+counters count.
+
+Frame format
+------------
+
+Bit 191 is the first bit of the frame. Bank slice s holds frame bits 64s + 63
+to 64s, so slice 2 holds the header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Bits
+     - Field
+     - Content
+   * - 191:188
+     - E
+     - block exponent
+   * - 187:184
+     - r
+     - shift applied to every component
+   * - 183
+     - raw
+     - 1 when the block is stored raw
+   * - 182:180
+     - k
+     - exponential-Golomb order (0 when raw)
+   * - 179 down
+     - codes
+     - c0 to c31, each MSB first, the first code's MSB at bit 179 and every
+       later code directly below the previous one (coded blocks use at most
+       180 bits)
+   * - 179:20
+     - raw values
+     - when raw, value j (5 bits) at bits 179 - 5j to 175 - 5j
+   * - below the last code
+     - padding
+     - 0 (bits 19:0 in a raw frame)
+
+To decode a coded frame, read the header, then for each component count the
+leading zeros z, take the next z + k + 1 bits (starting at the first one) as w,
+and set u = w - 2^k. Then v is u / 2 for even u and -(u + 1) / 2 for odd u,
+and the decoded value is v * 2^r.
+
+Worked example
+--------------
+
+The numbers below were computed by the reference model (``rcw_model.py block``)
+and checked against a separate calculation. The block is channel 1, chirp 5,
+range bins 32 to 47 (rblk 2), under the reset configuration (KEEP_BASE 10,
+KEEP_STEP 2) with T = 4. It holds low noise with one strong target at bin 37 and
+some leakage into bin 38.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - I
+     - 23
+     - -8
+     - 14
+     - -29
+     - 37
+     - 1430
+     - -310
+     - 19
+     - -6
+     - 25
+     - -15
+     - 3
+     - -21
+     - 30
+     - -4
+     - 11
+   * - Q
+     - -17
+     - 31
+     - 5
+     - -12
+     - 26
+     - -870
+     - 520
+     - -44
+     - 12
+     - -33
+     - 9
+     - 28
+     - -11
+     - 16
+     - -38
+     - 7
+
+The first beat carries bin 32 and ``rfft_data`` = 0x001F_FFF8_FFEF_0017
+(Q1 = 31, I1 = -8, Q0 = -17, I0 = 23).
+
+The largest component is 1430 (0x596), whose leading one is bit 10, so
+E = 11. The four steps keep q = 10, 8, 6, 4 bits, so r = 1, 3, 5, 7, and the
+raw format would shift by r_raw = 7. The length sums are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - q
+     - r
+     - k = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - Fits
+   * - 0
+     - 10
+     - 1
+     - 300
+     - 278
+     - 256
+     - 240
+     - 230
+     - 232
+     - 248
+     - 272
+     - no
+   * - 1
+     - 8
+     - 3
+     - 184
+     - 176
+     - **166**
+     - 168
+     - 184
+     - 208
+     - 236
+     - 262
+     - yes
+   * - 2
+     - 6
+     - 5
+     - 104
+     - 104
+     - 120
+     - 144
+     - 172
+     - 198
+     - 226
+     - 256
+     - yes
+   * - 3
+     - 4
+     - 7
+     - 80
+     - 80
+     - 108
+     - 134
+     - 162
+     - 192
+     - 224
+     - 256
+     - yes
+
+Step 0 misses the 180-bit budget by 50 bits. Step 1 is the first that fits,
+and its shift of 3 is below r_raw, so the block is coded at step 1 with r = 3.
+The smallest sum of step 1 is 166 at k = 2. The header is E = 11, r = 3,
+raw = 0, k = 2, which is 1011 0011 0 010 (0xB32) in bits 191 to 180. The
+block raises the event "step 1".
+
+The first codes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - x
+     - v = x >>> 3
+     - u
+     - Code (u + 4)
+     - Length
+     - Frame bits
+   * - c0 (I0)
+     - 23
+     - 2
+     - 4
+     - 01000
+     - 5
+     - 179:175
+   * - c1 (Q0)
+     - -17
+     - -3
+     - 5
+     - 01001
+     - 5
+     - 174:170
+   * - c2 (I1)
+     - -8
+     - -1
+     - 1
+     - 101
+     - 3
+     - 169:167
+   * - c3 (Q1)
+     - 31
+     - 3
+     - 6
+     - 01010
+     - 5
+     - 166:162
+   * - c4 (I2)
+     - 14
+     - 1
+     - 2
+     - 110
+     - 3
+     - 161:159
+   * - c10 (I5)
+     - 1430
+     - 178
+     - 356
+     - 000000101101000
+     - 15
+     - 137:123
+   * - c11 (Q5)
+     - -870
+     - -109
+     - 217
+     - 0000011011101
+     - 13
+     - 122:110
+
+Note that -17 >>> 3 is -3, not -2, because the shift rounds toward minus
+infinity. The codes take 166 bits (bits 179 to 14), and bits 13 to 0 are zero.
+The frame is written to address 0x285 (group 1, row 133):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Frame bits
+     - Value
+   * - 2
+     - 191:128
+     - 0xB32426AB45F6280B
+   * - 1
+     - 127:64
+     - 0x403742882190FB94
+   * - 0
+     - 63:0
+     - 0xDFA293D48ADD0000
+
+A decoder recovers 178 * 8 = 1424 for the target's I component and keeps the
+noise to within 7 counts. Raw would have shifted by 7 and left the noise as
+0 or -1.
+
+The second example is a block that just misses the budget. Its components are
+uniform integers in -16 to 15 (c0 to c31 = -1, 3, 11, 0, 3, 5, -16, 10, 4, -15,
+8, -8, -13, 5, 13, 6, 6, 1, 15, -15, -13, -15, 7, 0, 13, 3, 4, -5, 7, -5, 4,
+7). E is 4, every step shifts by 0, and so does raw. The best sum of every step
+is 184 (at k = 4), 4 bits over, so no step fits and the block is stored raw
+with r = 0. The header is 0x408 and the frame is
+0x408F8D601960A24518995A6305F19C4E068C9B3EC8700000, which holds every
+component exactly.
+
+Events
+------
+
+The design counts seven event classes for T = 4, which are one per step, raw,
+dropped beats and discarded partial blocks. Every block raises exactly one step
+or raw event when rate control decides. Dropped beats and discarded blocks are
+raised by the input stage, and may come in consecutive cycles. The counters are
+in the always-on domain on axi_clk. The core counts each class over each pair of
+core cycles that ends on an axi_clk edge and sends a 0 to 2 increment, which the
+counter adds at that edge. The core learns the axi_clk phase from a toggle
+register in the always-on domain. No event is lost or counted twice.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 48 20
+
+   * - Unit
+     - Module
+     - Work
+     - Cells (estimate)
+   * - input staging
+     - ``rcw_stage``
+     - valid/ready stream, two 512-bit block buffers, beat rules, running OR for E
+     - 3,500
+   * - block scaling
+     - ``rcw_scale``
+     - exponent and the shift of every step
+     - 600
+   * - parameter search
+     - ``rcw_search``
+     - len_k for 4 components x T steps x 8 orders per cycle, T x 8 accumulators
+     - 7,000
+   * - rate control
+     - ``rcw_rate``
+     - smallest sum per step, first fitting step, raw fallback
+     - 1,000
+   * - alignment buffer
+     - ``rcw_align``
+     - three block slots that hold the samples until the decision
+     - 3,700
+   * - encoder
+     - ``rcw_encode``
+     - mapping and code words, 4 per cycle
+     - 1,500
+   * - packer
+     - ``rcw_pack``
+     - bit pointer, four lengths, barrel shift into the 192-bit frame
+     - 8,000
+   * - cube banks
+     - ``rcw_banks``
+     - 12 ``rcw_sram``, write priority, write bus register, group registers
+     - 1,500
+   * - read port
+     - ``rcw_read``
+     - request queue, 4:1 group select, response register
+     - 1,800
+   * - always-on control
+     - ``rcw_ao``
+     - AXI4-Lite slave ``rcw_axil``, registers ``rcw_regs``, power
+       controller ``rcw_power``
+     - 2,000
+   * - clamps
+     - ``rcw_iso``
+     - one ``rcw_clamp`` per signal leaving VDD_CUBE
+     - 250
+   * - clock tree and repair
+     - 
+     - about 900 hold cells on the banks' inputs
+     - 2,500
+
+The hierarchy is ``gyantse_rcw`` with ``u_ao`` (``rcw_ao``), ``u_iso``
+(``rcw_iso``) and ``u_cube`` (``rcw_cube``), and ``u_cube`` holds every
+datapath unit and the banks. SRAMs, clock gates, synchronizers and clamps sit
+behind the wrappers ``rcw_sram`` (RM_IHPSG13_1P_512x64_c2_bm_bist with A_BM all
+ones, the BIST inputs low and A_DLY high), ``rcw_clock_gate`` (sg13g2_slgcp_1,
+test enable from ``scan_en``), ``rcw_sync`` (two flops without reset) and
+``rcw_clamp`` (sg13g2_and2_1).
+
+Cycle budget
+------------
+
+Edge 0 is the core_clk edge that accepts a block's last beat (L). The table
+gives the edge at which each result is registered. The rows marked fixed are
+interfaces between units and do not move. The others are the plan for the units
+inside, which may place them differently as long as the fixed rows hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Edge
+     - Result
+     - Kind
+   * - -7 to 0
+     - beats 0 to 7 accepted at full rate, running OR over the block,
+       configuration sampled with beat 0
+     - fixed
+   * - 1
+     - E registered, shifts r_i formed
+     - fixed
+   * - 1 to 8
+     - search reads four components a cycle from staging and copies them into
+       the alignment buffer, which frees the staging buffer for the block after
+       next
+     - plan
+   * - 11
+     - all T x 8 sums S(i, k) complete
+     - plan
+   * - 13
+     - decision (E, r, raw, k) registered
+     - plan
+   * - 13 to 20
+     - alignment buffer presents beat j to the encoder at edge 13 + j, with the
+       decision and the frame address
+     - fixed
+   * - 24
+     - packer's frame register loaded (one-cycle ``frame_valid``)
+     - fixed
+   * - 25
+     - write bus register loaded near the packer, driving the group's bank pins
+     - fixed
+   * - 26 (W)
+     - banks capture the frame
+     - fixed
+   * - 32
+     - latency limit
+     - limit
+
+The write latency D is therefore 26 cycles, 6 below the limit, and W = L + 26
+for every block. The alignment buffer has three slots, so a slot is rewritten
+24 cycles after it was filled. The encoder reads beat j at edge 13 + j and the
+slot is next written at edge 25 + j, which leaves room for up to 12 added
+stages before the encoder. An assertion checks that no slot is rewritten before
+its eighth encoder read.
+
+The packer keeps its bit pointer update p' = p + (l0 + l1 + l2 + l3) to one
+cycle, with the sum of the four lengths formed a stage earlier. The move of a
+beat's codes into the 192 bit slices is spread over registered stages, a coarse
+shift by whole bytes and then a fine shift of 0 to 7 bits.
+
+Cube banks and address map
+==========================
+
+The frame address is ``{chan[1:0], rblk[2:0], chirp[5:0]}`` (11 bits). Group
+g is the channel, and the row in each bank of the group is ``{rblk, chirp}``,
+so the 64 chirps of one channel and range block sit in consecutive rows of one
+group. Bank (g, s) holds frame bits 64s + 63 to 64s. A write drives all three
+banks of one group in one cycle, and so does a read. The twelve banks hold
+12 x 512 x 64 = 393,216 bits, which is exactly 2,048 frames of 192 bits, and the
+compression ratio is fixed at 512:192 (2.67:1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Group (channel)
+     - Frame bits
+     - Place
+     - Orientation
+   * - ``u_bank_g0_s0`` to ``u_bank_g0_s2``
+     - 0
+     - s0 63:0, s1 127:64, s2 191:128
+     - north row, west half
+     - R0 (pins face south)
+   * - ``u_bank_g1_s0`` to ``u_bank_g1_s2``
+     - 1
+     - as group 0
+     - north row, east half
+     - R0
+   * - ``u_bank_g2_s0`` to ``u_bank_g2_s2``
+     - 2
+     - as group 0
+     - south row, west half
+     - MX (pins face north)
+   * - ``u_bank_g3_s0`` to ``u_bank_g3_s2``
+     - 3
+     - as group 0
+     - south row, east half
+     - MX
+
+Within each group, slice 0 is the bank next to the center gap and slice 2 the
+outer one. Writes take priority over reads, and a read takes the next cycle
+without a write. The read port's request queue, the
+response timing and the outcome of a read against the write of its own frame
+are specified in the interface specification.
+
+The banks' clock-to-output is about 6.5 ns at the slow corner (estimate), so the
+group registers sit at each bank's output pins. Their address and data hold of
+about 1 ns is met by hold repair (about 900 cells, estimate), and the banks'
+clock pins may be advanced by useful skew, which helps both.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - core_clk
+     - ``clk``
+     - 8.333 ns
+     - 40 ns
+   * - axi_clk
+     - ``axi_clk``
+     - 16.666 ns, rising edges on every other core_clk rising edge
+     - 40 ns
+
+The two clocks are synchronous and timed together, and no synchronizer sits
+between them. The clock tree balances both trees against each other, because
+the configuration, port enable, idle status and event increments cross between
+them as ordinary timed paths. Every output and every AXI response comes from a
+register (through its clamp and output buffer), and no path runs
+combinationally from an input to an output.
+
+Each reset port passes a ``rcw_sync`` in its own domain on assertion and on
+release, and every register in the design uses it as a synchronous reset. Only
+the first flop of each synchronizer sees the raw port. The core reset request
+is ``rst_n`` low or the power controller's core reset. Because the registers
+that drive the bank pins, the event increments and the status change only at
+clock edges, a reset can never leave a bank with part of a frame or a counter
+with part of an increment. A frame that has reached the write bus register
+before the reset takes effect is written whole, and a later one is not written
+at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset alone
+     - Cleared
+     - Kept
+   * - core (``rst_n``)
+     - datapath and read port, so blocks and reads in flight are lost and
+       their events are not counted, readies low while in reset
+     - bank contents, registers, counters, power controller state
+   * - AXI (``axi_rst_n``)
+     - registers and counters to their reset values, power controller to
+       PARKED (isolation on, core reset on, ``pwr_down_ack`` high), AXI
+       readies low while in reset
+     - bank contents while VDD_CUBE stays up
+
+After an AXI reset the core goes through a full wake sequence as soon as
+``pwr_down_req`` is low (see below), because after an always-on reset the
+controller cannot know whether VDD_CUBE is up. The cycle-by-cycle view at the
+ports is in the interface specification.
+
+The modes are func and shift. In shift, ``scan_mode`` and ``scan_en`` are 1 and
+both clocks run at 25 MHz. In func both are 0. ``scan_mode`` takes both resets
+straight from their ports, bypassing the synchronizers, and holds isolation off.
+Every clock gate's test enable is ``scan_en``.
+
+Power domains
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Supply
+     - Contents
+   * - PD_AO
+     - VDD_AO
+     - ``u_ao``, ``u_iso``, the output port buffers, and every inserted cell
+       that drives an always-on cell
+   * - PD_CUBE
+     - VDD_CUBE
+     - ``u_cube`` with the twelve banks
+
+VSS is common. Every signal from ``u_cube`` to ``u_ao`` or to an output port
+passes one ``rcw_clamp`` in ``u_iso``, placed on VDD_AO, which holds it at 0
+while isolation is on. The clamped signals are ``rfft_ready``,
+``dop_req_ready``, ``dop_rsp_valid``, ``dop_rsp_data[191:0]``, the idle status
+and the 14 event increment bits (2 x (T + 3)), which is 210 clamps, plus one
+for each PD_CUBE scan output (15) once the chains are stitched. Signals from
+VDD_AO into PD_CUBE need no clamp.
+
+A cell belongs to a domain by what it drives, not by its instance name. Every
+cell whose output reaches an always-on cell's input is on VDD_AO, except the
+PD_CUBE cells that drive clamp inputs. The flow assigns the buffers, clock
+buffers and repair cells that it inserts by this rule before every
+legalization.
+
+Park and wake
+-------------
+
+The power controller ``rcw_power`` runs on axi_clk and drives four registers:
+the port enable into PD_CUBE, the isolation enable to ``u_iso``, the core reset
+and ``pwr_down_ack``. The input stage and the read port accept transfers only
+while the port enable is high. Its next value becomes the ports' ready, so a
+ready falls one core edge after the enable.
+
+To park, the power manager raises ``pwr_down_req``. The controller drops the
+port enable, waits two axi_clk cycles so that a transfer accepted in the core
+cycle after the enable fell shows in the idle status, and then waits for the
+core to be idle (no partial block, no block in the pipeline, no read accepted
+and not yet answered, no event on its way to a counter). A partial block is
+discarded and counted. Then it turns isolation on, asserts the core reset and
+raises ``pwr_down_ack``. Only then may VDD_CUBE be removed.
+
+To wake, the manager restores VDD_CUBE and, once it is stable, lowers
+``pwr_down_req``. The controller holds the core reset for 4 more axi_clk cycles,
+which flushes the core's reset synchronizer (its flops have no reset and power
+up unknown). It releases the reset, waits 4 cycles for the release to pass the
+synchronizer, lowers ``pwr_down_ack``, and one cycle later turns isolation off
+and raises the port enable. The bank contents are lost in every park.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 7 7 7 12 46
+
+   * - State
+     - Isolate
+     - Core reset
+     - Port enable
+     - Ack
+     - Cycles
+     - Next
+   * - PARKED (reset state)
+     - 1
+     - 1
+     - 0
+     - 1
+     - while req = 1
+     - WAKE_RESET when req = 0
+   * - WAKE_RESET
+     - 1
+     - 1
+     - 0
+     - 1
+     - 4
+     - PARKED at once if req = 1, else WAKE_SYNC
+   * - WAKE_SYNC
+     - 1
+     - 0
+     - 0
+     - 1
+     - 4
+     - PARKED at once if req = 1 (the core reset is asserted again), else WAKE_ACK
+   * - WAKE_ACK
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - PARK_RESET if req = 1 (the core is empty), else RUN
+   * - RUN
+     - 0
+     - 0
+     - 1
+     - 0
+     - while req = 0
+     - DRAIN_WAIT when req = 1
+   * - DRAIN_WAIT
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2
+     - DRAIN
+   * - DRAIN
+     - 0
+     - 0
+     - 0
+     - 0
+     - until idle
+     - ISOLATE when the core is idle
+   * - ISOLATE
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - PARK_RESET
+   * - PARK_RESET
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - PARKED
+
+Once a park has begun (DRAIN_WAIT onward) the request is not looked at until
+PARKED. While ``pwr_down_ack`` is high, isolation is always on, so a manager
+that removes VDD_CUBE on a stale ack after an AXI reset is safe. A request that
+comes while the ack is high returns the controller to PARKED, and the ack falls
+one cycle before isolation is released. The timing of the handshake at the
+ports is in the interface specification.
+
+Floorplan
+=========
+
+The outline is long and flat, because the range FFT sits along the north edge
+and the Doppler engine along the south edge. The long axis runs east to west.
+Its width is set by six banks in a row, a center gap and the always-on region
+at the west end, and its height follows from 50% utilization at RTL freeze.
+The figures below take 15 um2 as the average cell area. That is an estimate,
+which the first synthesis replaces, so the height, the area and the aspect
+ratio are estimates until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 18 24
+
+   * - Width, west to east
+     - um
+     - Note
+   * - PD_AO west region (about 45,000 um2 of cells at half density, with room
+       for the west port buffers)
+     - 120.00
+     - estimate
+   * - keep-out west of each bank (5 x 5)
+     - 25.00
+     - 
+   * - six banks (6 x 784.48)
+     - 4,706.88
+     - 
+   * - center gap between the two halves
+     - 200.00
+     - 
+   * - core width, rounded up to 10,525 sites of 0.48 um
+     - 5,052.00
+     - 
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 18 24
+
+   * - Height and area
+     - Value
+     - Note
+   * - macro area (12 x 150,102.4 um2)
+     - 1,801,228.8 um2
+     - 
+   * - cell area (31,000 x 15 um2)
+     - 465,000 um2
+     - estimate
+   * - core area at 50% utilization
+     - 4,532,458 um2
+     - estimate
+   * - core height (4,532,458 / 5,052.00 = 897.2 um, rounded up to an even
+       count of 238 rows of 3.78 um)
+     - 899.64 um
+     - estimate
+   * - utilization
+     - 49.9%
+     - estimate
+   * - die (core plus 10.08 um east and west, 11.34 um north and south)
+     - 5,072.16 x 922.32 um
+     - estimate
+   * - die area
+     - 4.68 mm2
+     - estimate
+   * - aspect ratio (die)
+     - 5.5:1
+     - estimate
+
+The height comes out near 0.9 mm. The aspect ratio is somewhat above the
+intended 5:1, because the always-on region and the 200 um gap add to the width
+while the banks alone fix it. The center gap is wider than the 150 um minimum
+so that the 206 read port pins, the read port's clamps and its output buffers
+fit in it. The two bank rows, their keep-outs and the corridors take 425.36 um
+of the height, which leaves a datapath band of 474.28 um between the rows. The
+datapath cells fill that band to about 18% (estimate), which leaves room for
+the 192-bit buses and their repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Core y (um)
+     - West half
+     - Center gap and east half
+   * - 888.30 to 899.64
+     - north corridor (PD_AO, 3 rows)
+     - north corridor, and the north pocket 2 rows deeper in the gap
+   * - 691.96 to 883.30
+     - group 0 banks (R0)
+     - gap (sample stream input side), group 1 banks (R0)
+   * - 212.68 to 686.96
+     - datapath band (PD_CUBE)
+     - datapath band (PD_CUBE)
+   * - 16.34 to 207.68
+     - group 2 banks (MX)
+     - gap (south pocket, then the read request input side), group 3 banks (MX)
+   * - 0 to 11.34
+     - south corridor (PD_AO, 3 rows)
+     - south corridor, and the south pocket 12 rows deeper in the gap
+
+The gap spans x = 2,488.44 to 2,688.44 um in the core. Every bank keeps 5 um of
+keep-out on each side. The stages run north to south below the north gap
+(staging, search, then the packer). The write bus runs from the packer west and
+east along the band to the banks' pin edges, and the read data returns along
+the same band to the group select and the response register just north of the
+south gap.
+
+PD_AO is one connected region. The west region runs the full core height, and
+a corridor of three rows (11.34 um) along the north and the south core edge
+joins it to the pocket in each gap. The bank rows sit just inside the
+corridors. The isolation enable, the axi_clk tree and every buffer on an
+always-on net are placed in PD_AO rows only. The south pocket holds the read
+port's 194 clamps, their output buffers and the isolation enable buffers, about
+410 cells or 3,750 um2 (estimate). With the corridor rows below it, it covers
+15 rows of the gap's 190 um clear width (10,773 um2), so it is about 35% full.
+The north pocket holds the ``rfft_ready`` clamp and its buffers. The rest of the
+core is PD_CUBE, drawn as a region with its own rows' rails.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Pins
+     - Ports
+   * - north
+     - 83
+     - ``clk``, ``rst_n`` and the sample stream (81), in the north gap
+   * - south
+     - 206
+     - the read port (``dop_req_valid``, ``dop_req_ready``,
+       ``dop_req_addr[10:0]``, ``dop_rsp_valid``, ``dop_rsp_data[191:0]``), in
+       the south gap
+   * - west
+     - 144
+     - ``axi_clk``, ``axi_rst_n``, AXI4-Lite (106), ``pwr_down_req``,
+       ``pwr_down_ack``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+   * - east
+     - 0
+     - 
+
+The north and south pins are on Metal2 and Metal4, within the gap less 10 um at
+each side (180 um). The 206 read port pins therefore sit at 0.87 um on average
+over the two layers, or 1.75 um on each. The west pins are on Metal3 along the
+west region.
+
+Power grid
+----------
+
+Metal1 follow-pin rails carry VDD_CUBE in PD_CUBE rows and VDD_AO in PD_AO
+rows, with VSS in both. TopMetal1 straps run north to south and TopMetal2
+straps east to west, with separate straps for each of the three nets.
+VDD_AO's TopMetal2 straps run the full width, with one over each corridor, so
+the taps feed all three always-on areas. Over the banks, Metal5 stripes cross
+the banks' Metal4 supply pins (VDD! and VDDARRAY! to VDD_CUBE, VSS! to VSS) and
+are tied up to TopMetal1. Signals use Metal1 to Metal5 only.
+
+Each net enters through five TopMetal2 taps, one at the center of each fifth of
+the die width (x = 507.22, 1,521.65, 2,536.08, 3,550.51 and 4,564.94 um from
+the die's west edge, on the estimated outline). The taps are the sources of the
+IR analysis. The limit of 2% at 1.25 times peak power becomes 1.6% on every rail
+at the peak workload (full-rate writes with a read in every free cycle, 7 reads
+per 8 cycles). The design is one flat level, so it does not share this budget
+with a level below.
+Strap widths and pitches are set in the grid script and confirmed by the IR
+analysis.
+
+Scan
+====
+
+The design has full scan with muxed scan flops. There are 16 chains. Chain 0
+holds the PD_AO flops on axi_clk, and chains 1 to 15 hold the PD_CUBE flops on
+core_clk, so no chain crosses a domain or a clock. No chain exceeds about 600
+flops. We expect about 6,000 PD_CUBE flops, or about 400 a chain, and about 350
+always-on flops in chain 0 (both estimates). At 25 MHz a 600-flop chain shifts
+in 24 us. The chains are stitched by location after the first global placement.
+PD_CUBE scan outputs pass clamps like every other PD_CUBE output. In the RTL
+``scan_in`` is unread and ``scan_out`` is tied low, and the layout connects
+them.
+
+Verification figures
+====================
+
+The testbench runs are named workload, reads, resets, park, malformed, config
+and axi. The workload run streams a whole cube at full rate with a read request
+in every free cycle and prints ``FIGURE block_interval_cycles`` (the span of
+accepted beats divided by the blocks, 8.0 when sustained), which also gives the
+activity for the power analysis. Runs with sample traffic print
+``FIGURE write_latency_cycles`` (the largest D, found at the ports through the
+read-after-write rule), and runs without sample traffic print
+``FIGURE read_latency_cycles`` (the largest request-to-response latency). The
+final netlist runs a park and wake in which every instance on VDD_CUBE is forced
+unknown while the supply is off, every clamp must hold its value, and a frame
+compressed after the wake must match the reference model bit for bit.
