@@ -66,8 +66,11 @@
       "+test=park",
       "+test=malformed",
       "+test=config",
-      "+test=axi"
-    ]
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rcw_model.py",

@@ -491,8 +491,10 @@ T = 6 they reach 0x024.
 
 Bits not listed read 0 and ignore writes. A write to a counter clears it,
 whatever its data and strobes. Writes to STATUS are ignored and answered OKAY.
-Any other address, including STEP_COUNT_i for i >= T, reads 0, ignores writes
-and is answered SLVERR (2'b10). Every other response is OKAY (2'b00).
+Registers are decoded on address bits 11:2, so bits 1:0 are ignored and a byte
+address inside a register (0x006, say) reaches that register. Any other address,
+including STEP_COUNT_i for i >= T, reads 0, ignores writes and is answered
+SLVERR (2'b10). Every other response is OKAY (2'b00).
 
 Each counter counts the events of one class, which the core raises as follows.
 A dropped beat and a discarded block raise their event at the edge that
