@@ -1,6 +1,5 @@
 #!/bin/sh
-# Gate-level simulation in Poppy with the kit's cell and SRAM models, four states, no timing.
-# Usage: tools/netsim.sh FILE_LIST TOP [SEED]. The run's exit status is Poppy's.
+# Four-state gate-level run in Poppy with the kit's cell and SRAM models: netsim.sh FILE_LIST TOP [SEED]
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 exec poppy sim -nospecify +define+FUNCTIONAL --threads "${THREADS:-4}" --seed "${3:-1}" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
