@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of every chain of a gyantse_rcw netlist."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from gate_netlist import Drivers, Library, Netlist, simulate
+
+ROOT = Path(__file__).resolve().parent.parent
+CHAINS = 16
+CHAIN_CLOCK = ["axi_clk"] + ["clk"] * (CHAINS - 1)
+
+BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb)_\d+$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
+CLAMP = re.compile(r"sg13g2_(and2|or2)_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_(slgcp|lgcp)_\d+$")
+
+
+def trace_back(netlist, drivers, net, through):
+    """Follow a net back through buffers, inverters and the given cells to its source."""
+    inverted = False
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        kind, name, pin = drivers.driver.get(net, (None, None, None))
+        if kind == "assign":
+            net = name
+            continue
+        if kind != "cell":
+            return kind, name, inverted
+        cell, pins = netlist.instances[name]
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            inverted ^= bool(INVERTER.match(cell))
+            net = pins["A"][0]
+        elif through.get(cell):
+            net = pins[through[cell]][0]
+        else:
+            return "cell", name, inverted ^ (pin == "Q_N")
+    raise ValueError(f"scan: {net} is on a loop of buffers")
+
+
+def trace_chains(netlist, library):
+    drivers = Drivers(netlist, library)
+    flops = sorted(name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins)
+    gates = {cell: "CLK" for cell, _ in netlist.instances.values() if CLOCK_GATE.match(cell)}
+
+    # Successor of every scan source
+    following = {}
+    for flop in flops:
+        kind, source, inverted = trace_back(netlist, drivers, netlist.instances[flop][1]["SCD"][0], {})
+        if kind == "cell" and "SCD" not in netlist.instances[source][1]:
+            continue
+        following.setdefault(source, []).append((flop, inverted))
+
+    # scan_out passes a clamp on PD_CUBE chains, whose data input is A
+    clamps = {cell: "A" for cell, _ in netlist.instances.values() if CLAMP.match(cell)}
+
+    chains = []
+    errors = []
+    chained = set()
+    for chain in range(CHAINS):
+        members = []
+        inverted = False
+        source = f"scan_in[{chain}]"
+        while source in following:
+            if len(following[source]) > 1:
+                errors.append(f"chain {chain}: {source} feeds {len(following[source])} flops")
+                break
+            flop, step_inverted = following[source][0]
+            if flop in chained:
+                errors.append(f"chain {chain}: {flop} is reached twice")
+                break
+            members.append(flop)
+            chained.add(flop)
+            inverted ^= step_inverted
+            source = flop
+
+        kind, last, out_inverted = trace_back(netlist, drivers, f"scan_out[{chain}]", clamps)
+        if not members or kind != "cell" or last != members[-1]:
+            errors.append(f"chain {chain}: scan_out[{chain}] comes from {last}, not from the chain's last flop")
+
+        clocks = set()
+        for flop in members:
+            clock_kind, clock, _ = trace_back(netlist, drivers, netlist.instances[flop][1]["CLK"][0], gates)
+            clocks.add(clock if clock_kind == "port" else f"{clock_kind} {clock}")
+        if clocks != {CHAIN_CLOCK[chain]}:
+            errors.append(f"chain {chain}: clocked by {sorted(clocks)}, expected {CHAIN_CLOCK[chain]}")
+        chains.append((members, inverted ^ out_inverted))
+
+    unchained = [flop for flop in flops if flop not in chained]
+    if unchained:
+        errors.append(f"{len(unchained)} scan flops are on no chain (first {unchained[0]})")
+    return chains, errors
+
+
+def write_chains(path, chains):
+    lengths = ", ".join(str(len(members)) for members, _ in chains)
+    inverts = ", ".join(str(int(inverted)) for _, inverted in chains)
+    path.write_text(
+        "// Written by tests/scan_shift.py from the netlist's SCD connections\n"
+        f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{lengths}}};\n"
+        f"localparam bit CHAIN_INVERTED [{CHAINS}] = '{{{inverts}}};\n"
+    )
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "netsim" / "scan")
+    parser.add_argument("--seed", default="1")
+    args = parser.parse_args()
+
+    args.work.mkdir(parents=True, exist_ok=True)
+    netlist = Netlist(args.netlist)
+    chains, errors = trace_chains(netlist, Library())
+    for chain, (members, inverted) in enumerate(chains):
+        print(f"chain {chain}: {len(members)} flops{', inverting' if inverted else ''}")
+    for error in errors:
+        print(f"ERROR {error}")
+    if errors:
+        print("FAIL scan_shift: chains could not be traced")
+        return 1
+
+    write_chains(args.work / "scan_chains.svh", chains)
+    status, text = simulate(args.work, [args.netlist, ROOT / "tests" / "scan_shift_tb.sv"], "scan_shift_tb", args.seed)
+    print("\n".join(line for line in text.splitlines() if re.match(r"(ERROR|MISMATCH|CHAIN|SHIFT)", line)))
+    if status != 0 or "SHIFT PASS" not in text:
+        print(f"FAIL scan_shift: simulation exit {status}, see {args.work / 'sim.log'}")
+        return 1
+    print(f"PASS scan_shift: {CHAINS} chains, {sum(len(members) for members, _ in chains)} flops")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL scan_shift: {error}")
+        sys.exit(1)
