@@ -66,6 +66,51 @@ proc reaches_always_on {inst} {
   return 0
 }
 
+proc cell_domain {inst} {
+  set domain [owner_domain $inst]
+  if {$domain eq "unowned"} {
+    set domain [expr {[reaches_always_on $inst] ? "PD_AO" : "PD_CUBE"}]
+  }
+  return $domain
+}
+
+# An antenna diode ties its net to the supply of its row, so it sits in the
+# domain of the net's driver. A diode to VDD_CUBE on an always-on net would
+# pull that net down while PD_CUBE is off.
+proc antenna_domain {inst} {
+  set net [[$inst getFirstInput] getNet]
+  if {$net eq "NULL"} {
+    return PD_CUBE
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [cell_domain [$iterm getInst]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] getType] ne "CORE_ANTENNACELL" && ![is_clamp_data_input $iterm] \
+        && [cell_domain $load] eq "PD_AO"} {
+      return PD_AO
+    }
+  }
+  return PD_CUBE
+}
+
+# Fill cells take the domain of the row they stand in
+proc place_domain {inst} {
+  lassign [$inst getLocation] x y
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [$region getName]
+      }
+    }
+  }
+  return PD_CUBE
+}
+
 # Puts every standard cell into its domain's group and ties its supply pins to
 # that domain's nets. Run after each step that adds cells and before each legalization.
 proc assign_domains {} {
@@ -80,9 +125,16 @@ proc assign_domains {} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set domain [owner_domain $inst]
-    if {$domain eq "unowned"} {
-      set domain [expr {[reaches_always_on $inst] ? "PD_AO" : "PD_CUBE"}]
+    switch [[$inst getMaster] getType] {
+      CORE_ANTENNACELL {
+        set domain [antenna_domain $inst]
+      }
+      CORE_SPACER {
+        set domain [place_domain $inst]
+      }
+      default {
+        set domain [cell_domain $inst]
+      }
     }
     set group [$block findGroup $domain]
     set old [$inst getGroup]
@@ -109,6 +161,44 @@ proc assign_domains {} {
   set ao [llength [[$block findGroup PD_AO] getInsts]]
   set cube [llength [[$block findGroup PD_CUBE] getInsts]]
   puts "Domains: $ao cells in PD_AO, $cube in PD_CUBE, $moved moved"
+}
+
+# The repair and clock tree steps find no room in rows that lie in a region, so
+# the regions come off while they run. restore_regions puts them back, with
+# their groups filled by assign_domains, before the next legalization.
+proc lift_regions {} {
+  global lifted_regions
+  set block [ord::get_db_block]
+  set lifted_regions {}
+  foreach region [$block getRegions] {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend lifted_regions [list [$region getName] [$region getRegionType] $boxes]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
+proc restore_regions {} {
+  global lifted_regions
+  set block [ord::get_db_block]
+  foreach entry $lifted_regions {
+    lassign $entry name type boxes
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    odb::dbGroup_create $region $name
+  }
+  assign_domains
 }
 
 # Regions, groups and supply nets, made once at the floorplan

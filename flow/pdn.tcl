@@ -64,7 +64,7 @@ add_strap VDD_AO [expr {[$core yMax] - $corridor_offset}]
 set strap_pitch [expr {round(40.0 * $dbu)}]
 set band_bottom [expr {[$core yMin] + $corridor + $strap_pitch / 2}]
 set band_top [expr {[$core yMax] - $corridor - $strap_pitch / 4}]
-for {set y $band_bottom} {$y < $band_top} {incr y $strap_pitch} {
+for {set y $band_bottom} {$y + $strap_pitch / 2 < $band_top} {incr y $strap_pitch} {
   add_strap VDD_CUBE $y
   add_strap VSS [expr {$y + $strap_pitch / 2}]
 }

@@ -52,3 +52,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clamps on PD_CUBE scan outputs are added by the layout flow"
+
+# The banks' Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip that reads as no
+# load at all. The SDC holds those pins to 0.064 pF, the end of the pins' own delay tables.
+[[timing.macro_pin]]
+name = ["u_cube.u_banks.u_bank_*.u_macro/A_DOUT*"]
+reason = "Liberty limit of 6.4e-14 pF on the banks' read data outputs, below any wire; held to the SDC's 0.064 pF, the range of the pins' delay tables"

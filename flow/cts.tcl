@@ -1,0 +1,79 @@
+# Clock trees for core_clk and axi_clk, then setup and hold repair on the propagated clocks
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+
+# Slow corner for setup, fast for hold, both for both
+define_corners slow fast
+read_db $::env(RESULTS_DIR)/3_resize.odb
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+source $flow_dir/domains.tcl
+set_thread_count $::env(NUM_CORES)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Trees
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+estimate_parasitics -placement
+lift_regions
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none
+report_clock_skew
+
+# Tree balance
+# core_clk and axi_clk are timed together, and the axi_clk tree in the west
+# region comes out over a nanosecond shorter than the core_clk tree. Buffers at
+# the axi_clk port delay it to the core_clk tree's mean latency, which gives the
+# event counters their setup time back and keeps AO to PD_CUBE paths off hold repair.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_latency [mean_clock_arrival core_clk slow]
+set port [[ord::get_db_block] findBTerm axi_clk]
+set location [list [expr {([[$port getBBox] xMax] + 5000) / 1000.0}] [expr {[[$port getBBox] yMin] / 1000.0}]]
+while {$core_latency - [mean_clock_arrival axi_clk slow] > 0.1} {
+  insert_buffer -net axi_clk -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay
+  estimate_parasitics -placement
+}
+puts "Tree balance: core_clk [format %.3f $core_latency] ns, axi_clk [format %.3f [mean_clock_arrival axi_clk slow]] ns"
+
+# Clock buffers join their domain before legalization
+restore_regions
+detailed_placement
+
+# Port budgets now count from the mean arrival of each tree
+read_sdc $::env(SDC_FILE)
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# Setup, then hold with margin for the banks' inputs
+lift_regions
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+restore_regions
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  > $::env(REPORTS_DIR)/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  > $::env(REPORTS_DIR)/4_cts_hold.rpt
+report_check_types -max_slew -max_fanout -violators > $::env(REPORTS_DIR)/4_cts_electrical.rpt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def

@@ -1,0 +1,94 @@
+# Global route, antenna repair, detailed route and fill
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+
+define_corners slow fast
+read_db $::env(RESULTS_DIR)/4_cts.odb
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+source $flow_dir/domains.tcl
+set_thread_count $::env(NUM_CORES)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Layers
+# Signals and clocks stay on Metal2 to Metal5, pins on Metal1. Metal2 and
+# Metal3 lose most capacity to pin access and the rails' vias.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Global route
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# Repair on the global routes, then route again around the moved cells
+# Legalizing the new cells into their regions costs some of the hold margin,
+# so a second round wins it back on the new routes.
+for {set round 1} {$round <= 2} {incr round} {
+  lift_regions
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.1
+  restore_regions
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# Antennas
+# Diodes join the domain of the net they guard, then the routes are made again
+# around their places.
+lift_regions
+repair_antennas sg13g2_antennanp -ratio_margin 30
+restore_regions
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/5_antenna_global.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+write_db $::env(RESULTS_DIR)/5_global.odb
+
+# Detailed route
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# Fill: plain fill cells only, since the kit's decap cells break M1.b
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+assign_domains
+check_placement -verbose
+
+# Saved ahead of extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v
+
+# Routed timing
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  > $::env(REPORTS_DIR)/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  > $::env(REPORTS_DIR)/5_route_hold.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/5_antenna.rpt
+report_design_area
