@@ -54,9 +54,39 @@ $(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/domains.tcl $(SDC)
 $(PNR)/3_resize.def: $(PNR)/resize.sha
 	$(PNR_ENV) laypnr -exit flow/resize.tcl > $(PNR)/resize.log 2>&1 || (tail -20 $(PNR)/resize.log; exit 1)
 
+$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/domains.tcl $(SDC)
+	$(stamp)
+
+$(PNR)/4_cts.def: $(PNR)/cts.sha
+	$(PNR_ENV) laypnr -exit flow/cts.tcl > $(PNR)/cts.log 2>&1 || (tail -20 $(PNR)/cts.log; exit 1)
+
+$(PNR)/route.sha: $(PNR)/4_cts.def flow/route.tcl flow/domains.tcl $(SDC)
+	$(stamp)
+
+$(PNR)/final.def: $(PNR)/route.sha
+	$(PNR_ENV) laypnr -exit flow/route.tcl > $(PNR)/route.log 2>&1 || (tail -20 $(PNR)/route.log; exit 1)
+
+# GDS: the routed DEF with the kit's cell and bank layouts, by KLayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+$(PNR)/gds.sha: $(PNR)/final.def flow/gds.py
+	$(stamp)
+
+$(PNR)/final.gds: $(PNR)/gds.sha
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(PNR)/final.def \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_' --out $@ > $(PNR)/gds.log 2>&1 || (tail -20 $(PNR)/gds.log; exit 1)
+
 floorplan: $(PNR)/2_floorplan.odb
 place: $(PNR)/place.def
 resize: $(PNR)/3_resize.def
+cts: $(PNR)/4_cts.def
+route: $(PNR)/final.def
+final: $(PNR)/final.gds
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
