@@ -58,3 +58,12 @@ reason = "scan flops, chains and the clamps on PD_CUBE scan outputs are added by
 [[timing.macro_pin]]
 name = ["u_cube.u_banks.u_bank_*.u_macro/A_DOUT*"]
 reason = "Liberty limit of 6.4e-14 pF on the banks' read data outputs, below any wire; held to the SDC's 0.064 pF, the range of the pins' delay tables"
+
+# IR drop: each net enters through its five TopMetal2 taps, which flow/pdn.tcl places and prints.
+# The workload run (full-rate writes with a read in every free cycle) is the peak.
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD_CUBE = [["TopMetal2", 511.30, 442.68], ["TopMetal2", 1513.73, 442.68], ["TopMetal2", 2516.16, 442.68], ["TopMetal2", 3518.59, 442.68], ["TopMetal2", 4521.02, 442.68]]
+sources.VSS = [["TopMetal2", 511.30, 462.68], ["TopMetal2", 1513.73, 462.68], ["TopMetal2", 2516.16, 462.68], ["TopMetal2", 3518.59, 462.68], ["TopMetal2", 4521.02, 462.68]]
+sources.VDD_AO = [["TopMetal2", 511.30, 19.34], ["TopMetal2", 1513.73, 19.34], ["TopMetal2", 2516.16, 19.34], ["TopMetal2", 3518.59, 19.34], ["TopMetal2", 4521.02, 19.34]]
