@@ -98,3 +98,12 @@ eqcheck: $(PNR)/place.def
 	$(PYTHON) flow/strip_scan_outputs.py $(PNR)/3_place.v $(EQ_DIR)/in/net.v
 	sed -e "s|@LIB@|$(PLATFORM_DIR)/lib|g" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# Cells per unit, each synthesized alone, at TRUNC_STEPS = 2, 4 and 6
+unit-counts:
+	for steps in 2 4 6; do \
+		mkdir -p $(BUILD)/units/t$$steps; \
+		sed 's/parameter int TRUNC_STEPS = 4;/parameter int TRUNC_STEPS = '$$steps';/' rtl/rcw_pkg.sv > $(BUILD)/units/t$$steps/rcw_pkg.sv; \
+		PLATFORM_DIR=$(PLATFORM_DIR) tools/unit_counts.sh $(BUILD)/units/t$$steps $(THREADS) $(BUILD)/units/t$$steps/rcw_pkg.sv \
+			| sed "s/^/T=$$steps /" || exit 1; \
+	done
