@@ -33,18 +33,52 @@ sdc = ["constraints/gyantse_rcw.sdc"]
 name = "shift"
 sdc = ["constraints/gyantse_rcw.sdc"]
 
-# Resets enter through two-flop synchronizers in func; in shift they come straight from the ports
+# Resets enter through two-flop synchronizers in func; in shift they come straight from the
+# ports, which the tester holds static while shifting
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized on assertion and release in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan_mode takes each reset straight from its port, which the tester holds static while shifting"
+
+# The AXI4-Lite port carries the full bus; the registers use fewer bits
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]",
+  "s_axi_wdata[4]",
+  "s_axi_wdata[5]",
+  "s_axi_wdata[6]",
+  "s_axi_wdata[7]",
+  "s_axi_wdata[11]",
+  "s_axi_wdata[12]",
+  "s_axi_wdata[13]",
+  "s_axi_wdata[14]",
+  "s_axi_wdata[15]",
+  "s_axi_wdata[16]",
+  "s_axi_wdata[17]",
+  "s_axi_wdata[18]",
+  "s_axi_wdata[19]",
+  "s_axi_wdata[20]",
+  "s_axi_wdata[21]",
+  "s_axi_wdata[22]",
+  "s_axi_wdata[23]",
+  "s_axi_wdata[24]",
+  "s_axi_wdata[25]",
+  "s_axi_wdata[26]",
+  "s_axi_wdata[27]",
+  "s_axi_wdata[28]",
+  "s_axi_wdata[29]",
+  "s_axi_wdata[30]",
+  "s_axi_wdata[31]",
+]
+reason = "registers are word-aligned (address bits 1:0 unused), CONFIG uses data bits 3:0 and 10:8 with strobes 0 and 1, and the counters clear on any write"
 
 # Scan chains and their clamps are stitched after global placement
 [[inserted]]
