@@ -2,8 +2,13 @@
 Design review
 =============
 
-Each row is a finding that the review of the plan, or the second review of the
-changed architecture (S1 to S3), showed with a concrete case.
+Each row from R1 to S3 is a finding that the review of the plan, or the second
+review of the changed architecture (S1 to S3), showed with a concrete case. The
+last row (D1) records a departure from the statement of work made in the RTL,
+which has no failing case. The last column names the testbench runs (listed in
+``tb/runs.txt``), the reference model's test classes in
+``model/test_model.py``, the gate-level checks in ``tests/`` (``make netsim``),
+the floorplan check and the sign-off command's checks that cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +28,10 @@ changed architecture (S1 to S3), showed with a concrete case.
      - PD_AO is one connected region, with three-row corridors along the north
        and south core edges. Inserted cells take their domain from what they
        drive, before every legalization.
-     - ``flow/check_floorplan.py``, and the park run on the final netlist with
-       every VDD_CUBE instance forced unknown
+     - ``flow/check_floorplan.py`` (domain of every cell by what it drives),
+       ``tests/power_cycle.py`` (power-down and wake of the final netlist with
+       every instance on VDD_CUBE, taken from the DEF, forced unknown), park
+       run
    * - R2
      - With KEEP_BASE 8, KEEP_STEP 2 and T = 4, a block of uniform noise in
        -16 to 15 fitted no step at r = 0 and was coded with r = 2, where raw
@@ -32,7 +39,8 @@ changed architecture (S1 to S3), showed with a concrete case.
      - high
      - Raw competes as a truncation with r_raw = max(0, E - 4), and rate
        control takes the smallest shift.
-     - ``model/test_model.py`` (ReviewBlocksTest, SweepTest), config run
+     - ReviewBlocksTest and SweepTest (no chosen shift above r_raw), config
+       run
    * - R3
      - A request held valid across a park, or across an AXI reset, was
        accepted up to five times behind closed clamps, so every later
@@ -40,7 +48,7 @@ changed architecture (S1 to S3), showed with a concrete case.
      - high
      - A port enable from the power controller gates acceptance. It is low
        while parked and in reset, falls first on park and rises last on wake.
-     - park run, resets run
+     - park run, resets run (one response per accepted request), random run
    * - R4
      - A read accepted just before the ready fell left the queue a cycle
        later, so the drain saw an empty queue while the response was still
@@ -57,7 +65,7 @@ changed architecture (S1 to S3), showed with a concrete case.
      - A beat 0 always starts a new block and discards a partial one. Any
        other beat that does not continue the block is dropped. Both are
        counted.
-     - malformed run
+     - malformed run, random run
    * - R6
      - The header held the step index, so after a CONFIG write the blocks in
        flight decoded with another shift, and KEEP_BASE 15 gave a 33-bit code
@@ -66,8 +74,9 @@ changed architecture (S1 to S3), showed with a concrete case.
      - The header holds E, r, the raw flag and k. The configuration is
        sampled at a block's first beat and travels with it, and KEEP_BASE and
        KEEP_STEP saturate to 1 to 14 and 1 to 4.
-     - config run (T = 2 and 6, configuration extremes, a CONFIG write in
-       mid-cube), ``model/test_model.py`` (SweepTest)
+     - config run (configuration extremes, a CONFIG write in mid-cube, every
+       frame decoded from its header), the same runs at T = 2 and 6
+       (``make bench-steps``), ConfigTest, FrameLayoutTest, SweepTest
    * - R7
      - Events sent as two-cycle pulses merged when they came in consecutive
        cycles, so seven dropped beats in a row counted as 4.
@@ -84,7 +93,8 @@ changed architecture (S1 to S3), showed with a concrete case.
        specification gives the outcome by acceptance edge and queue
        occupancy.
      - reads run (one address read every cycle from W - 3 to W + 1, with an
-       empty and a one-deep queue)
+       empty and a one-deep queue), workload run (reads around each block's
+       write edge)
    * - R9
      - The cell limit of 62,000 lets synthesis reach 93,000 cells under the
        size check.
@@ -92,21 +102,24 @@ changed architecture (S1 to S3), showed with a concrete case.
      - No change. The count is an estimate that synthesis settings alone move by
        half, and the outline, fixed at RTL freeze at 50% utilization, holds
        the cell area.
-     - cell count per unit of the first synthesis, in the run records
+     - ``make unit-counts`` (21,091 cells at T = 4), the first synthesis
+       (21,520 cells), the sign-off command's size check, 30,898 cells placed
+       in signoff-1
    * - R10
      - With two alignment slots, more than 4 stages added before the encoder
        would have encoded another block's samples.
      - low
      - Three slots, and an assertion that no slot is rewritten before its
        eighth encoder read.
-     - the assertion, in every bench run
+     - the assertion ``slot_reuse`` in ``rcw_align``, in every bench run
    * - R11
      - A combinational drop of the readies from ``pwr_down_req`` had
        -0.72 ns of slack, and any AXI input-to-output path -0.18 ns.
      - low
      - The readies follow a power controller register, and every output
        comes from a register.
-     - sign-off timing report, func and shift (no input-to-output path)
+     - the sign-off command's slack and constrained checks in func and shift
+       (no input-to-output path)
    * - S1
      - An asynchronous core reset asserted during a write changed the bank
        pins and the event increments between clock edges, which could corrupt
@@ -114,8 +127,12 @@ changed architecture (S1 to S3), showed with a concrete case.
      - high
      - Both resets are synchronized on assertion as well as release and act
        as synchronous resets.
-     - resets run (core reset alone in mid-traffic, every frame and counter
-       checked after it, an access in the first cycle after)
+     - the sign-off command's crossings check, whose reset scheme finds that
+       the raw reset ports reach only synchronizer chains and so covers the
+       fix structurally (its reset entry passed in signoff-1), resets run
+       (core reset alone in mid-traffic, every frame and counter checked after
+       it, an access in the first cycle after, and a check that each reset
+       passes its synchronizer before it acts), ``tests/reset_x.py``
    * - S2
      - A transfer accepted in the core cycle after the port enable fell was
        not seen by the drain, and its block or response was cut off by
@@ -123,7 +140,7 @@ changed architecture (S1 to S3), showed with a concrete case.
      - high
      - Every handshake is honoured. The controller waits two axi_clk cycles
        after dropping the enable before it looks at the idle status.
-     - park run (valid held on both ports as the enable falls)
+     - park run (valid held on both ports as the enable falls), random run
    * - S3
      - After an AXI reset ``pwr_down_ack`` was high while the core was waking,
        and a manager that raised ``pwr_down_req`` on that stale ack could have
@@ -132,3 +149,15 @@ changed architecture (S1 to S3), showed with a concrete case.
      - A request while the ack is high returns the controller to parked, and
        the ack falls one cycle before isolation is released.
      - resets run (AXI reset, then a park request during the wake), park run
+       (park requests 1 to 9 axi_clk cycles into a wake)
+   * - D1
+     - The statement of work asks for eight exponential-Golomb parameters, and
+       the search covers five (k = 0 to 4). No case fails.
+     - none
+     - A code of order k is at least k + 1 bits, so the 32 codes of order 5 or
+       more take at least 192 bits and never fit the 180-bit budget. Searching
+       them would add cells that cannot change a decision. The header keeps
+       3 bits for k.
+     - every frame that the bench compares with the reference model, which
+       searches all eight orders (workload, config and random runs, and
+       ``make bench-steps``)

@@ -46,7 +46,7 @@ outputs, while isolation is on.
      - in
      - core_clk
      - north
-     - synchronized, no budget
+     - asynchronous, one period to its synchronizer
      - 
    * - ``rfft_valid``
      - 1
@@ -137,7 +137,7 @@ outputs, while isolation is on.
      - in
      - axi_clk
      - west
-     - synchronized, no budget
+     - asynchronous, one period to its synchronizer
      - 
    * - ``s_axi_awvalid``
      - 1
@@ -291,21 +291,24 @@ outputs, while isolation is on.
      - in
      - chain 0 axi_clk, 1 to 15 core_clk
      - west
-     - 16 ns in shift (40% of 40 ns)
+     - 16 ns in shift (40% of 40 ns), 40% of the period in func
      - 
    * - ``scan_out``
      - 16
      - out
      - chain 0 axi_clk, 1 to 15 core_clk
      - west
-     - 16 ns in shift (40% of 40 ns)
-     - 0
+     - 16 ns in shift (40% of 40 ns), 40% of the period in func
+     - 0 for chains 1 to 15
 
 That is 83 pins on the north edge, 206 on the south edge, 144 on the west edge
-and none on the east edge. Every output comes from a register, through a clamp
-for PD_CUBE outputs and an output buffer, and no input reaches an output
-without a register in between. ``scan_out`` is 0 in functional operation. In
-shift each ``scan_out`` follows the last flop of its chain.
+and none on the east edge, and the three supplies enter through five TopMetal2
+taps each (see the integration notes). Every output comes from a register,
+through a clamp for PD_CUBE outputs and an output buffer, and no input reaches
+an output without a register in between. In the RTL ``scan_out`` is tied low.
+In the layout each ``scan_out`` follows the last flop of its chain in every
+mode, so it toggles in functional operation and must be ignored there.
+``scan_out[15:1]`` pass clamps and read 0 while isolation is on.
 
 Sample stream
 =============
@@ -380,12 +383,14 @@ The slave has 12-bit byte addresses and 32-bit data, and ignores address bits
 1:0. A write is taken only with its address and data together. The slave
 raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, in the
 cycle after it sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both high with no
-write response waiting. The register is written at the edge that completes the
-handshake, and ``s_axi_bvalid`` is high from that edge until ``s_axi_bready``
-is seen. Reads work alike. ``s_axi_arready`` is high for one cycle in the
-cycle after ``s_axi_arvalid`` is seen with no read response waiting, and
-``s_axi_rdata`` holds the register's value from before the handshake edge. One
-write and one read can be in progress at a time, independently.
+write response waiting, or with the waiting one taken in that cycle. The
+register is written at the edge that completes the handshake, and
+``s_axi_bvalid`` is high from that edge until ``s_axi_bready`` is seen. Reads
+work alike. ``s_axi_arready`` is high for one cycle in the cycle after
+``s_axi_arvalid`` is seen with no read response waiting (or one taken in that
+cycle), and ``s_axi_rdata`` holds the register's value from before the
+handshake edge. One write and one read can be in progress at a time,
+independently.
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +496,11 @@ T = 6 they reach 0x024.
 
 Bits not listed read 0 and ignore writes. A write to a counter clears it,
 whatever its data and strobes. Writes to STATUS are ignored and answered OKAY.
-Registers are decoded on address bits 11:2, so bits 1:0 are ignored and a byte
-address inside a register (0x006, say) reaches that register. Any other address,
-including STEP_COUNT_i for i >= T, reads 0, ignores writes and is answered
-SLVERR (2'b10). Every other response is OKAY (2'b00).
+Registers are decoded on the word address, bits 11:2. Bits 1:0 are not
+decoded, so a byte address inside a register (0x001 or 0x006, say) reaches that
+register and is answered OKAY. A word that the table does not list, including
+STEP_COUNT_i for i >= T (0x020 and 0x024 with T = 4), reads 0, ignores writes
+and is answered SLVERR (2'b10). Every other response is OKAY (2'b00).
 
 Each counter counts the events of one class, which the core raises as follows.
 A dropped beat and a discarded block raise their event at the edge that
@@ -648,13 +654,15 @@ Resets
 Each reset port is sampled by a two-flop synchronizer in its own domain on
 assertion and on release, and every register uses the result as a synchronous
 reset. Let t be the first edge of the domain's clock at which the port is
-sampled low. The domain's readies are low from edge t + 2, one edge before the
-domain takes its reset values at edge t + 3, so no port accepts a transfer at
-an edge at which the logic behind it is in reset. Work still in flight at edge
-t + 3 is lost. Let s be the first edge at which the port is sampled high again.
-Edge s + 2 is the last edge in reset, and a transfer held valid from the first
-cycle after it is accepted at edge s + 3 or s + 4, given the port enable. In
-scan_mode both resets come straight from their ports.
+sampled low. The domain's readies are loaded low at edge t + 2, one edge
+before the domain takes its reset values at edge t + 3, so no port accepts a
+transfer at an edge at which the logic behind it is in reset. Work still in
+flight at edge t + 3 is lost. Let s be the first edge at which the port is
+sampled high again. Edge s + 2 is the last edge in reset, and a transfer held
+valid from the first cycle after it is accepted at edge s + 4, given the port
+enable. In scan_mode both resets come straight from their ports. The clock
+must run while a reset is asserted, because every register takes its reset at
+a clock edge.
 
 .. list-table::
    :header-rows: 1

@@ -120,6 +120,15 @@ granularity of rate control, but never the throughput. Every block raises one
 event, "step i*" when it is coded and "raw" otherwise, which the step and raw
 counters count.
 
+The hardware searches the orders k = 0 to 4 only (``SEARCH_ORDERS`` = 5 in
+``rcw_pkg``, which is 180 / 32 rounded down). A code of order k is at least
+k + 1 bits long, so the 32 codes of a block at order 5 or more take at least
+32 x 6 = 192 bits and never fit the 180-bit budget. Such an order can never be
+chosen, and searching it would add cells that cannot change a decision. The
+result is therefore the same as a search over all eight orders, which the
+reference model does. The header keeps 3 bits for k, so the frame format is
+unchanged.
+
 Frame format
 ------------
 
@@ -297,7 +306,9 @@ raw format would shift by r_raw = 7. The length sums are:
      - 256
      - yes
 
-Step 0 misses the 180-bit budget by 50 bits. Step 1 is the first that fits,
+The columns k = 5 to 7 can never be below 192, and the hardware does not
+compute them. Step 0 misses the 180-bit budget by 50 bits. Step 1 is the first
+that fits,
 and its shift of 3 is below r_raw, so the block is coded at step 1 with r = 3.
 The smallest sum of step 1 is 166 at k = 2. The header is E = 11, r = 3,
 raw = 0, k = 2, which is 1011 0011 0 010 (0xB32) in bits 191 to 180. The
@@ -413,63 +424,92 @@ register in the always-on domain. No event is lost or counted twice.
 Units and pipeline
 ==================
 
+Every unit was estimated before the RTL existed. The table keeps that estimate
+beside the cells of each unit synthesized alone at T = 4
+(``make unit-counts``). The whole design synthesized at once has 21,520 cells,
+5,676 of them registers, and 440,394 um2 of cell area besides the banks (first
+synthesis, ``make synth``). Layout then adds buffers, the clock trees and
+repair cells. In signoff-1, 30,898 cells are placed and routed, with
+595,733 um2 of area, so layout added 9,378 cells against the 2,500 estimated for
+the clock tree and repair.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 48 20
+   :widths: 16 14 42 12 16
 
    * - Unit
      - Module
      - Work
-     - Cells (estimate)
+     - Estimate before RTL
+     - Synthesized alone, T = 4
    * - input staging
      - ``rcw_stage``
-     - valid/ready stream, two 512-bit block buffers, beat rules, running OR for E
+     - valid/ready stream, two 512-bit block buffers, beat rules, running OR
+       for E
      - 3,500
+     - 2,355
    * - block scaling
      - ``rcw_scale``
      - exponent and the shift of every step
      - 600
+     - 273
    * - parameter search
      - ``rcw_search``
-     - len_k for 4 components x T steps x 8 orders per cycle, T x 8 accumulators
+     - code lengths for 4 components x T steps x 5 orders per cycle, T x 5
+       accumulators
      - 7,000
+     - 5,069
    * - rate control
      - ``rcw_rate``
      - smallest sum per step, first fitting step, raw fallback
      - 1,000
+     - 832
    * - alignment buffer
      - ``rcw_align``
      - three block slots that hold the samples until the decision
      - 3,700
+     - 3,091
    * - encoder
      - ``rcw_encode``
      - mapping and code words, 4 per cycle
      - 1,500
+     - 935
    * - packer
      - ``rcw_pack``
      - bit pointer, four lengths, barrel shift into the 192-bit frame
      - 8,000
+     - 4,596
    * - cube banks
      - ``rcw_banks``
      - 12 ``rcw_sram``, write priority, write bus register, group registers
      - 1,500
+     - 1,179
    * - read port
      - ``rcw_read``
      - request queue, 4:1 group select, response register
      - 1,800
+     - 1,037
+   * - event increments
+     - ``rcw_events``
+     - a 0 to 2 increment per event class for every axi_clk edge
+     -
+     - 78
    * - always-on control
      - ``rcw_ao``
      - AXI4-Lite slave ``rcw_axil``, registers ``rcw_regs``, power
        controller ``rcw_power``
      - 2,000
+     - 1,403
    * - clamps
      - ``rcw_iso``
      - one ``rcw_clamp`` per signal leaving VDD_CUBE
      - 250
-   * - clock tree and repair
-     - 
-     - about 900 hold cells on the banks' inputs
-     - 2,500
+     - 243
+   * - sum of the units
+     -
+     -
+     - 30,850
+     - 21,091
 
 The hierarchy is ``gyantse_rcw`` with ``u_ao`` (``rcw_ao``), ``u_iso``
 (``rcw_iso``) and ``u_cube`` (``rcw_cube``), and ``u_cube`` holds every
@@ -479,13 +519,51 @@ ones, the BIST inputs low and A_DLY high), ``rcw_clock_gate`` (sg13g2_slgcp_1,
 test enable from ``scan_en``), ``rcw_sync`` (two flops without reset) and
 ``rcw_clamp`` (sg13g2_and2_1).
 
+Size of the search
+------------------
+
+T is the only parameter that moves the size, and the statement of work asks
+for about 31,000 cells as placed. T was set at the first synthesis to come
+nearest that figure. Only the search, rate control, scaling, the counters and
+their clamps change with T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - Units synthesized alone (``make unit-counts``)
+     - Change against T = 4
+     - Placed and routed
+   * - 2
+     - 17,985
+     - -3,106
+     - about 27,800 (estimate)
+   * - 4
+     - 21,091
+     - 0
+     - 30,898 (signoff-1)
+   * - 6
+     - 24,189
+     - +3,098
+     - about 34,000 (estimate)
+
+The estimates for T = 2 and 6 add the same change to the placed count of
+T = 4, which assumes that layout adds the same cells at every T. At T = 4 the
+placed count is within 0.4% of 31,000, and either neighbor would be about 3,000
+cells away, so T = 4.
+
+The search does not add code lengths directly. For a component u and order k
+the length is 2 * floor(log2((u >> k) + 1)) + k + 1, so over a block
+S(i, k) = 32 + 2 * (sum of floor(log2((u >> k) + 1)) + 16k). The search
+accumulates the half cost (S(i, k) - 32) / 2 in 10 bits, and rate control
+compares it with (180 - 32) / 2 = 74.
+
 Cycle budget
 ------------
 
 Edge 0 is the core_clk edge that accepts a block's last beat (L). The table
-gives the edge at which each result is registered. The rows marked fixed are
-interfaces between units and do not move. The others are the plan for the units
-inside, which may place them differently as long as the fixed rows hold.
+gives the edge at which each result is registered in the RTL. The rows marked
+fixed are the interfaces between units, which the testbench sees through W.
 
 .. list-table::
    :header-rows: 1
@@ -499,23 +577,29 @@ inside, which may place them differently as long as the fixed rows hold.
        configuration sampled with beat 0
      - fixed
    * - 1
-     - E registered, shifts r_i formed
+     - E and the shifts r_i registered in ``rcw_scale``
      - fixed
    * - 1 to 8
-     - search reads four components a cycle from staging and copies them into
-       the alignment buffer, which frees the staging buffer for the block after
-       next
-     - plan
-   * - 11
-     - all T x 8 sums S(i, k) complete
-     - plan
+     - search registers beat j from staging at edge 1 + j, which frees the
+       staging buffer for the block after next
+     - internal
+   * - 2 to 9
+     - alignment buffer stores beat j at edge 2 + j
+     - internal
+   * - 12
+     - all T x 5 half costs complete
+     - internal
    * - 13
-     - decision (E, r, raw, k) registered
-     - plan
+     - decision (E, r, raw, k) registered by the alignment buffer with beat 0,
+       and the block's step or raw event registered
+     - fixed
    * - 13 to 20
      - alignment buffer presents beat j to the encoder at edge 13 + j, with the
        decision and the frame address
      - fixed
+   * - 14 to 21
+     - encoder registers the code words and lengths of beat j at edge 14 + j
+     - internal
    * - 24
      - packer's frame register loaded (one-cycle ``frame_valid``)
      - fixed
@@ -529,12 +613,18 @@ inside, which may place them differently as long as the fixed rows hold.
      - latency limit
      - limit
 
-The write latency D is therefore 26 cycles, 6 below the limit, and W = L + 26
-for every block. The alignment buffer has three slots, so a slot is rewritten
-24 cycles after it was filled. The encoder reads beat j at edge 13 + j and the
-slot is next written at edge 25 + j, which leaves room for up to 12 added
-stages before the encoder. An assertion checks that no slot is rewritten before
-its eighth encoder read.
+Rate control is combinational between the half costs at edge 12 and the
+alignment buffer's registers at edge 13. The write latency D is 26 cycles, 6
+below the limit, and W = L + 26 for every block. The testbench measures it at
+the ports (``write_latency_cycles`` = 26 in signoff-1).
+
+The alignment buffer has three slots, so a slot is rewritten 24 cycles after it
+was filled. Slice j of a slot is written at edge 2 + j, read by the encoder at
+edge 13 + j and written again for the block three places later at edge 26 + j.
+The data would stay correct with up to 13 stages added before the encoder.
+The assertion ``slot_reuse`` is stricter. It fires when a slot's first write
+(edge 26) comes before the eighth read of the block that the slot holds
+(edge 20), which leaves room for 5 added stages.
 
 The packer keeps its bit pointer update p' = p + (l0 + l1 + l2 + l3) to one
 cycle, with the sum of the four lengths formed a stage earlier. The move of a
@@ -612,21 +702,26 @@ Clocks, resets and modes
      - 40 ns
 
 The two clocks are synchronous and timed together, and no synchronizer sits
-between them. The clock tree balances both trees against each other, because
-the configuration, port enable, idle status and event increments cross between
-them as ordinary timed paths. Every output and every AXI response comes from a
-register (through its clamp and output buffer), and no path runs
-combinationally from an input to an output.
+between them. The configuration, port enable, idle status and event increments
+cross between them as ordinary timed paths, so the two trees must arrive
+together. The axi_clk tree is much smaller, and the clock tree step delays it
+with buffers at the ``axi_clk`` port until its mean latency is within 0.1 ns of
+the core_clk tree's (1.73 ns against 1.81 ns at the slow corner in the
+signoff-1 database). Every output and every AXI response comes from a register
+(through its clamp and output buffer), and no path runs combinationally from an
+input to an output.
 
 Each reset port passes a ``rcw_sync`` in its own domain on assertion and on
-release, and every register in the design uses it as a synchronous reset. Only
-the first flop of each synchronizer sees the raw port. The core reset request
-is ``rst_n`` low or the power controller's core reset. Because the registers
-that drive the bank pins, the event increments and the status change only at
-clock edges, a reset can never leave a bank with part of a frame or a counter
-with part of an increment. A frame that has reached the write bus register
-before the reset takes effect is written whole, and a later one is not written
-at all.
+release, and one more register delays it by an edge, so that the domain's
+readies are already low at the first edge in reset. Every register in the
+design uses the result as a synchronous reset, and only the first flop of each
+synchronizer sees the raw port. The core reset is ``rst_n`` low or the power
+controller's core reset, which is an axi_clk register and therefore joins
+behind the synchronizer. Because the registers that drive the bank pins, the
+event increments and the status change only at clock edges, a reset can never
+leave a bank with part of a frame or a counter with part of an increment. A
+frame that has reached the write bus register before the reset takes effect is
+written whole, and a later one is not written at all.
 
 .. list-table::
    :header-rows: 1
@@ -705,10 +800,11 @@ raises ``pwr_down_ack``. Only then may VDD_CUBE be removed.
 
 To wake, the manager restores VDD_CUBE and, once it is stable, lowers
 ``pwr_down_req``. The controller holds the core reset for 4 more axi_clk cycles,
-which flushes the core's reset synchronizer (its flops have no reset and power
-up unknown). It releases the reset, waits 4 cycles for the release to pass the
-synchronizer, lowers ``pwr_down_ack``, and one cycle later turns isolation off
-and raises the port enable. The bank contents are lost in every park.
+which fills the core's reset synchronizer from ``rst_n`` (its flops have no
+reset and power up unknown) and resets every core register. It releases the
+reset, waits 4 cycles while the core leaves reset, lowers ``pwr_down_ack``, and
+one cycle later turns isolation off and raises the port enable. The bank
+contents are lost in every park.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +837,8 @@ and raises the port enable. The bank contents are lost in every park.
      - 0
      - 1
      - 4
-     - PARKED at once if req = 1 (the core reset is asserted again), else WAKE_ACK
+     - PARKED at once if req = 1 (the core reset is asserted again), else
+       WAKE_ACK
    * - WAKE_ACK
      - 1
      - 0
@@ -798,76 +895,79 @@ Floorplan
 The outline is long and flat, because the range FFT sits along the north edge
 and the Doppler engine along the south edge. The long axis runs east to west.
 Its width is set by six banks in a row, a center gap and the always-on region
-at the west end, and its height follows from 50% utilization at RTL freeze.
-The figures below take 15 um2 as the average cell area. That is an estimate,
-which the first synthesis replaces, so the height, the area and the aspect
-ratio are estimates until then.
+at the west end, and its height follows from 50% utilization at the first
+synthesis's cell area. The figures below are those of the layout as built for
+signoff-1 (commit 43075a1), and ``flow/floorplan.tcl`` derives them the same
+way. Floorplan coordinates are in um from the core's southwest corner unless
+they are marked as die coordinates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 18 24
+   :widths: 70 30
 
    * - Width, west to east
      - um
-     - Note
-   * - PD_AO west region (about 45,000 um2 of cells at half density, with room
-       for the west port buffers)
-     - 120.00
-     - estimate
-   * - keep-out west of each bank (5 x 5)
+   * - PD_AO west region (``u_ao`` has 23,800 um2 of cells synthesized alone
+       with ``make unit-counts``, about 48,000 um2 at half density, and the
+       region's 80 x 899.64 = 71,971 um2 leave room for the west port buffers)
+     - 80.00
+   * - halo west of every bank but the first east of the gap (5 x 5)
      - 25.00
-     - 
    * - six banks (6 x 784.48)
      - 4,706.88
-     - 
    * - center gap between the two halves
      - 200.00
-     - 
-   * - core width, rounded up to 10,525 sites of 0.48 um
-     - 5,052.00
-     - 
+   * - sum
+     - 5,011.88
+   * - core width, rounded up to 10,442 sites of 0.48 um
+     - 5,012.16
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 18 24
+   :widths: 58 24 18
 
    * - Height and area
      - Value
-     - Note
-   * - macro area (12 x 150,102.4 um2)
+     - Run
+   * - macro area (12 x 784.48 x 191.34 um)
      - 1,801,228.8 um2
-     - 
-   * - cell area (31,000 x 15 um2)
-     - 465,000 um2
-     - estimate
-   * - core area at 50% utilization
-     - 4,532,458 um2
-     - estimate
-   * - core height (4,532,458 / 5,052.00 = 897.2 um, rounded up to an even
-       count of 238 rows of 3.78 um)
+     -
+   * - cell area
+     - 440,394 um2
+     - ``make synth``
+   * - core area at 50% utilization (2 x 2,241,622.8)
+     - 4,483,245.6 um2
+     -
+   * - core height (4,483,245.6 / 5,012.16 = 894.47 um, or 236.6 rows, rounded
+       up to an even count of 238 rows of 3.78 um)
      - 899.64 um
-     - estimate
-   * - utilization
-     - 49.9%
-     - estimate
+     -
+   * - core area (5,012.16 x 899.64)
+     - 4,509,139.6 um2
+     -
+   * - utilization at the first synthesis (2,241,622.8 / 4,509,139.6)
+     - 49.7%
+     - ``make synth``
+   * - utilization placed and routed, 30,898 cells
+       ((595,733 + 1,801,229) / 4,509,139.6)
+     - 53.2%
+     - signoff-1
    * - die (core plus 10.08 um east and west, 11.34 um north and south)
-     - 5,072.16 x 922.32 um
-     - estimate
+     - 5,032.32 x 922.32 um
+     -
    * - die area
-     - 4.68 mm2
-     - estimate
-   * - aspect ratio (die)
-     - 5.5:1
-     - estimate
+     - 4.64 mm2
+     -
+   * - aspect ratio, die (5,032.32 / 922.32) and core (5,012.16 / 899.64)
+     - 5.46:1 and 5.57:1
+     -
 
-The height comes out near 0.9 mm. The aspect ratio is somewhat above the
-intended 5:1, because the always-on region and the 200 um gap add to the width
-while the banks alone fix it. The center gap is wider than the 150 um minimum
-so that the 206 read port pins, the read port's clamps and its output buffers
-fit in it. The two bank rows, their keep-outs and the corridors take 425.36 um
-of the height, which leaves a datapath band of 474.28 um between the rows. The
-datapath cells fill that band to about 18% (estimate), which leaves room for
-the 192-bit buses and their repeaters.
+The aspect ratio is somewhat above the intended 5:1, because the always-on
+region and the 200 um gap add to the width while the banks alone fix it. The
+center gap is wider than the 150 um minimum so that the 206 read port pins, the
+read port's clamps and its output buffers fit in it. Placed utilization is
+3.5 points above the floorplan's, because layout adds 9,378 cells and
+155,339 um2 of area (buffers, clock trees, repair) to the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -878,37 +978,51 @@ the 192-bit buses and their repeaters.
      - Center gap and east half
    * - 888.30 to 899.64
      - north corridor (PD_AO, 3 rows)
-     - north corridor, and the north pocket 2 rows deeper in the gap
+     - north corridor, and in the gap the north pocket (PD_AO) down to 880.74
    * - 691.96 to 883.30
      - group 0 banks (R0)
-     - gap (sample stream input side), group 1 banks (R0)
-   * - 212.68 to 686.96
-     - datapath band (PD_CUBE)
+     - in the gap PD_CUBE rows 684.18 to 876.96, group 1 banks (R0)
+   * - 215.46 to 684.18
+     - datapath band (PD_CUBE, 124 rows)
      - datapath band (PD_CUBE)
    * - 16.34 to 207.68
      - group 2 banks (MX)
-     - gap (south pocket, then the read request input side), group 3 banks (MX)
+     - in the gap PD_CUBE rows 60.48 to 215.46, group 3 banks (MX)
    * - 0 to 11.34
      - south corridor (PD_AO, 3 rows)
-     - south corridor, and the south pocket 12 rows deeper in the gap
+     - south corridor, and in the gap the south pocket (PD_AO) up to 56.70
 
-The gap spans x = 2,488.44 to 2,688.44 um in the core. Every bank keeps 5 um of
-keep-out on each side. The stages run north to south below the north gap
-(staging, search, then the packer). The write bus runs from the packer west and
-east along the band to the banks' pin edges, and the read data returns along
-the same band to the group select and the response register just north of the
-south gap.
+The two bank rows, their halos and the corridors take 425.36 um of the height
+(2 x 11.34 + 2 x 191.34 + 4 x 5), which leaves 474.28 um between the halos
+(212.68 to 686.96). The band's region is cut to whole rows inside that, which
+gives 124 rows (468.72 um) from 215.46 to 684.18. The PD_CUBE rows start at
+x = 82.88, six sites east of the west region, because a vertical domain edge
+would join the two supplies' rails. The band's 4,929.28 x 468.72 um of rows
+(2.31 mm2) would be 26% full even if every placed cell of signoff-1 sat in it,
+which leaves room for the 192-bit buses and their repeaters.
+
+In x, the west region spans 0 to 80.00, the west bank half 85.00 to 2,448.44,
+the center gap 2,448.44 to 2,648.44 and the east bank half 2,648.44 to
+5,011.88. Rows are cut 5 um around every bank. The stages run north to south
+below the north gap (staging, search, then the packer). The write bus runs
+from the packer west and east along the band to the banks' pin edges, and the
+read data returns along the same band to the group select and the response
+register just north of the south gap.
 
 PD_AO is one connected region. The west region runs the full core height, and
 a corridor of three rows (11.34 um) along the north and the south core edge
-joins it to the pocket in each gap. The bank rows sit just inside the
-corridors. The isolation enable, the axi_clk tree and every buffer on an
-always-on net are placed in PD_AO rows only. The south pocket holds the read
-port's 194 clamps, their output buffers and the isolation enable buffers, about
-410 cells or 3,750 um2 (estimate). With the corridor rows below it, it covers
-15 rows of the gap's 190 um clear width (10,773 um2), so it is about 35% full.
-The north pocket holds the ``rfft_ready`` clamp and its buffers. The rest of the
-core is PD_CUBE, drawn as a region with its own rows' rails.
+runs the full core length from the west region to the east edge, through both
+gaps. The pockets sit in the gaps between the bank halos (2,453.44 to
+2,643.44). The south pocket is 15 rows deep with its corridor and the north
+pocket 5 rows. One row above the south pocket and one below the north pocket
+are left empty, because the grid generator can't strap a rail that two domains
+share. The isolation enable, the axi_clk tree and every buffer on an always-on
+net are placed in PD_AO rows only. The south pocket holds the read port's 194
+clamps, their output buffers and the isolation enable buffers, about 410 cells
+or 3,750 um2 (estimate), so it is about 35% full in its 15 rows of 190 um
+(10,773 um2). The north pocket holds the ``rfft_ready`` clamp and its
+buffers. The rest of the core is PD_CUBE, drawn as a region with its own rows'
+rails.
 
 Pins
 ----
@@ -935,58 +1049,107 @@ Pins
        ``scan_out[15:0]``
    * - east
      - 0
-     - 
+     -
 
 The north and south pins are on Metal2 and Metal4, within the gap less 10 um at
-each side (180 um). The 206 read port pins therefore sit at 0.87 um on average
-over the two layers, or 1.75 um on each. The west pins are on Metal3 along the
-west region.
+each side (180 um, die x = 2,468.52 to 2,648.52). The 206 read port pins
+therefore sit at 0.87 um on average over the two layers, or 1.75 um on each.
+The west pins are on Metal3 along the west region. The supplies enter through
+TopMetal2 taps, described below.
 
 Power grid
 ----------
 
-Metal1 follow-pin rails carry VDD_CUBE in PD_CUBE rows and VDD_AO in PD_AO
-rows, with VSS in both. TopMetal1 straps run north to south and TopMetal2
-straps east to west, with separate straps for each of the three nets.
-VDD_AO's TopMetal2 straps run the full width, with one over each corridor, so
-the taps feed all three always-on areas. Over the banks, Metal5 stripes cross
-the banks' Metal4 supply pins (VDD! and VDDARRAY! to VDD_CUBE, VSS! to VSS) and
-are tied up to TopMetal1. Signals use Metal1 to Metal5 only.
+Metal1 follow-pin rails (0.44 um) carry VDD_CUBE in PD_CUBE rows and VDD_AO in
+PD_AO rows, with VSS in both. TopMetal1 straps (4 um at a 40 um pitch) run
+north to south over every region, with separate straps for each of the three
+nets. TopMetal2 straps (4 um) run east to west over the full core length. Each
+corridor has a VSS strap centered 2 um and a VDD_AO strap 8 um inside the
+core edge,
+so VDD_AO reaches the west region and both pockets from any tap. Between the
+corridors, VDD_CUBE and VSS straps alternate every 20 um, 21 of each. Over the
+banks, Metal5 stripes (2 um at a 16 um pitch) cross the banks' Metal4 supply
+pins (VDD! and VDDARRAY! to VDD_CUBE, VSS! to VSS) and are tied up to
+TopMetal1. Signals use Metal1 to Metal5 only.
 
-Each net enters through five TopMetal2 taps, one at the center of each fifth of
-the die width (x = 507.22, 1,521.65, 2,536.08, 3,550.51 and 4,564.94 um from
-the die's west edge, on the estimated outline). The taps are the sources of the
-IR analysis. The limit of 2% at 1.25 times peak power becomes 1.6% on every rail
-at the peak workload (full-rate writes with a read in every free cycle, 7 reads
-per 8 cycles). The design is one flat level, so it does not share this budget
-with a level below.
-Strap widths and pitches are set in the grid script and confirmed by the IR
-analysis.
+Each net enters through five TopMetal2 taps (8 x 4 um pins) on its full-length
+strap nearest the middle of the core (die y = 461.16 um), one at the center of
+each fifth of the core length. In die coordinates the taps are at
+x = 10.08 + (j + 0.5) x 5,012.16 / 5 for j = 0 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Die y (um)
+     - Die x of the five taps (um)
+   * - VDD_CUBE
+     - 442.68
+     - 511.30, 1,513.73, 2,516.16, 3,518.59, 4,521.02
+   * - VSS
+     - 462.68
+     - as VDD_CUBE
+   * - VDD_AO
+     - 19.34
+     - as VDD_CUBE
+
+VDD_AO has straps only over the corridors (die y = 19.34 and 902.98), which are
+equally far from the middle, and the grid script takes the south one. The taps
+are the sources of the IR analysis. The limit of 2% at 1.25 times peak power
+becomes 1.6% on every rail at the peak workload (full-rate writes with a read
+in every free cycle, 7 reads per 8 cycles). In signoff-1 the static drop is
+0.22% on VDD_AO, 0.15% on VDD_CUBE and 0.17% on VSS. The design is one flat
+level, so it does not share this budget with a level below.
 
 Scan
 ====
 
-The design has full scan with muxed scan flops. There are 16 chains. Chain 0
-holds the PD_AO flops on axi_clk, and chains 1 to 15 hold the PD_CUBE flops on
-core_clk, so no chain crosses a domain or a clock. No chain exceeds about 600
-flops. We expect about 6,000 PD_CUBE flops, or about 400 a chain, and about 350
-always-on flops in chain 0 (both estimates). At 25 MHz a 600-flop chain shifts
-in 24 us. The chains are stitched by location after the first global placement.
-PD_CUBE scan outputs pass clamps like every other PD_CUBE output. In the RTL
-``scan_in`` is unread and ``scan_out`` is tied low, and the layout connects
-them.
+The design has full scan with muxed scan flops. Synthesis builds plain flops,
+and layout swaps every one for its scan twin and stitches the chains by
+location after the first global placement. There are 16 chains. Chain 0 holds
+the PD_AO flops on axi_clk, and chains 1 to 15 hold the PD_CUBE flops on
+core_clk, so no chain crosses a domain or a clock. The PD_CUBE flops are cut
+into 15 chains by x, and each chain snakes over 60 um bands of y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain and clock
+     - Flops (signoff-1)
+   * - 0
+     - PD_AO, axi_clk
+     - 285
+   * - 1 to 15
+     - PD_CUBE, core_clk
+     - 351 to 360 (360 in chains 1 to 14, 351 in chain 15)
+   * - all
+     -
+     - 5,676
+
+No chain exceeds about 600 flops, and at 25 MHz the longest chain shifts in
+360 x 40 ns = 14.4 us. In the RTL ``scan_in`` is unread and ``scan_out`` is
+tied low. The layout connects ``scan_out[0]`` straight to the last flop of
+chain 0, and each of ``scan_out[15:1]`` through an AND clamp that it adds on
+VDD_AO, like every other PD_CUBE output (15 clamps). A chain never ends on the
+first flop of a synchronizer.
 
 Verification figures
 ====================
 
-The testbench runs are named workload, reads, resets, park, malformed, config
-and axi. The workload run streams a whole cube at full rate with a read request
-in every free cycle and prints ``FIGURE block_interval_cycles`` (the span of
-accepted beats divided by the blocks, 8.0 when sustained), which also gives the
-activity for the power analysis. Runs with sample traffic print
+The testbench runs are named workload, reads, resets, park, malformed, config,
+axi and random. The workload run streams a whole cube at full rate with a read
+request in every free cycle and prints ``FIGURE block_interval_cycles`` (the
+span of accepted beats divided by the blocks, 8.0 when sustained), which also
+gives the activity for the power analysis. Runs with sample traffic print
 ``FIGURE write_latency_cycles`` (the largest D, found at the ports through the
 read-after-write rule), and runs without sample traffic print
-``FIGURE read_latency_cycles`` (the largest request-to-response latency). The
-final netlist runs a park and wake in which every instance on VDD_CUBE is forced
-unknown while the supply is off, every clamp must hold its value, and a frame
-compressed after the wake must match the reference model bit for bit.
+``FIGURE read_latency_cycles`` (the largest request-to-response latency). In
+signoff-1 they are 8.0, 26 and 4, against limits of 8, 32 and 6.
+
+Three gate-level checks run on the final netlist (``make netsim``). The power
+check parks the block, forces every instance on VDD_CUBE (taken from the DEF)
+unknown while the supply is off, checks that every clamp holds its value, and
+after the wake compares a compressed frame with the reference model bit for
+bit. The reset check starts every flop unknown and requires every control
+output to be known after reset. The scan check shifts through every chain.

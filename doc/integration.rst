@@ -1,0 +1,302 @@
+=============================
+gyantse_rcw integration notes
+=============================
+
+gyantse_rcw is one flat hard block in IHP SG13G2 that compresses the range
+FFT's output into a radar cube of 2,048 frames and serves them to the Doppler
+engine. It sits between the range FFT on its north edge and the Doppler engine
+on its south edge, with configuration and the power handshake on its west edge.
+The banks and the datapath are on VDD_CUBE, which the chip's power manager
+switches outside the block, and the registers, the power controller and the
+clamps are on VDD_AO. The port behaviour is specified in the interface
+specification, and the floorplan and grid in the specification.
+
+The design is not signed off yet. The last whole sign-off run, signoff-1
+(commit 43075a1), ended SIGNOFF FAIL, so the views below are those of an
+unsigned layout.
+
+Hand-off views
+==============
+
+``make final`` builds the layout views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``build/pnr/final.gds``
+     - routed block merged with the kit's cell and bank layouts
+   * - DEF
+     - ``build/pnr/final.def``
+     - routed block with its power domains as regions and the supply taps as
+       pins
+   * - netlist
+     - ``build/pnr/final.v``
+     - with scan flops, chains and the layout's clamps, without supply pins
+       (each cell's supply is in the DEF)
+   * - SDC
+     - ``constraints/gyantse_rcw.sdc``
+     - ``SIGNOFF_MODE=func`` (the default) or ``SIGNOFF_MODE=shift``
+   * - UPF
+     - ``upf/gyantse_rcw.upf``
+     - PD_AO and PD_CUBE, and the 210 clamps of the RTL
+   * - LEF abstract
+     - none
+     - not yet written by the flow
+   * - Liberty model
+     - none
+     - not yet written by the flow
+   * - SPEF
+     - none
+     - not yet written by the flow
+
+The SDC sources the sign-off installation's ``sdc.tcl``, which defines the
+procedure ``at_mean_arrival``. A chip flow without that file must define it.
+The UPF does not list the 15 clamps on ``scan_out[15:1]``, which the layout
+adds, so a power-aware check at the top will find them only in the netlist.
+
+Outline and supplies
+====================
+
+The die is 5,032.32 x 922.32 um (signoff-1), with its origin at the southwest
+corner. Signals inside use Metal1 to Metal5, and the block's grid uses
+TopMetal1 and TopMetal2 over the whole core. Each supply enters through five
+TopMetal2 pins of 8 x 4 um, centered on each fifth of the core length at
+x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Supplies
+     - Taps at die y (um)
+   * - VDD_CUBE
+     - PD_CUBE cells and the twelve banks, switched outside the block
+     - 442.68
+   * - VSS
+     - both domains
+     - 462.68
+   * - VDD_AO
+     - PD_AO cells (registers, power controller, clamps, port buffers)
+     - 19.34
+
+Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
+grid must connect all five taps of every net. The block's IR analysis holds
+each rail to 1.6% at peak power with ideal supplies at the taps (signoff-1
+gives 0.22% on VDD_AO, 0.15% on VDD_CUBE and 0.17% on VSS). The chip's own drop
+up to the taps adds to that, so the chip must budget for it.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Edge
+     - Ports
+     - Place
+   * - north
+     - ``clk``, ``rst_n``, sample stream (83 pins)
+     - Metal2 and Metal4, die x = 2,468.52 to 2,648.52 um
+   * - south
+     - Doppler read port (206 pins)
+     - Metal2 and Metal4, die x = 2,468.52 to 2,648.52 um
+   * - west
+     - ``axi_clk``, ``axi_rst_n``, AXI4-Lite, power handshake, scan (144 pins)
+     - Metal3
+   * - east
+     - none
+     -
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - core_clk
+     - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+   * - axi_clk
+     - ``axi_clk``
+     - 16.666 ns (60 MHz)
+     - 40 ns (25 MHz)
+
+The two clocks are synchronous and are timed together, with no synchronizer
+between them. In func, ``axi_clk`` must rise on every other rising edge of
+``clk``, and both must reach the block's pins aligned, since the SDC starts
+both waveforms at 0. Inside the block the axi_clk tree is delayed at its port
+to match the core_clk tree, so both arrive at their registers about 1.8 ns
+after their pins (1.73 ns and 1.81 ns at the slow corner, signoff-1). The port
+budgets count from each tree's mean arrival, so the chip's clock tree must
+balance the neighbors' registers with the block's registers, as it would for
+any sink. Both clocks must run whenever VDD_CUBE is up and during every reset.
+``axi_clk`` must also run while VDD_CUBE is off, because the power controller
+needs it to wake the core. Stopping ``clk`` while parked was not simulated.
+
+Port budgets
+============
+
+The budgets are external delays within the clock period, measured from each
+tree's mean arrival. Inputs are driven by sg13g2_buf_2 and outputs see 10 fF
+in the SDC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - sample stream (``rfft_*``)
+     - core_clk
+     - 3.3 ns
+     - 3.3 ns
+   * - Doppler read port (``dop_*``)
+     - core_clk
+     - 3.75 ns
+     - 4.2 ns
+   * - AXI4-Lite (``s_axi_*``)
+     - axi_clk
+     - 8.3 ns
+     - 8.3 ns
+   * - ``pwr_down_req``, ``pwr_down_ack``
+     - axi_clk
+     - 4.6 ns
+     - 4.6 ns
+   * - ``scan_in``, ``scan_out`` in func
+     - chain 0 axi_clk, 1 to 15 core_clk
+     - 40% of the period
+     - 40% of the period
+   * - every port in shift
+     - both at 40 ns
+     - 16 ns
+     - 16 ns
+   * - ``rst_n``, ``axi_rst_n`` in func
+     - asynchronous
+     - 8.333 ns to the synchronizer, no hold check
+     -
+
+Resets
+======
+
+Both resets are active low and may be asserted and released asynchronously.
+Each is synchronized in its own domain on assertion and on release, and then
+acts as a synchronous reset, so its clock must run and it must be held low for
+at least two cycles of that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect of the reset alone
+   * - ``rst_n``
+     - clears the datapath and the read port. Blocks and reads in flight are
+       lost, and the banks, registers and counters are kept.
+   * - ``axi_rst_n``
+     - resets the registers and counters and parks the power controller
+       (isolation on, core reset on, ``pwr_down_ack`` high). When
+       ``pwr_down_req`` is low a full wake follows at once, and the bank
+       contents are lost.
+
+In ``scan_mode`` both resets bypass their synchronizers, and the tester must
+hold them inactive while shifting. The edge-by-edge view is in the interface
+specification.
+
+Power manager handshake
+=======================
+
+The handshake runs on axi_clk, and the edges below are axi_clk edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Power manager
+     - Block
+   * - raises ``pwr_down_req`` and holds it high
+     - drops the port enable at the first edge X that sees the request,
+       drains the pipeline and the outstanding reads, turns isolation on and
+       asserts the core reset
+   * - waits for ``pwr_down_ack`` high
+     - raises ``pwr_down_ack`` at X + 5 when the core is idle, later by the
+       drain time
+   * - removes VDD_CUBE
+     - clamps hold every PD_CUBE output at 0
+   * - restores VDD_CUBE and, once it is stable, lowers ``pwr_down_req``
+     - releases the core reset at Y + 4 (Y is the first edge that sees the
+       request low), lowers ``pwr_down_ack`` at Y + 8, and turns isolation
+       off and raises the port enable at Y + 9
+
+At the top, the integrator must:
+
+* keep VDD_AO up whenever VDD_CUBE is up and while it is off,
+* hold ``pwr_down_req`` high until ``pwr_down_ack`` is high (a request that
+  falls early still parks the block, which then wakes at once),
+* remove VDD_CUBE only while ``pwr_down_ack`` is high, and restore it before
+  lowering ``pwr_down_req``,
+* at power-up, have VDD_CUBE stable before ``axi_rst_n`` is released, or hold
+  ``pwr_down_req`` high until it is, because the block wakes as soon as it
+  leaves the AXI reset with the request low,
+* expect the bank contents to be lost in every park.
+
+A request raised while ``pwr_down_ack`` is still high during a wake returns the
+block to parked at the next edge. Isolation is on whenever ``pwr_down_ack`` is
+high.
+
+Isolation clamps
+================
+
+Every signal that leaves PD_CUBE passes an AND clamp on VDD_AO, which holds it
+at 0 while isolation is on. Outputs of PD_AO are not clamped and stay driven
+while VDD_AO is up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Clamps
+     - Value while isolated
+   * - ``rfft_ready``
+     - 1
+     - 0
+   * - ``dop_req_ready``, ``dop_rsp_valid``
+     - 2
+     - 0
+   * - ``dop_rsp_data[191:0]``
+     - 192
+     - 0
+   * - ``scan_out[15:1]`` (added by the layout)
+     - 15
+     - 0
+   * - idle status and event increments, inside the block
+     - 15
+     - 0
+   * - ``s_axi_*`` outputs, ``pwr_down_ack``, ``scan_out[0]``
+     - none
+     - driven from PD_AO
+
+The UPF declares no isolation on the inputs of PD_CUBE.
+
+Scan
+====
+
+The block has 16 scan chains of muxed scan flops, 5,676 flops in all
+(signoff-1). Chain 0 holds the 285 PD_AO flops on axi_clk, and chains 1 to 15
+hold 351 to 360 PD_CUBE flops each on core_clk. To shift, the tester sets
+``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz, and the
+longest chain loads in 14.4 us. ``scan_mode`` holds isolation off, so VDD_CUBE
+must be up. Only shift is constrained, and no capture mode was timed. In
+functional operation ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out``
+follows the last flop of each chain, so it must be ignored there.
