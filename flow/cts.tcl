@@ -55,10 +55,18 @@ report_worst_slack -min
 report_tns -min
 
 # Setup, then hold with margin for the banks' inputs
+# The nets into the banks run far across the core, and their hold slack drops
+# by up to 0.11 ns between this repair and the routed fast corner with its low
+# wire capacitance. Their clock pins get 0.1 ns more hold uncertainty than the
+# SDC's while repair runs, so the margin holds there.
+set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
+  -filter "name == A_CLK"]
+set_clock_uncertainty -hold 0.15 $bank_clocks
 lift_regions
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 restore_regions
+set_clock_uncertainty -hold 0.05 $bank_clocks
 detailed_placement
 check_placement -verbose
 

@@ -145,17 +145,27 @@ proc assign_domains {} {
     if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
     }
+    # A dont_touch cell (port buffer, clamp) refuses new connections, so the
+    # mark comes off while its supply pins are tied
     foreach iterm [$inst getITerms] {
       switch [[$iterm getMTerm] getSigType] {
         POWER {
-          $iterm connect $supply($domain)
-          $iterm setSpecial
+          set net $supply($domain)
         }
         GROUND {
-          $iterm connect $ground
-          $iterm setSpecial
+          set net $ground
+        }
+        default {
+          continue
         }
       }
+      if {[$iterm getNet] ne $net} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch $held
+      }
+      $iterm setSpecial
     }
   }
   set ao [llength [[$block findGroup PD_AO] getInsts]]

@@ -104,7 +104,8 @@ foreach net {VDD_CUBE VSS VDD_AO} {
   $term setIoType INOUT
   set points {}
   for {set tap 0} {$tap < 5} {incr tap} {
-    set x [expr {[$core xMin] + round(($tap + 0.5) * [$core dx] / 5.0)}]
+    # On a 10 nm step, so that the pin shapes keep to the 5 nm drawing grid
+    set x [expr {10 * round(([$core xMin] + ($tap + 0.5) * [$core dx] / 5.0) / 10.0)}]
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin $topmetal2 [expr {$x - $strap_width}] [expr {$y - $strap_width / 2}] \
       [expr {$x + $strap_width}] [expr {$y + $strap_width / 2}]

@@ -24,9 +24,28 @@ set_opt_config -keep_port_buffers 1
 lift_regions
 buffer_ports -inputs -outputs
 
+# Port buffers stay put
+# Setup repair still took an input's buffer out and rebuilt the logic behind it
+# under -keep_port_buffers, so each buffer on a port net is held from here on.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "Port buffers held: $port_buffers"
+
 # Clamps stay and2_1 and or2_1, which is how the domain rule knows them.
 # They are held only after the port buffers, which skip a held driver.
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[regexp {^\\?u_iso[./]} [$inst getName]] \
       && [regexp {^sg13g2_(and|or)2_1$} [[$inst getMaster] getName]]} {

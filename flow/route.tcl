@@ -1,4 +1,4 @@
-# Global route, antenna repair, detailed route and fill
+# Global route, antenna repair and detailed route
 
 set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(PLATFORM_DIR)
@@ -33,13 +33,18 @@ report_worst_slack -min
 report_tns -min
 
 # Repair on the global routes, then route again around the moved cells
-# Legalizing the new cells into their regions costs some of the hold margin,
-# so a second round wins it back on the new routes.
+# The new cells' nets are routed again after each round, which costs some of
+# the hold margin, so a second round wins it back on the new routes. The banks'
+# clock pins keep their extra 0.1 ns of hold uncertainty from the tree step.
+set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
+  -filter "name == A_CLK"]
 for {set round 1} {$round <= 2} {incr round} {
+  set_clock_uncertainty -hold 0.15 $bank_clocks
   lift_regions
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.1
   restore_regions
+  set_clock_uncertainty -hold 0.05 $bank_clocks
   detailed_placement
   check_placement -verbose
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
@@ -70,15 +75,15 @@ write_db $::env(RESULTS_DIR)/5_global.odb
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 
-# Fill: plain fill cells only, since the kit's decap cells break M1.b
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+# Diodes from the router join their domains. Fill comes with the ECO stage,
+# which needs the free sites.
 assign_domains
 check_placement -verbose
 
 # Saved ahead of extraction, which drops the router's patches
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-write_verilog $::env(RESULTS_DIR)/final.v
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
+write_verilog $::env(RESULTS_DIR)/5_route.v
 
 # Routed timing
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -1,0 +1,134 @@
+# Hold ECO on the routed design, timed on extracted wires, then fill
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+
+define_corners slow fast
+read_db $::env(RESULTS_DIR)/5_route.odb
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+source $flow_dir/domains.tcl
+set_thread_count $::env(NUM_CORES)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set block [ord::get_db_block]
+
+# Routed timing
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# Margins
+# The extraction gives nominal wire capacitance, and the fast corner's is 12%
+# lower. On the long nets into the banks that takes up to 0.05 ns of hold
+# slack, so their clock pins get 0.06 ns more hold uncertainty than the SDC's
+# while the ECO repairs. Other ends keep 0.02 ns.
+set hold_margin 0.02
+set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
+  -filter "name == A_CLK"]
+set_clock_uncertainty -hold 0.11 $bank_clocks
+set worst_hold [worst_slack -min]
+puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns"
+
+if {$worst_hold < $hold_margin} {
+  # Cells as they stand, so that only new and resized cells move
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+
+  # Hold repair
+  global_route -start_incremental
+  lift_regions
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  restore_regions
+
+  # New, resized and moved cells, and the nets on their pins
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $cells_before $name] master location orient
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] \
+        || $orient ne [$inst getOrient]} {
+      lappend changed $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "ECO: [llength $changed] cells new, resized or moved"
+
+  # Legalization
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+      $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
+    }
+  }
+  check_placement -verbose
+
+  # Reroute
+  # Wires of the nets whose pins were added, resized or moved come off, and
+  # the router joins them again around the wires that stay.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+} else {
+  puts "ECO: nothing to repair"
+}
+set_clock_uncertainty -hold 0.05 $bank_clocks
+
+# Fill: plain fill cells only, since the kit's decap cells break M1.b
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+assign_domains
+check_placement -verbose
+
+# Saved ahead of the last extraction
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v
+
+# Timing after the ECO
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  > $::env(REPORTS_DIR)/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  > $::env(REPORTS_DIR)/6_eco_hold.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.rpt
+report_design_area
