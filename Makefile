@@ -13,7 +13,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 
 
-.PHONY: netsim netsim-scan netsim-reset netsim-power unit-counts
+.PHONY: netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate
 .PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
         final early check-floorplan eqcheck picture signoff clean
 

@@ -16,6 +16,8 @@ TARGET_UTILIZATION = 50.0
 OUTLINE_TOLERANCE = 1.0
 PLACED_CEILING = 60.0
 MIN_CENTER_GAP = 150.0
+FILL_CELL = re.compile(r"sg13g2_(fill|decap)_\d+$")
+DIODE_CELL = "sg13g2_antennanp"
 
 PIN_EDGES = [
     (r"clk|rst_n|rfft_.*", "north"),
@@ -189,10 +191,28 @@ def expected_domains(design, netlist, directions):
 
     sys.setrecursionlimit(100000)
     result = {}
+    diodes = []
     for inst, (master, _) in design["components"].items():
         if master == MACRO:
             continue
-        result[inst] = owner(inst) or ("PD_AO" if reaches(inst) else "PD_CUBE")
+        if FILL_CELL.match(master):
+            # Fill drives nothing and takes the domain of its row
+            result[inst] = design["groups"].get(inst)
+        elif master == DIODE_CELL:
+            diodes.append(inst)
+        else:
+            result[inst] = owner(inst) or ("PD_AO" if reaches(inst) else "PD_CUBE")
+
+    # A diode ties its net to the supply of its row, so it takes the domain of the net's driver
+    for inst in diodes:
+        net = netlist.net_of.get((inst, "A"))
+        driver = netlist.driver.get(net)
+        if driver is None:
+            result[inst] = None
+        elif driver[0] == "PIN":
+            result[inst] = "PD_AO"
+        else:
+            result[inst] = result.get(driver[0])
     return result
 
 

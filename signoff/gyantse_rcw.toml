@@ -25,6 +25,12 @@ output_pct = [0.0, 40.0]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's extra DRC rules run flat on one core each and had not ended after 80 minutes on
+# this 4.6 mm2 die (run signoff-1). They are left out as at a release of over 10,000 cells,
+# and every run prints that they were.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gyantse_rcw.sdc"]
