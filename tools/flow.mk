@@ -63,8 +63,15 @@ $(PNR)/4_cts.def: $(PNR)/cts.sha
 $(PNR)/route.sha: $(PNR)/4_cts.def flow/route.tcl flow/domains.tcl $(SDC)
 	$(stamp)
 
-$(PNR)/final.def: $(PNR)/route.sha
+$(PNR)/5_route.def: $(PNR)/route.sha
 	$(PNR_ENV) laypnr -exit flow/route.tcl > $(PNR)/route.log 2>&1 || (tail -20 $(PNR)/route.log; exit 1)
+
+# Hold ECO on the routed design; final.odb, .def and .v come from here
+$(PNR)/eco.sha: $(PNR)/5_route.def flow/eco.tcl flow/domains.tcl $(SDC)
+	$(stamp)
+
+$(PNR)/final.def: $(PNR)/eco.sha
+	$(PNR_ENV) laypnr -exit flow/eco.tcl > $(PNR)/eco.log 2>&1 || (tail -20 $(PNR)/eco.log; exit 1)
 
 # GDS: the routed DEF with the kit's cell and bank layouts, by KLayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -85,8 +92,11 @@ floorplan: $(PNR)/2_floorplan.odb
 place: $(PNR)/place.def
 resize: $(PNR)/3_resize.def
 cts: $(PNR)/4_cts.def
-route: $(PNR)/final.def
+route: $(PNR)/5_route.def
+eco: $(PNR)/final.def
 final: $(PNR)/final.gds
+
+.PHONY: eco
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
@@ -106,4 +116,16 @@ unit-counts:
 		sed 's/parameter int TRUNC_STEPS = 4;/parameter int TRUNC_STEPS = '$$steps';/' rtl/rcw_pkg.sv > $(BUILD)/units/t$$steps/rcw_pkg.sv; \
 		PLATFORM_DIR=$(PLATFORM_DIR) tools/unit_counts.sh $(BUILD)/units/t$$steps $(THREADS) $(BUILD)/units/t$$steps/rcw_pkg.sv \
 			| sed "s/^/T=$$steps /" || exit 1; \
+	done
+
+# The testbench in four states, every run
+bench-fourstate:
+	mkdir -p $(BUILD)/fourstate
+	printf '%s\n' $(RTL) tb/gyantse_rcw_tb.sv > $(BUILD)/fourstate/files.f
+	for run in $(BENCH_RUNS); do \
+		THREADS=$(THREADS) tools/netsim_bench.sh $(BUILD)/fourstate/files.f $${run//@/ } > $(BUILD)/fourstate/run.log 2>&1; \
+		status=$$?; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BUILD)/fourstate/run.log | tail -1); \
+		echo "$${run//@/ }: $${verdict:-no verdict}"; \
+		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || exit 1; \
 	done
