@@ -16,6 +16,8 @@ TARGET_UTILIZATION = 50.0
 OUTLINE_TOLERANCE = 1.0
 PLACED_CEILING = 60.0
 MIN_CENTER_GAP = 150.0
+# "About 5:1", read as within 10%
+ASPECT_RANGE = (4.5, 5.5)
 FILL_CELL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 DIODE_CELL = "sg13g2_antennanp"
 
@@ -271,6 +273,12 @@ def main():
         faults.append(f"outline utilization {outline:.1f}% is off the {TARGET_UTILIZATION}% target")
     if placed > PLACED_CEILING:
         faults.append(f"placed utilization {placed:.1f}% is over {PLACED_CEILING}%")
+
+    # Outline of about 5:1, long axis east to west
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    print(f"outline: {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, aspect {aspect:.2f}:1")
+    if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+        faults.append(f"aspect ratio {aspect:.2f}:1 is outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
 
     # Banks: row, orientation, order, center gap, keep-outs
     halo = round(plan["bank_halo"] * dbu)
