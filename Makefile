@@ -32,8 +32,9 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
+# Mutants, and coverage since the RTL freeze
 mutants:
-	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff_mutants
+	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_mutants
 
 # The same runs with the search at its smallest and largest size, on a copy of the package
 bench-steps: $(BUILD)/steps2/pass $(BUILD)/steps6/pass
