@@ -76,11 +76,17 @@ proc cell_domain {inst} {
 
 # An antenna diode ties its net to the supply of its row, so it sits in the
 # domain of the net's driver. A diode to VDD_CUBE on an always-on net would
-# pull that net down while PD_CUBE is off.
+# pull that net down while PD_CUBE is off. An input port is driven by the
+# neighbouring block, which stays powered, so its diodes are always-on.
 proc antenna_domain {inst} {
   set net [[$inst getFirstInput] getNet]
   if {$net eq "NULL"} {
     return PD_CUBE
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return PD_AO
+    }
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

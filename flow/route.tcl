@@ -53,6 +53,34 @@ for {set round 1} {$round <= 2} {incr round} {
   report_worst_slack -min
 }
 
+# Diodes at the input pins
+# A diode on an input port's net must stand in PD_AO, because the block that
+# drives the port stays powered. The router would put one beside a gate in
+# PD_CUBE, so each signal input gets a diode in the always-on rows beside its
+# pin, which guards the long run from the pin. Clock pins feed their root
+# buffers within 70 um.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set pin_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master PIN_ANTENNA_[incr pin_diodes]]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+puts "Diodes at $pin_diodes input pins"
+assign_domains
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
+
 # Antennas
 # Diodes join the domain of the net they guard, then the routes are made again
 # around their places.
@@ -75,8 +103,9 @@ write_db $::env(RESULTS_DIR)/5_global.odb
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 
-# Diodes from the router join their domains. Fill comes with the ECO stage,
-# which needs the free sites.
+# Diodes from the router join their domains. One that it adds on an input
+# port's net must already stand in a PD_AO row, or check_placement fails. Fill
+# comes with the ECO stage, which needs the free sites.
 assign_domains
 check_placement -verbose
 
