@@ -13,7 +13,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 
 
-.PHONY: netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate
+.PHONY: netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths
 .PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
         final early check-floorplan eqcheck picture signoff clean
 
@@ -87,7 +87,7 @@ picture: $(BUILD)/pnr/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/pnr/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench mutants place eqcheck early check-floorplan
+ci: model-test bench mutants place eqcheck io-paths early check-floorplan
 
 signoff: final
 	$(MAKE) netsim

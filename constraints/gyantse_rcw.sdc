@@ -84,51 +84,50 @@ if {$mode eq "shift"} {
         set_output_delay {*}$axi_outside -max $budget $ports
         set_output_delay {*}$axi_outside -min 0.0 $ports
     }
-    return
+} else {
+    # Range FFT sample stream (core_clk)
+    set core_outside [at_mean_arrival core_clk]
+    set_input_delay {*}$core_outside -max 3.3 $rfft_in
+    set_input_delay {*}$core_outside -min 0.0 $rfft_in
+    set_output_delay {*}$core_outside -max 3.3 $rfft_out
+    set_output_delay {*}$core_outside -min 0.0 $rfft_out
+
+    # Doppler read port (core_clk)
+    set_input_delay {*}$core_outside -max 3.75 $dop_in
+    set_input_delay {*}$core_outside -min 0.0 $dop_in
+    set_output_delay {*}$core_outside -max 4.2 $dop_out
+    set_output_delay {*}$core_outside -min 0.0 $dop_out
+
+    # AXI4-Lite configuration port (axi_clk)
+    set axi_outside [at_mean_arrival axi_clk]
+    set_input_delay {*}$axi_outside -max 8.3 $axi_in
+    set_input_delay {*}$axi_outside -min 0.0 $axi_in
+    set_output_delay {*}$axi_outside -max 8.3 $axi_out
+    set_output_delay {*}$axi_outside -min 0.0 $axi_out
+
+    # Power handshake (axi_clk)
+    set_input_delay {*}$axi_outside -max 4.6 $pwr_in
+    set_input_delay {*}$axi_outside -min 0.0 $pwr_in
+    set_output_delay {*}$axi_outside -max 4.6 $pwr_out
+    set_output_delay {*}$axi_outside -min 0.0 $pwr_out
+
+    # Scan ports idle in func, held to 40% of their clock's period so that their wires stay short
+    set scan_budget [expr {0.4 * $core_period}]
+    set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
+    set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+    set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+    set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+    set ao_scan_budget [expr {0.4 * $axi_period}]
+    set_input_delay {*}$axi_outside -max $ao_scan_budget $ao_scan_in
+    set_input_delay {*}$axi_outside -min 0.0 $ao_scan_in
+    set_output_delay {*}$axi_outside -max $ao_scan_budget $ao_scan_out
+    set_output_delay {*}$axi_outside -min 0.0 $ao_scan_out
+
+    # Resets
+    # Both reset ports are asynchronous and enter only through two-flop synchronizers, so they get a
+    # one-period bound to the first stage and no hold check.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports axi_rst_n]
+    set_false_path -hold -from [get_ports axi_rst_n]
 }
-
-# Range FFT sample stream (core_clk)
-set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 3.3 $rfft_in
-set_input_delay {*}$core_outside -min 0.0 $rfft_in
-set_output_delay {*}$core_outside -max 3.3 $rfft_out
-set_output_delay {*}$core_outside -min 0.0 $rfft_out
-
-# Doppler read port (core_clk)
-set_input_delay {*}$core_outside -max 3.75 $dop_in
-set_input_delay {*}$core_outside -min 0.0 $dop_in
-set_output_delay {*}$core_outside -max 4.2 $dop_out
-set_output_delay {*}$core_outside -min 0.0 $dop_out
-
-# AXI4-Lite configuration port (axi_clk)
-set axi_outside [at_mean_arrival axi_clk]
-set_input_delay {*}$axi_outside -max 8.3 $axi_in
-set_input_delay {*}$axi_outside -min 0.0 $axi_in
-set_output_delay {*}$axi_outside -max 8.3 $axi_out
-set_output_delay {*}$axi_outside -min 0.0 $axi_out
-
-# Power handshake (axi_clk)
-set_input_delay {*}$axi_outside -max 4.6 $pwr_in
-set_input_delay {*}$axi_outside -min 0.0 $pwr_in
-set_output_delay {*}$axi_outside -max 4.6 $pwr_out
-set_output_delay {*}$axi_outside -min 0.0 $pwr_out
-
-# Scan ports idle in func, held to 40% of their clock's period so that their wires stay short
-set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
-set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set ao_scan_budget [expr {0.4 * $axi_period}]
-set_input_delay {*}$axi_outside -max $ao_scan_budget $ao_scan_in
-set_input_delay {*}$axi_outside -min 0.0 $ao_scan_in
-set_output_delay {*}$axi_outside -max $ao_scan_budget $ao_scan_out
-set_output_delay {*}$axi_outside -min 0.0 $ao_scan_out
-
-# Resets
-# Both reset ports are asynchronous and enter only through two-flop synchronizers, so they get a
-# one-period bound to the first stage and no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports axi_rst_n]
-set_false_path -hold -from [get_ports axi_rst_n]
