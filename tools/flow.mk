@@ -129,3 +129,7 @@ bench-fourstate:
 		echo "$${run//@/ }: $${verdict:-no verdict}"; \
 		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || exit 1; \
 	done
+
+# No path from an input port to an output port, in either mode
+io-paths: $(PNR)/place.def
+	$(PNR_ENV) laypnr -exit flow/io_paths.tcl > $(PNR)/io_paths.log 2>&1; status=$$?; grep "io_paths" $(PNR)/io_paths.log; exit $$status
