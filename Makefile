@@ -82,9 +82,9 @@ check-floorplan: $(BUILD)/pnr/place.def
 early: $(BUILD)/pnr/place.def
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place.def
 
-# Layout picture for the README
+# Layout picture for the README, from the routed design before fill
 picture: $(BUILD)/pnr/final.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/pnr/final.def PICTURE_PNG=runs/layout.png \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(BUILD)/pnr/5_route.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
 ci: model-test bench mutants place eqcheck io-paths early check-floorplan

@@ -6,13 +6,13 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells, regions and the top straps only
+# Cells, regions and pins, without wires
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 lappend options -display_option {Misc/Regions true}
 if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP)} {
   lappend options -display_option {{Heat Maps/Placement Density} true}
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+save_image -width 1200 {*}$options $::env(PICTURE_PNG)
