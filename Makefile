@@ -17,7 +17,7 @@ BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 .PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
         final early check-floorplan eqcheck picture signoff clean
 
-all: final
+all: final views
 
 include tools/flow.mk
 
