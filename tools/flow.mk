@@ -133,3 +133,20 @@ bench-fourstate:
 # No path from an input port to an output port, in either mode
 io-paths: $(PNR)/place.def
 	$(PNR_ENV) laypnr -exit flow/io_paths.tcl > $(PNR)/io_paths.log 2>&1; status=$$?; grep "io_paths" $(PNR)/io_paths.log; exit $$status
+
+# Hand-off views: Liberty per corner, SPEF and LEF abstract, beside the GDS, netlist and SDC
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+$(VIEWS)/gyantse_rcw.lef: $(PNR)/final.def flow/views.tcl
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		$(PNR_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) laypnr -exit flow/views.tcl \
+			> $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(PNR)/final.gds $(PNR)/final.v $(VIEWS)/
+	cp $(SDC) upf/gyantse_rcw.upf $(VIEWS)/
+
+views: $(PNR)/final.gds $(VIEWS)/gyantse_rcw.lef
+
+.PHONY: views
