@@ -1,0 +1,79 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is setup and hold slack at the slow
+corner (hold also at the fast corner in sign-off runs) with 5% OCV and the specification's
+uncertainty, in the functional mode unless noted. Overflow is the global router's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 9 9 10 10 8 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synth-1
+     - 681ee3b
+     - synthesis
+     - (estimate met)
+     -
+     -
+     -
+     -
+     - 429,000
+   * - place-1
+     - 4f619d8
+     - global placement
+     - -0.50
+     - -6.47
+     -
+     - 0
+     -
+     - 553,535
+   * - route-1
+     - 43075a1
+     - detailed route, GDS
+     - +0.91
+     - 0
+     - +0.03
+     - 0
+     - 0 (router)
+     - 595,733
+   * - signoff-1
+     - 43075a1
+     - whole sign-off, stopped in DRC
+     - +0.75
+     - 0
+     - -0.009 (fast)
+     - 0
+     - 48
+     - 595,733
+   * - signoff-2
+     - 5a713ca
+     - whole sign-off, FAIL on stale rows
+     - +0.70
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 600,670
+   * - signoff-3
+     - 4863381
+     - whole sign-off, PASS
+     - +0.65
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 601,581
+
+Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
+``signoff-2.rst``, ``signoff-3.rst``. ``signoff.csv`` holds the figures of signoff-3, which
+later runs are held to, and ``layout.png`` is the placement density of signoff-3's layout
+before fill. Hold is the worst over both modes and all corners.
