@@ -15,7 +15,7 @@ BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 
 .PHONY: netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths
 .PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
-        final early check-floorplan eqcheck picture signoff clean
+        final early check-floorplan equivalence picture signoff clean
 
 all: final views
 
@@ -87,11 +87,11 @@ picture: $(BUILD)/pnr/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(BUILD)/pnr/5_route.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench mutants place eqcheck io-paths early check-floorplan
+ci: model-test bench mutants place equivalence io-paths early check-floorplan
 
 signoff: final
 	$(MAKE) netsim
 	signoff run $(CONFIG)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/eqcheck $(BUILD)/steps* $(BUILD)/signoff*
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence $(BUILD)/steps* $(BUILD)/signoff*

@@ -15,7 +15,7 @@ Before any timing repair, setup at the slow corner read::
     tns max -6.47
 
 Timing-driven global placement could not run, because the two exclusive regions cover
-every row and leave its buffers no room (GPL-0303). The failing paths ran from the core's
+every row and leave its buffers no room. The failing paths ran from the core's
 event increment registers, through their clamps, into the 32-bit counter adders in the
 west always-on region, about 2 mm away. These are core_clk to axi_clk paths with one core
 period, as the plan intends, so no RTL change followed. A repair stage after placement
