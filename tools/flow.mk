@@ -101,8 +101,8 @@ final: $(PNR)/final.gds
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level below.
-EQ_DIR = $(realpath $(BUILD))/eqcheck
-eqcheck: $(PNR)/place.def
+EQ_DIR = $(realpath $(BUILD))/equivalence
+equivalence: $(PNR)/place.def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top gyantse_rcw --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
 	$(PYTHON) flow/strip_scan_outputs.py $(PNR)/3_place.v $(EQ_DIR)/in/net.v
