@@ -15,7 +15,7 @@ BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 
 .PHONY: netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths
 .PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
-        final early check-floorplan equivalence picture signoff clean
+        final early check-floorplan check-final equivalence picture signoff clean
 
 all: final views
 
@@ -78,6 +78,9 @@ netsim-power: $(NETSIM_NETLIST) $(NETSIM_DEF)
 check-floorplan: $(BUILD)/pnr/place.def
 	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/place.def --limits signoff/gyantse_rcw.limits.toml
 
+check-final: $(BUILD)/pnr/final.def
+	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/final.def --limits signoff/gyantse_rcw.limits.toml
+
 # Constraints and taps before routing
 early: $(BUILD)/pnr/place.def
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place.def
@@ -90,7 +93,7 @@ picture: $(BUILD)/pnr/final.def
 ci: model-test bench mutants place equivalence io-paths early check-floorplan
 
 signoff: final
-	$(MAKE) netsim
+	$(MAKE) netsim check-final io-paths
 	signoff run $(CONFIG)
 
 clean:
