@@ -40,3 +40,8 @@ signoff-2 comes from small differences in the detailed routes near the banks.
 Not checked by this run, as it reports: the kit's extra DRC rules and the density rules,
 the insides of the banks (the kit's black boxes), glitch power, and the crossings of the
 shift mode. The one surviving mutant is the equivalent one described in signoff-1.
+
+The run was repeated from a fresh clone of commit ``bb2bed4`` with ``make signoff`` (the
+whole flow, the gate-level checks, then the sign-off command; 27 minutes for the sign-off
+part): SIGNOFF PASS with the same figures, the record check included. Its lock check was
+not applicable there, since the clone had no copy of the locked files beside it.
