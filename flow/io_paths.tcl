@@ -1,9 +1,12 @@
 # No path may run from an input port to an output port, in either mode (review item R11)
 
 set platform $::env(PLATFORM_DIR)
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_def $::env(IO_PATHS_DEF)
 
 set found 0
 foreach mode {func shift} {

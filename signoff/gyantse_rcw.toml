@@ -107,3 +107,41 @@ workload = "test=workload"
 sources.VDD_CUBE = [["TopMetal2", 511.30, 442.68], ["TopMetal2", 1513.73, 442.68], ["TopMetal2", 2516.16, 442.68], ["TopMetal2", 3518.59, 442.68], ["TopMetal2", 4521.02, 442.68]]
 sources.VSS = [["TopMetal2", 511.30, 462.68], ["TopMetal2", 1513.73, 462.68], ["TopMetal2", 2516.16, 462.68], ["TopMetal2", 3518.59, 462.68], ["TopMetal2", 4521.02, 462.68]]
 sources.VDD_AO = [["TopMetal2", 511.30, 19.34], ["TopMetal2", 1513.73, 19.34], ["TopMetal2", 2516.16, 19.34], ["TopMetal2", 3518.59, 19.34], ["TopMetal2", 4521.02, 19.34]]
+
+# Faults of the own checks that make signoff runs, each planted in a copy of a built file.
+# The commands mark the layout files old (-o), so that make runs the check alone and never
+# rebuilds what it reads.
+[[fault]]
+name = "clamp_enable_tied"
+build = "python3 tests/faults/clamp_enable_tied.py"
+command = "make -o build/pnr/final.def netsim-power THREADS=1"
+says = "instead of its clamp value 0"
+needs = ["build/pnr/final.v", "build/pnr/final.def"]
+
+[[fault]]
+name = "scan_enable_open"
+build = "python3 tests/faults/scan_enable_open.py"
+command = "make netsim-scan THREADS=1"
+says = "MISMATCH chain"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "ack_without_reset"
+build = "python3 tests/faults/ack_without_reset.py"
+command = "make netsim-reset THREADS=1"
+says = "unknown control outputs: pwr_down_ack"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "buffer_off_region"
+build = "python3 tests/faults/buffer_off_region.py"
+command = "make -o build/pnr/final.def check-final"
+says = "placed outside PD_AO"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "ready_from_request"
+build = "python3 tests/faults/ready_from_request.py"
+command = "make -o build/pnr/place.def io-paths THREADS=1"
+says = "the worst path from an input port to an output port"
+needs = ["build/pnr/place.def"]
