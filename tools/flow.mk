@@ -131,8 +131,10 @@ bench-fourstate:
 	done
 
 # No path from an input port to an output port, in either mode
-io-paths: $(PNR)/place.def
-	$(PNR_ENV) laypnr -exit flow/io_paths.tcl > $(PNR)/io_paths.log 2>&1; status=$$?; grep "io_paths" $(PNR)/io_paths.log; exit $$status
+IO_PATHS_DEF ?= $(PNR)/place.def
+
+io-paths: $(IO_PATHS_DEF)
+	$(PNR_ENV) IO_PATHS_DEF=$(IO_PATHS_DEF) laypnr -exit flow/io_paths.tcl > $(PNR)/io_paths.log 2>&1; status=$$?; grep "io_paths" $(PNR)/io_paths.log; exit $$status
 
 # Hand-off views: Liberty per corner, SPEF and LEF abstract, beside the GDS, netlist and SDC
 VIEWS := $(BUILD)/views
