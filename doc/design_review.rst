@@ -3,9 +3,11 @@ Design review
 =============
 
 Each row from R1 to S3 is a finding that the review of the plan, or the second
-review of the changed architecture (S1 to S3), showed with a concrete case. The
-last row (D1) records a departure from the statement of work made in the RTL,
-which has no failing case. The last column names the testbench runs (listed in
+review of the changed architecture (S1 to S3), showed with a concrete case. Row
+D1 records a departure from the statement of work made in the RTL, which has no
+failing case. Rows C1 to C6 come from a reading of the post-freeze change that
+moved the 15 scan-output clamps from the layout flow into the RTL and the power
+intent, done before the change was committed by someone who had no part in it. The last column names the testbench runs (listed in
 ``tb/runs.txt``), the reference model's test classes in
 ``model/test_model.py``, the gate-level checks in ``tests/`` (``make netsim``),
 the floorplan check and the sign-off command's checks that cover each row.
@@ -161,3 +163,49 @@ the floorplan check and the sign-off command's checks that cover each row.
      - every frame that the bench compares with the reference model, which
        searches all eight orders (workload, config and random runs, and
        ``make bench-steps``)
+   * - C1
+     - After the change, the integration notes still said that layout adds the
+       scan-output clamps and that the UPF leaves them out, and gave 210 clamps
+       where the netlist and UPF have 225.
+     - medium
+     - The notes now describe 225 clamps in the RTL, every one named in the
+       UPF.
+     - ``tests/views/upf.py`` (every clamp of the netlist named in the UPF and
+       every UPF name in the netlist), run views-1
+   * - C2
+     - The README named the layout of 4863381 as signed off, which the changed
+       RTL and UPF no longer match.
+     - medium
+     - A whole sign-off run of the changed design replaces it in the README.
+     - run signoff-4
+   * - C3
+     - The testbench never checked ``scan_out``, so a mutant that drives it in
+       the RTL would survive, now that the tie reaches the ports through the
+       clamps.
+     - low
+     - The bench's monitor checks ``scan_out`` for 0 at every edge after the
+       first reset.
+     - every bench run, mutants
+   * - C4
+     - The new check that ``scan_out[15:1]`` is held while VDD_CUBE is off had no
+       planted fault, since the clamp fault ties a read data clamp.
+     - low
+     - A second clamp fault ties the enable of a scan-output clamp.
+     - faults (``scan_clamp_tied``)
+   * - C5
+     - The number of chains is written out in the UPF, in
+       ``flow/place.tcl`` and in ``tests/scan_shift.py``, beside
+       ``SCAN_CHAINS`` in the package. Placement stops on a missing clamp, but
+       the UPF would drift without an error.
+     - low
+     - None in the RTL. The UPF check finds a clamp that the UPF does not name.
+     - ``tests/views/upf.py``
+   * - C6
+     - The alignment buffer judged nothing before its first reset, and from a
+       random start its ordering assertion fired at the first edge.
+     - low
+     - The assertions are qualified by a flag that the unit's synchronized
+       reset sets. The netlist is unchanged (same synthesized netlist before
+       and after).
+     - every bench run in the four-state simulator from random starts (seeds
+       1, 2, 3, 9 and 14, and seeds 1 to 40 of the axi run)

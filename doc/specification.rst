@@ -504,12 +504,12 @@ the clock tree and repair.
      - ``rcw_iso``
      - one ``rcw_clamp`` per signal leaving VDD_CUBE
      - 250
-     - 243
+     - 260
    * - sum of the units
      -
      -
      - 30,850
-     - 21,091
+     - 21,108
 
 The hierarchy is ``gyantse_rcw`` with ``u_ao`` (``rcw_ao``), ``u_iso``
 (``rcw_iso``) and ``u_cube`` (``rcw_cube``), and ``u_cube`` holds every
@@ -535,15 +535,15 @@ their clamps change with T.
      - Change against T = 4
      - Placed and routed
    * - 2
-     - 17,985
+     - 18,002
      - -3,106
      - about 27,800 (estimate)
    * - 4
-     - 21,091
+     - 21,108
      - 0
      - 30,898 (signoff-1)
    * - 6
-     - 24,189
+     - 24,206
      - +3,098
      - about 34,000 (estimate)
 
@@ -770,10 +770,10 @@ Power domains
 VSS is common. Every signal from ``u_cube`` to ``u_ao`` or to an output port
 passes one ``rcw_clamp`` in ``u_iso``, placed on VDD_AO, which holds it at 0
 while isolation is on. The clamped signals are ``rfft_ready``,
-``dop_req_ready``, ``dop_rsp_valid``, ``dop_rsp_data[191:0]``, the idle status
-and the 14 event increment bits (2 x (T + 3)), which is 210 clamps, plus one
-for each PD_CUBE scan output (15) once the chains are stitched. Signals from
-VDD_AO into PD_CUBE need no clamp.
+``dop_req_ready``, ``dop_rsp_valid``, ``dop_rsp_data[191:0]``, the idle status,
+the 14 event increment bits (2 x (T + 3)) and the scan outputs of the 15
+PD_CUBE chains, which is 225 clamps. The UPF lists every one of them. Signals
+from VDD_AO into PD_CUBE need no clamp.
 
 A cell belongs to a domain by what it drives, not by its instance name. Every
 cell whose output reaches an always-on cell's input is on VDD_AO, except the
@@ -1128,11 +1128,14 @@ into 15 chains by x, and each chain snakes over 60 um bands of y.
      - 5,676
 
 No chain exceeds about 600 flops, and at 25 MHz the longest chain shifts in
-360 x 40 ns = 14.4 us. In the RTL ``scan_in`` is unread and ``scan_out`` is
-tied low. The layout connects ``scan_out[0]`` straight to the last flop of
-chain 0, and each of ``scan_out[15:1]`` through an AND clamp that it adds on
-VDD_AO, like every other PD_CUBE output (15 clamps). A chain never ends on the
-first flop of a synchronizer.
+360 x 40 ns = 14.4 us. In the RTL ``scan_in`` is unread and ``scan_out[0]``
+is tied low. ``u_cube`` has a scan output for each of chains 1 to 15, tied low,
+which leaves through its clamp in ``u_iso`` (``gen_scan_out[N]``) to
+``scan_out[N]``, like every other PD_CUBE output. The layout connects
+``scan_out[0]`` straight to the last flop of chain 0, and the last flop of each
+PD_CUBE chain to the data input of that chain's clamp in place of the tie. It
+adds no clamp of its own. A chain never ends on the first flop of a
+synchronizer.
 
 Verification figures
 ====================
@@ -1149,7 +1152,8 @@ signoff-1 they are 8.0, 26 and 4, against limits of 8, 32 and 6.
 
 Three gate-level checks run on the final netlist (``make netsim``). The power
 check parks the block, forces every instance on VDD_CUBE (taken from the DEF)
-unknown while the supply is off, checks that every clamp holds its value, and
-after the wake compares a compressed frame with the reference model bit for
-bit. The reset check starts every flop unknown and requires every control
-output to be known after reset. The scan check shifts through every chain.
+unknown while the supply is off, checks that every clamp holds its value and
+that ``scan_out[15:1]`` read 0, and after the wake compares a compressed frame
+with the reference model bit for bit. The reset check starts every flop
+unknown and requires every control output to be known after reset. The scan
+check shifts through every chain.

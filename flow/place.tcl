@@ -166,10 +166,7 @@ for {set chain 0} {$chain < $cube_chains} {incr chain} {
 # Stitching
 # A chain never ends on a synchronizer's first stage, whose output must reach
 # only the second stage outside shift.
-set isolation_enable [[[$block findInst {u_iso.u_clamp_cube_idle.gen_low.u_cell}] findITerm B] getNet]
-set and_master [$db findMaster sg13g2_and2_1]
 set tie_offs {}
-set iso_group [$block findGroup PD_AO]
 for {set chain 0} {$chain < [llength $chain_list]} {incr chain} {
   set flops {}
   foreach entry [lindex $chain_list $chain] {
@@ -193,24 +190,32 @@ for {set chain 0} {$chain < [llength $chain_list]} {incr chain} {
     set previous [$output getNet]
   }
 
-  # The old tie-off of scan_out comes off, a clamp on VDD_AO goes on for PD_CUBE chains
+  # The AO chain replaces the tie-off of scan_out[0]. A PD_CUBE chain replaces
+  # the tie on its clamp's data pin, and the clamp moves to the port.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend tie_offs [$iterm getInst]
-      $iterm disconnect
-    }
-  }
   if {$chain == 0} {
+    set port_net [$port getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tie_offs [$iterm getInst]
+        $iterm disconnect
+      }
+    }
     $port disconnect
     $port connect $previous
   } else {
-    set clamp [odb::dbInst_create $block $and_master "u_iso.u_clamp_scan_out_$chain"]
-    [$clamp findITerm A] connect $previous
-    [$clamp findITerm B] connect $isolation_enable
-    [$clamp findITerm X] connect $port_net
-    $iso_group addInst $clamp
+    set clamp [$block findInst "u_iso.gen_scan_out\[$chain\].u_clamp.gen_low.u_cell"]
+    if {$clamp eq "NULL"} {
+      error "Scan: chain $chain has no clamp in u_iso"
+    }
+    set data [$clamp findITerm A]
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tie_offs [$iterm getInst]
+      }
+    }
+    $data disconnect
+    $data connect $previous
     set pin [$port getBBox]
     $clamp setLocation [$pin xMin] [$pin yMin]
     $clamp setPlacementStatus PLACED

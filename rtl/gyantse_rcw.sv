@@ -68,9 +68,11 @@ module gyantse_rcw
   logic cube_dop_req_ready;
   logic cube_dop_rsp_valid;
   logic [FRAME_BITS-1:0] cube_dop_rsp_data;
+  logic [SCAN_CHAINS-1:1] cube_scan_out;
 
-  // Chains are stitched in layout, so the scan ports stay open here
-  assign scan_out = '0;
+  // Chains are stitched in layout. scan_in stays open here, and the AO chain's
+  // output is tied low in place of its last flop.
+  assign scan_out[0] = 1'b0;
 
   // Always-on control
   rcw_ao u_ao (
@@ -115,12 +117,14 @@ module gyantse_rcw
     .cube_dop_rsp_data    (cube_dop_rsp_data),
     .cube_idle            (cube_idle),
     .cube_event_increment (cube_event_increment),
+    .cube_scan_out        (cube_scan_out),
     .rfft_ready           (rfft_ready),
     .dop_req_ready        (dop_req_ready),
     .dop_rsp_valid        (dop_rsp_valid),
     .dop_rsp_data         (dop_rsp_data),
     .idle                 (idle),
-    .event_increment      (event_increment)
+    .event_increment      (event_increment),
+    .scan_out             (scan_out[SCAN_CHAINS-1:1])
   );
 
   // Switched core on VDD_CUBE
@@ -146,7 +150,8 @@ module gyantse_rcw
     .dop_rsp_valid   (cube_dop_rsp_valid),
     .dop_rsp_data    (cube_dop_rsp_data),
     .cube_idle       (cube_idle),
-    .event_increment (cube_event_increment)
+    .event_increment (cube_event_increment),
+    .scan_out        (cube_scan_out)
   );
 
 endmodule

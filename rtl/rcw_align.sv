@@ -145,10 +145,24 @@ module rcw_align
 
   assign align_busy = (|slot_busy) | enc_valid;
 
+`ifndef SYNTHESIS
+  // The checks start one edge after the first edge in reset, because a random
+  // start state can hold a decision for an empty slot. The flag goes in the
+  // antecedent, where it is sampled, since disable iff sees the values after that
+  // edge's updates.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No slot is written again before its block's eighth read
-  slot_reuse: assert property (@(posedge clk) disable iff (reset) write_first |-> !(|(slot_busy & write_slot)));
+  slot_reuse: assert property (@(posedge clk) disable iff (reset) reset_seen && write_first |-> !(|(slot_busy & write_slot)));
 
   // A decision only arrives for a block that is in its slot and not yet read
-  decision_order: assert property (@(posedge clk) disable iff (reset) decision_valid |-> (|(slot_busy & read_slot)) && !read_active);
+  decision_order: assert property (@(posedge clk) disable iff (reset) reset_seen && decision_valid |-> (|(slot_busy & read_slot)) && !read_active);
+`endif
 
 endmodule

@@ -37,7 +37,10 @@ module rcw_cube
 
   // Status to u_ao
   output logic cube_idle,
-  output logic [2*EVENT_CLASSES-1:0] event_increment
+  output logic [2*EVENT_CLASSES-1:0] event_increment,
+
+  // Test
+  output logic [SCAN_CHAINS-1:1] scan_out
 );
 
   logic reset_sync_n;
@@ -115,6 +118,10 @@ module rcw_cube
   logic [EVENT_CLASSES-1:0] event_pulse;
   logic event_pending;
   logic busy;
+
+  // Chains are stitched in layout, which puts each chain's last flop in place
+  // of this tie
+  assign scan_out = '0;
 
   // Core reset
   // Only the port goes through the synchronizer. The power controller's

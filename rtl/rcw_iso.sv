@@ -12,6 +12,7 @@ module rcw_iso
   input  logic [FRAME_BITS-1:0] cube_dop_rsp_data,
   input  logic cube_idle,
   input  logic [2*EVENT_CLASSES-1:0] cube_event_increment,
+  input  logic [SCAN_CHAINS-1:1] cube_scan_out,
 
   // To the ports and u_ao
   output logic rfft_ready,
@@ -19,7 +20,8 @@ module rcw_iso
   output logic dop_rsp_valid,
   output logic [FRAME_BITS-1:0] dop_rsp_data,
   output logic idle,
-  output logic [2*EVENT_CLASSES-1:0] event_increment
+  output logic [2*EVENT_CLASSES-1:0] event_increment,
+  output logic [SCAN_CHAINS-1:1] scan_out
 );
 
   // Sample port, north pocket
@@ -62,6 +64,15 @@ module rcw_iso
       .data_in  (cube_event_increment[bit_index]),
       .isolate  (isolate),
       .data_out (event_increment[bit_index])
+    );
+  end
+
+  // PD_CUBE scan chains, west region
+  for (genvar chain = 1; chain < SCAN_CHAINS; chain++) begin : gen_scan_out
+    rcw_clamp u_clamp (
+      .data_in  (cube_scan_out[chain]),
+      .isolate  (isolate),
+      .data_out (scan_out[chain])
     );
   end
 

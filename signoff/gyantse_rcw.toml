@@ -86,12 +86,12 @@ names = [
 ]
 reason = "registers are word-aligned (address bits 1:0 unused), CONFIG uses data bits 3:0 and 10:8 with strobes 0 and 1, and the counters clear on any write"
 
-# Scan chains and their clamps are stitched after global placement
+# Scan flops are swapped in after the floorplan, and chains stitched after global placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the clamps on PD_CUBE scan outputs are added by the layout flow"
+reason = "the layout flow swaps in the scan flops and stitches the chains, and the last flop of each PD_CUBE chain replaces the tie on the data input of its clamp in the RTL"
 
 # The banks' Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip that reads as no
 # load at all. The SDC holds those pins to 0.064 pF, the end of the pins' own delay tables.
@@ -116,6 +116,13 @@ name = "clamp_enable_tied"
 build = "python3 tests/faults/clamp_enable_tied.py"
 command = "make -o build/pnr/final.def netsim-power THREADS=1"
 says = "instead of its clamp value 0"
+needs = ["build/pnr/final.v", "build/pnr/final.def"]
+
+[[fault]]
+name = "scan_clamp_tied"
+build = "python3 tests/faults/clamp_enable_tied.py gen_scan_out"
+command = "make -o build/pnr/final.def netsim-power THREADS=1"
+says = "expected all 0"
 needs = ["build/pnr/final.v", "build/pnr/final.def"]
 
 [[fault]]

@@ -135,7 +135,7 @@ def main():
     if status != 0 or "POWER PASS" not in text:
         print(f"FAIL power_cycle: simulation exit {status}, see {args.work / 'sim.log'}")
         return 1
-    print("PASS power_cycle: clamps held, no unknown reached PD_AO or a port, frames after the wake match the model")
+    print("PASS power_cycle: clamps and PD_CUBE scan outputs held, no unknown reached PD_AO or a port, frames after the wake match the model")
     return 0
 
 

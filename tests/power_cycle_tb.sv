@@ -29,6 +29,8 @@ module power_cycle_tb;
   logic [$bits(ao_state)-1:0] ao_known;
   int clamp_faults = 0;
   int register_faults = 0;
+  int scan_faults = 0;
+  int isolated_cycles = 0;
 
   // Clamps and ports from the power-off to the wake, while pwr_down_ack says isolation is on
   always @(negedge clk) begin
@@ -43,6 +45,15 @@ module power_cycle_tb;
         end
       end
       if ($isunknown(outputs)) fail("an output port is unknown while VDD_CUBE is isolated");
+
+      // PD_CUBE scan outputs at their clamp value. Chain 0 is always-on and keeps its last flop's value.
+      if (scan_out[$bits(scan_out)-1:1] !== '0) begin
+        scan_faults++;
+        if (scan_faults <= 10)
+          fail($sformatf("scan_out[%0d:1] is %b while VDD_CUBE is isolated, expected all 0", $bits(scan_out) - 1,
+                         scan_out[$bits(scan_out)-1:1]));
+      end
+      isolated_cycles++;
     end
   end
 
@@ -190,6 +201,9 @@ module power_cycle_tb;
 
     $display("POWER %0d clamps watched, %0d always-on registers watched, %0d clamp faults, %0d register faults",
              $bits(clamp_out), $bits(ao_state), clamp_faults, register_faults);
+    $display("POWER scan_out[%0d:1] watched over %0d isolated cycles, %0d scan output faults",
+             $bits(scan_out) - 1, isolated_cycles, scan_faults);
+    if (isolated_cycles == 0) fail("no cycle with VDD_CUBE isolated was watched");
     if (errors != 0) $error("POWER FAIL: %0d errors", errors);
     else $display("POWER PASS");
     $finish;

@@ -1,7 +1,8 @@
 # Power intent of gyantse_rcw: an always-on domain at the top and a switched core.
 # VDD_CUBE is switched by the chip's power manager outside the block, so the
 # block contains no power switch and takes both supplies as ports. The isolation
-# cells already exist in the RTL as the rcw_clamp instances of u_iso.
+# cells already exist in the RTL as the rcw_clamp instances of u_iso, those of
+# the scan outputs included, and layout adds none.
 
 upf_version 2.1
 
@@ -56,6 +57,13 @@ set event_bits 14
 
 for {set bit_index 0} {$bit_index < $event_bits} {incr bit_index} {
   lappend cube_clamps [list u_iso/gen_event_increment\[$bit_index\]/u_clamp/gen_low/u_cell u_cube/event_increment\[$bit_index\]]
+}
+
+# Scan outputs of the PD_CUBE chains 1 to 15, at SCAN_CHAINS = 16
+set scan_chains 16
+
+for {set chain 1} {$chain < $scan_chains} {incr chain} {
+  lappend cube_clamps [list u_iso/gen_scan_out\[$chain\]/u_clamp/gen_low/u_cell u_cube/scan_out\[$chain\]]
 }
 
 # Isolation: clamp 0 on VDD_AO while u_ao's isolate is high

@@ -1,17 +1,18 @@
-# Deliberate test fault: one read data clamp has its enable tied off, so it passes PD_CUBE's unknowns while isolated
+# Deliberate test fault: one clamp of a group (read data by default) has its enable tied off, so it passes PD_CUBE's unknowns while isolated
 import os
 import re
 import sys
 from pathlib import Path
 
+group = sys.argv[1] if len(sys.argv) > 1 else "gen_dop_rsp_data"
 netlist = Path("build/pnr/final.v")
 text = netlist.read_text()
 
-# The clamp of the lowest read data bit, a gate whose second input is the isolation enable
-clamps = re.finditer(r"\b(sg13g2_(and2|or2)_\d+) (\\u_iso\.gen_dop_rsp_data\[(\d+)\]\.u_clamp\S*) +\((.*?)\);", text, re.S)
+# The clamp of the group's lowest bit, a gate whose second input is the isolation enable
+clamps = re.finditer(r"\b(sg13g2_(and2|or2)_\d+) (\\u_iso\." + group + r"\[(\d+)\]\.u_clamp\S*) +\((.*?)\);", text, re.S)
 clamp = min(clamps, key=lambda match: int(match.group(4)), default=None)
 if clamp is None:
-    sys.exit("no dop_rsp_data clamp in the netlist")
+    sys.exit(f"no {group} clamp in the netlist")
 
 # An AND clamp passes its data with the enable at 1, an OR clamp with it at 0
 held = "1'b1" if clamp.group(2) == "and2" else "1'b0"
