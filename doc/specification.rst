@@ -750,6 +750,37 @@ both clocks run at 25 MHz. In func both are 0. ``scan_mode`` takes both resets
 straight from their ports, bypassing the synchronizers, and holds isolation off.
 Every clock gate's test enable is ``scan_en``.
 
+Bank clock
+----------
+
+The banks' clock pins are planned to arrive 1.0 ns ahead of the mean arrival at
+the registers at the slow corner, which is about 0.4 ns at the fast corner, and
+all twelve within 0.1 ns of each other. The clock tree step asks for it with a
+latency on the banks' ``A_CLK`` pins, which the tree builds as skew.
+
+We derived that figure from three paths around a bank. Let E be how far the bank
+clock runs ahead of the registers at the slow corner. The read path starts at
+the bank clock and ends at a register, so its setup slack grows with E. The
+paths into the bank's address, data and enable pins end at the bank clock, so
+their setup slack shrinks with E and their hold slack grows with it. On the
+layout that the tree builder clocked on its own (banks 0.08 ns behind to 0.73 ns
+ahead, run bank-1), the worst bank gives, at the slow corner:
+
+* read path setup slack = 0.79 ns + E,
+* bank input setup slack = 3.05 ns - E.
+
+Both are met for any E from 0 to 3 ns, and they are equal at E = 1.13 ns. Hold
+at the bank inputs decides the lower end. With the banks at most 0.29 ns ahead at
+the fast corner, repair put 299 hold buffers in front of them. At 0.31 ns ahead
+it still needed 76, and from 0.40 ns ahead (E = 1.0 ns) 6 or fewer. The upper end
+comes from the tree. A branch from the root reaches the banks in about 0.85 ns at
+the slow corner, so an E beyond about 0.8 ns delays every register instead. The
+mean register arrival went from 1.71 ns at E = 0.8 ns to 1.91 ns at 1.0 and
+2.02 ns at 1.2, and the hold buffers of the whole block from 158 to 191 and 462,
+now on paths between registers. E = 1.0 ns gives the read path 1.7 ns of setup
+slack and the bank inputs 3.1 ns, with no hold buffers of their own, so we keep
+it. The read path is then no longer the worst setup path of the block.
+
 Power domains
 =============
 

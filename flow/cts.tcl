@@ -11,16 +11,25 @@ read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p0
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $flow_dir/wire_rc.tcl
+corner_wire_rc $platform $corner_scales
 source $flow_dir/domains.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+# The banks' clock pins are planned 1.0 ns ahead of the registers' mean at the
+# slow corner, which gives the read path its setup and the bank inputs their
+# hold without padding (derived in the specification, section Bank clock). The
+# tree builds that latency as skew where the tool allows it (CTS_ARGS).
+set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
+  -filter "name == A_CLK"]
+set_clock_latency -1.0 $bank_clocks
 estimate_parasitics -placement
 lift_regions
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_args
 report_clock_skew
 
 # Tree balance
@@ -54,19 +63,13 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
-# Setup, then hold with margin for the banks' inputs
-# The nets into the banks run far across the core, and their hold slack drops
-# by up to 0.11 ns between this repair and the routed fast corner with its low
-# wire capacitance. Their clock pins get 0.1 ns more hold uncertainty than the
-# SDC's while repair runs, so the margin holds there.
-set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
-  -filter "name == A_CLK"]
-set_clock_uncertainty -hold 0.15 $bank_clocks
+# Setup, then hold
+# Hold slack on placement estimates reads up to 0.1 ns better than on the
+# routed wires, so hold is repaired with that margin here.
 lift_regions
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 restore_regions
-set_clock_uncertainty -hold 0.05 $bank_clocks
 detailed_placement
 check_placement -verbose
 

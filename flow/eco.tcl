@@ -11,7 +11,8 @@ read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $flow_dir/wire_rc.tcl
+corner_wire_rc $platform $corner_scales
 source $flow_dir/domains.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -24,20 +25,16 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set block [ord::get_db_block]
 
 # Routed timing
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners $platform $::env(RESULTS_DIR) $corner_scales
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Margins
-# The extraction gives nominal wire capacitance, and the fast corner's is 12%
-# lower. On the long nets into the banks that takes up to 0.05 ns of hold
-# slack, so their clock pins get 0.06 ns more hold uncertainty than the SDC's
-# while the ECO repairs. Other ends keep 0.02 ns.
+# Margin
+# With the corner parasitics that sign-off reads, the flow's hold slack agrees
+# with sign-off's within 5 ps on the worst paths, and its extractor reads long
+# nets about 2% heavier. 0.02 ns covers both.
 set hold_margin 0.02
-set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
-  -filter "name == A_CLK"]
-set_clock_uncertainty -hold 0.11 $bank_clocks
 set worst_hold [worst_slack -min]
 puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns"
 
@@ -108,7 +105,6 @@ if {$worst_hold < $hold_margin} {
 } else {
   puts "ECO: nothing to repair"
 }
-set_clock_uncertainty -hold 0.05 $bank_clocks
 
 # Fill: plain fill cells only, since the kit's decap cells break M1.b
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
@@ -121,7 +117,7 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 
 # Timing after the ECO
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners $platform $::env(RESULTS_DIR) $corner_scales
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -12,7 +12,8 @@ read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_verilog $::env(SYNTH_NETLIST_FILES)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $flow_dir/wire_rc.tcl
+corner_wire_rc $platform [list "" [dict get $corner_scales slow]]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

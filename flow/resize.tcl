@@ -7,7 +7,8 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $flow_dir/wire_rc.tcl
+corner_wire_rc $platform [list "" [dict get $corner_scales slow]]
 source $flow_dir/domains.tcl
 set_thread_count $::env(NUM_CORES)
 

@@ -11,7 +11,8 @@ read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $flow_dir/wire_rc.tcl
+corner_wire_rc $platform $corner_scales
 source $flow_dir/domains.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -34,17 +35,12 @@ report_tns -min
 
 # Repair on the global routes, then route again around the moved cells
 # The new cells' nets are routed again after each round, which costs some of
-# the hold margin, so a second round wins it back on the new routes. The banks'
-# clock pins keep their extra 0.1 ns of hold uncertainty from the tree step.
-set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
-  -filter "name == A_CLK"]
+# the hold margin, so a second round wins it back on the new routes.
 for {set round 1} {$round <= 2} {incr round} {
-  set_clock_uncertainty -hold 0.15 $bank_clocks
   lift_regions
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.1
   restore_regions
-  set_clock_uncertainty -hold 0.05 $bank_clocks
   detailed_placement
   check_placement -verbose
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
@@ -115,7 +111,7 @@ write_def $::env(RESULTS_DIR)/5_route.def
 write_verilog $::env(RESULTS_DIR)/5_route.v
 
 # Routed timing
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners $platform $::env(RESULTS_DIR) $corner_scales
 report_worst_slack -max
 report_tns
 report_worst_slack -min
