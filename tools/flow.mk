@@ -14,7 +14,7 @@ endef
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=gyantse_rcw \
 	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/gyantse_rcw.v) \
 	SDC_FILE=$(abspath $(SDC)) RESULTS_DIR=$(abspath $(PNR)) REPORTS_DIR=$(abspath $(PNR)) \
-	NUM_CORES=$(THREADS)
+	NUM_CORES=$(THREADS) CTS_ARGS=-latency_as_skew
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl
@@ -152,3 +152,31 @@ $(VIEWS)/gyantse_rcw.lef: $(PNR)/final.def flow/views.tcl
 views: $(PNR)/final.gds $(VIEWS)/gyantse_rcw.lef
 
 .PHONY: views
+
+# Flow against sign-off slack, endpoint by endpoint: the router's timer on its own extraction, and
+# OpenROAD's, as in sign-off, on the layout and parasitics of the sign-off run in SIGNOFF_RUN
+SIGNOFF_RUN ?= $(BUILD)/signoff/gyantse_rcw
+COMPARE := $(BUILD)/timing_compare
+
+timing-compare: $(PNR)/final.def
+	rm -rf $(COMPARE) && mkdir -p $(COMPARE)
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			name=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C); \
+			for source in flow signoff; do \
+				if [ $$source = flow ]; then \
+					timer="laypnr -exit"; spef=flow; odb=$(abspath $(PNR))/final.odb; \
+				else \
+					timer="openroad -no_splash -no_init -threads 1 -exit"; \
+					spef=$(abspath $(SIGNOFF_RUN))/parasitics/$$name.spef; odb=$(abspath $(SIGNOFF_RUN))/layout/final.odb; \
+				fi; \
+				$(PNR_ENV) SIGNOFF_MODE=$$mode ENDPOINTS_CORNER=$$corner ENDPOINTS_SPEF=$$spef ENDPOINTS_ODB=$$odb \
+					ENDPOINTS_OUT=$(abspath $(COMPARE))/$${source}_$${mode}_$$corner.tsv \
+					$$timer flow/endpoints.tcl > $(COMPARE)/$${source}_$${mode}_$$corner.log 2>&1 & \
+			done; \
+		done; \
+		wait; \
+	done
+	$(PYTHON) flow/compare_timing.py --folder $(COMPARE) | tee $(COMPARE)/compare.txt; exit $${PIPESTATUS[0]}
+
+.PHONY: timing-compare
