@@ -68,7 +68,8 @@
       "+test=config",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=counter_write"
     ],
     "timescale": "1ns/1ps"
   },

@@ -183,9 +183,11 @@ the floorplan check and the sign-off command's checks that cover each row.
        the RTL would survive, now that the tie reaches the ports through the
        clamps.
      - low
-     - The bench's monitor checks ``scan_out`` for 0 at every edge after the
-       first reset.
-     - every bench run, mutants
+     - The bench's monitor checks ``scan_out[15:1]`` for 0 while
+       ``pwr_down_ack`` is high. The RTL's tie is not checked at the ports,
+       because the same bench runs on the netlists, where the stitched chains
+       drive the scan outputs.
+     - every bench run (park, resets), gate-level bench runs
    * - C4
      - The new check that ``scan_out[15:1]`` is held while VDD_CUBE is off had no
        planted fault, since the clamp fault ties a read data clamp.
