@@ -11,14 +11,15 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The design is not signed off yet. The last whole sign-off run, signoff-1
-(commit 43075a1), ended SIGNOFF FAIL, so the views below are those of an
-unsigned layout.
+The layout of commit 4863381 is signed off (run signoff-3, SIGNOFF PASS). The
+views below were read back as a top would read them in run views-1, from a build
+at commit 8e3ed04 whose sign-off slack equals signoff-3's.
 
 Hand-off views
 ==============
 
-``make final`` builds the layout views from a clean checkout.
+``make`` builds the layout and collects the views in ``build/views``, and
+``make views-check`` reads them back with the scripts in ``tests/views``.
 
 .. list-table::
    :header-rows: 1
@@ -28,41 +29,45 @@ Hand-off views
      - File
      - Notes
    * - GDS
-     - ``build/pnr/final.gds``
+     - ``final.gds``
      - routed block merged with the kit's cell and bank layouts
-   * - DEF
-     - ``build/pnr/final.def``
-     - routed block with its power domains as regions and the supply taps as
-       pins
    * - netlist
-     - ``build/pnr/final.v``
-     - with scan flops, chains and the layout's clamps, without supply pins
-       (each cell's supply is in the DEF)
+     - ``final.v``
+     - with scan flops and chains, without supply pins
+       (each cell's supply is in ``build/pnr/final.def``)
    * - SDC
-     - ``constraints/gyantse_rcw.sdc``
+     - ``gyantse_rcw.sdc``
      - ``SIGNOFF_MODE=func`` (the default) or ``SIGNOFF_MODE=shift``
    * - UPF
-     - ``upf/gyantse_rcw.upf``
-     - PD_AO and PD_CUBE, and the 210 clamps of the RTL
+     - ``gyantse_rcw.upf``
+     - PD_AO and PD_CUBE, and the 225 clamps of the RTL
    * - LEF abstract
-     - none
-     - not yet written by the flow
-   * - Liberty model
-     - none
-     - not yet written by the flow
+     - ``gyantse_rcw.lef``
+     - outline, signal pins, supply taps, and obstructions on Metal1 to
+       TopMetal2 over the whole outline
+   * - Liberty models
+     - ``gyantse_rcw_slow_1p08V_125C.lib``, ``gyantse_rcw_typ_1p20V_25C.lib``,
+       ``gyantse_rcw_fast_1p32V_m40C.lib``
+     - the func mode, each corner written in a session of its own
    * - SPEF
-     - none
-     - not yet written by the flow
+     - ``gyantse_rcw_slow_1p08V_125C.spef``, ``gyantse_rcw_typ_1p20V_25C.spef``,
+       ``gyantse_rcw_fast_1p32V_m40C.spef``
+     - the kit's nominal rules with wire capacitance scaled by 1.12, 1.0 and
+       0.88, as sign-off extracts the corners
+
+The routed DEF, with the power domains as regions and the supply taps as pins,
+stays in ``build/pnr/final.def``.
 
 The SDC sources the sign-off installation's ``sdc.tcl``, which defines the
 procedure ``at_mean_arrival``. A chip flow without that file must define it.
-The UPF does not list the 15 clamps on ``scan_out[15:1]``, which the layout
-adds, so a power-aware check at the top will find them only in the netlist.
+The UPF names every clamp of the netlist, the 15 on ``scan_out[15:1]`` too.
+Layout connects the last flop of each PD_CUBE chain to the data input of its
+clamp, which the RTL ties low.
 
 Outline and supplies
 ====================
 
-The die is 5,032.32 x 922.32 um (signoff-1), with its origin at the southwest
+The die is 5,032.32 x 922.32 um (views-1), with its origin at the southwest
 corner. Signals inside use Metal1 to Metal5, and the block's grid uses
 TopMetal1 and TopMetal2 over the whole core. Each supply enters through five
 TopMetal2 pins of 8 x 4 um, centered on each fifth of the core length at
@@ -86,8 +91,8 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
-each rail to 1.6% at peak power with ideal supplies at the taps (signoff-1
-gives 0.22% on VDD_AO, 0.15% on VDD_CUBE and 0.17% on VSS). The chip's own drop
+each rail to 1.6% at peak power with ideal supplies at the taps (signoff-3
+gives 0.25% on VDD_AO, 0.15% on VDD_CUBE and 0.17% on VSS). The chip's own drop
 up to the taps adds to that, so the chip must budget for it.
 
 Pins
@@ -113,6 +118,13 @@ Pins
      - none
      -
 
+The pins sit on the block's tracks, which have a pitch of 0.48 um in x and
+0.42 um in y from the block's origin. When the origin is placed on a multiple of
+both, the kit's default tracks run through every pin. Placed so in a probe top,
+the router found access to all 433 signal pins (views-1). The abstract
+obstructs every routing layer over the whole outline, so the top routes nothing
+across the block and joins it only at the edge pins and the supply taps.
+
 Clocks
 ======
 
@@ -136,9 +148,10 @@ The two clocks are synchronous and are timed together, with no synchronizer
 between them. In func, ``axi_clk`` must rise on every other rising edge of
 ``clk``, and both must reach the block's pins aligned, since the SDC starts
 both waveforms at 0. Inside the block the axi_clk tree is delayed at its port
-to match the core_clk tree, so both arrive at their registers about 1.8 ns
-after their pins (1.73 ns and 1.81 ns at the slow corner, signoff-1). The port
-budgets count from each tree's mean arrival, so the chip's clock tree must
+to match the core_clk tree, so both arrive at their registers about 1.6 ns
+after their pins at the slow corner (mean arrival 1.59 ns for core_clk and
+1.60 ns for axi_clk, and 0.69 ns and 0.68 ns at the fast corner, views-1). The
+port budgets count from each tree's mean arrival, so the chip's clock tree must
 balance the neighbors' registers with the block's registers, as it would for
 any sink. Both clocks must run whenever VDD_CUBE is up and during every reset.
 ``axi_clk`` must also run while VDD_CUBE is off, because the power controller
@@ -186,6 +199,59 @@ in the SDC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV.
      - asynchronous
      - 8.333 ns to the synchronizer, no hold check
      -
+
+Timing the block at the top
+===========================
+
+The Liberty models give each input a setup and a hold arc and each output a
+clock-to-output arc, all against ``clk`` or ``axi_clk`` at the block's pins,
+with the clock tree inside the arcs. Their setup and hold arcs already contain
+the block's 5% OCV, and their clock-to-output arcs do not. A top that derates
+cell delays by 5%, as the block's SDC does, and gives the timing checks no
+derate therefore reads the block as the block reads itself. Read so in
+views-1, every port figure at every corner agreed with the routed block's
+within 3% plus 25 ps, and the port budgets above were met with the same slack,
+at least 1.07 ns for setup at the slow corner and 0.092 ns for hold at the fast
+one.
+
+A few ports need care:
+
+* The models have no arcs for the 31 inputs that drive nothing but an antenna
+  diode (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:11]``,
+  ``s_axi_wdata[7:4]``, ``s_axi_wstrb[3:2]``), nor for ``scan_mode`` and
+  ``scan_en``, which func holds at 0.
+* ``rst_n`` and ``axi_rst_n`` appear as plain setup arcs against their clock.
+  The block's own bound (one core period from the port, without the clock's
+  latency, and no hold check) is not in the model, so the top must repeat it.
+* The models cover func only. Scan shift is timed with the netlist.
+
+To time the netlist alone, read ``final.v`` with ``gyantse_rcw.spef``, then set
+the Tcl variable ``::clock_tree_built`` to 1 before reading the SDC. The SDC
+then propagates both clocks and counts the budgets from the mean arrival at the
+registers, as the sign-off does. Without the variable the clocks stay ideal and
+func hold reads -0.21 ns at the slow corner. The SPEF comes from the kit's
+nominal rules, while the sign-off extracts with its maximum rules for the slow
+corner and its minimum rules for the fast one. It therefore reads a little more
+slack than the sign-off, most of all on long nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ns)
+     - Netlist and SPEF (views-1)
+     - Sign-off (signoff-3)
+   * - func setup, slow
+     - +0.713
+     - +0.647
+   * - func hold, fast
+     - +0.092
+     - +0.078
+   * - shift setup, slow
+     - +16.67
+     - +16.22
+   * - shift hold, fast
+     - +0.044
+     - +0.042
 
 Resets
 ======
@@ -277,7 +343,7 @@ while VDD_AO is up.
    * - ``dop_rsp_data[191:0]``
      - 192
      - 0
-   * - ``scan_out[15:1]`` (added by the layout)
+   * - ``scan_out[15:1]``
      - 15
      - 0
    * - idle status and event increments, inside the block
