@@ -72,8 +72,54 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0
      - 601,581
+   * - views-1
+     - 8e3ed04
+     - hand-off views read back, models FAIL (written without wires)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bank-1
+     - 51d6be0
+     - detailed route, three bank clock targets
+     - +1.13
+     - 0
+     - +0.08
+     - 0
+     - 0 (router)
+     -
+   * - timing-1
+     - d3c97f8
+     - flow against sign-off, endpoint by endpoint
+     - +1.13
+     - 0
+     - +0.040
+     -
+     -
+     -
+   * - signoff-4
+     - d3c97f8
+     - whole sign-off, PASS, lock compared
+     - +1.13
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 602,865
+   * - views-2
+     - 0e723dd
+     - hand-off views read back, two scan inputs off in the models
+     - +1.13
+     -
+     - +0.041
+     -
+     -
+     -
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``signoff-2.rst``, ``signoff-3.rst``. ``signoff.csv`` holds the figures of signoff-3, which
-later runs are held to, and ``layout.png`` is the placement density of signoff-3's layout
+``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
+``signoff-4.rst``, ``views-2.rst``. ``signoff.csv`` holds the figures of signoff-4, which
+later runs are held to, and ``layout.png`` is the placement density of signoff-4's layout
 before fill. Hold is the worst over both modes and all corners.
