@@ -1172,7 +1172,8 @@ Verification figures
 ====================
 
 The testbench runs are named workload, reads, resets, park, malformed, config,
-axi and random. The workload run streams a whole cube at full rate with a read
+axi, random and counter_write. The last writes every event counter one axi_clk
+edge before, on and after its increment, at both axi_clk phases. The workload run streams a whole cube at full rate with a read
 request in every free cycle and prints ``FIGURE block_interval_cycles`` (the
 span of accepted beats divided by the blocks, 8.0 when sustained), which also
 gives the activity for the power analysis. Runs with sample traffic print

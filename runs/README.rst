@@ -117,9 +117,18 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      -
      -
+   * - release-1.0
+     - b259e1c
+     - clean clone, make signoff PASS, then --release PASS
+     - +1.13
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 602,865
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
-``signoff-4.rst``, ``views-2.rst``. ``signoff.csv`` holds the figures of signoff-4, which
+``signoff-4.rst``, ``views-2.rst``, ``release-1.0.rst``, ``drc-extra-1.rst``. ``signoff.csv`` holds the figures of signoff-4, which
 later runs are held to, and ``layout.png`` is the placement density of signoff-4's layout
 before fill. Hold is the worst over both modes and all corners.

@@ -45,9 +45,18 @@ check's tolerance of 3% plus 25 ps::
     liberty fast_1p32V_m40C: MISMATCH scan_in[8] setup 0.1537 ns in the model, 0.1202 ns in the routed block
 
 The hold figures read up to 53 ps smaller in the model than in the block, so a top that
-times these two scan inputs with the model could miss hold by that much. We did not find
-the cause in this run. Both are scan inputs, idle in func. In every other port group the
-worst figure of the model is within 40 ps of the block's. The check stays as it is and fails;
+times these two scan inputs with the model could miss hold by that much. In every other
+port group the worst figure of the model is within 40 ps of the block's.
+
+The cause is the wire behind the two pins. Each chain in PD_CUBE starts at a flop chosen
+by its place along the chain, and the first buffer of its scan input sits beside that
+flop, not at the pin. ``scan_in[10]`` so drives 0.226 pF of wire from the west edge to
+``u_cube.u_read.dop_rsp_data[66]`` near the south gap, and ``scan_in[8]`` 0.197 pF, where a
+functional input drives 3 to 9 fF. With the SDC's ``sg13g2_buf_2`` at the port that gives
+a 0.6 ns input slew at the slow corner, beyond the slews at which the models' tables were
+taken, so their figures are extrapolated. The other scan inputs drive 0.05 to 0.16 pF
+and stay within the tolerance. A buffer at each scan input pin, as the functional inputs
+have, would hide the wire; that is a layout change and is not made in this release. The check stays as it is and fails;
 the miss is listed in the README.
 
 The port budgets, read through the models with the interface specification's delays,
