@@ -64,8 +64,8 @@ report_worst_slack -min
 report_tns -min
 
 # Setup, then hold
-# Hold slack on placement estimates reads up to 0.1 ns better than on the
-# routed wires, so hold is repaired with that margin here.
+# Hold slack on placement estimates read up to 0.07 ns better than on the
+# routed wires of signoff-4's layout, so hold is repaired with 0.1 ns here.
 lift_regions
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
