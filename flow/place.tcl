@@ -177,10 +177,24 @@ for {set chain 0} {$chain < [llength $chain_list]} {incr chain} {
     set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
   }
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+    $port connect $previous
+  }
+
+  # A PD_CUBE chain can start millimetres from its west pin, so an always-on
+  # buffer at the pin keeps that wire off the port and out of the timing models
+  if {$chain > 0} {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "u_ao.u_scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $previous
+    [$block findGroup PD_AO] addInst $buffer
+    set pin [$port getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
   }
   foreach flop $flops {
     [$flop findITerm SCD] connect $previous
