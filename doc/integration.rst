@@ -11,8 +11,8 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The layout of commit d3c97f8 is signed off (run signoff-4, SIGNOFF PASS). The
-views below were read back as a top would read them in run views-2, from the
+The layout of commit a7a7021 is signed off (run signoff-5, SIGNOFF PASS). The
+views below were read back as a top would read them in run views-3, from the
 same layout.
 
 Hand-off views
@@ -67,7 +67,7 @@ clamp, which the RTL ties low.
 Outline and supplies
 ====================
 
-The die is 5,032.32 x 922.32 um (views-2), with its origin at the southwest
+The die is 5,032.32 x 922.32 um (views-3), with its origin at the southwest
 corner. Signals inside use Metal1 to Metal5, and the block's grid uses
 TopMetal1 and TopMetal2 over the whole core. Each supply enters through five
 TopMetal2 pins of 8 x 4 um, centered on each fifth of the core length at
@@ -91,8 +91,8 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
-each rail to 1.6% at peak power with ideal supplies at the taps (signoff-4
-gives 0.26% on VDD_AO, 0.16% on VDD_CUBE and 0.16% on VSS). The chip's own drop
+each rail to 1.6% at peak power with ideal supplies at the taps (signoff-5
+gives 0.26% on VDD_AO, 0.15% on VDD_CUBE and 0.16% on VSS). The chip's own drop
 up to the taps adds to that, so the chip must budget for it.
 
 Pins
@@ -121,7 +121,7 @@ Pins
 The pins sit on the block's tracks, which have a pitch of 0.48 um in x and
 0.42 um in y from the block's origin. When the origin is placed on a multiple of
 both, the kit's default tracks run through every pin. Placed so in a probe top,
-the router found access to all 433 signal pins (views-2). The abstract
+the router found access to all 433 signal pins (views-3). The abstract
 obstructs every routing layer over the whole outline, so the top routes nothing
 across the block and joins it only at the edge pins and the supply taps.
 
@@ -149,8 +149,8 @@ between them. In func, ``axi_clk`` must rise on every other rising edge of
 ``clk``, and both must reach the block's pins aligned, since the SDC starts
 both waveforms at 0. Inside the block the axi_clk tree is delayed at its port
 to match the core_clk tree, so both arrive at their registers about 1.9 ns
-after their pins at the slow corner (mean arrival 1.90 ns for both, and 0.83 ns
-for core_clk and 0.80 ns for axi_clk at the fast corner, signoff-4). The banks'
+after their pins at the slow corner (mean arrival 1.91 ns for both, and 0.81 ns
+for core_clk and 0.80 ns for axi_clk at the fast corner, signoff-5). The banks'
 clock pins are planned 1.0 ns ahead of the registers at the slow corner. The
 port budgets count from each tree's mean arrival, so the chip's clock tree must
 balance the neighbors' registers with the block's registers, as it would for
@@ -210,12 +210,10 @@ with the clock tree inside the arcs. Their setup and hold arcs already contain
 the block's 5% OCV, and their clock-to-output arcs do not. A top that derates
 cell delays by 5%, as the block's SDC does, and gives the timing checks no
 derate therefore reads the block as the block reads itself. Read so in
-views-2, every port figure at every corner agreed with the routed block's
-within 3% plus 25 ps except at ``scan_in[8]`` and ``scan_in[10]``, whose setup
-and hold differ by 33 to 65 ps (their hold reads up to 53 ps small in the
-model, so a top should time those two from the netlist). The port budgets above
-were met with at least 1.34 ns for setup at the slow corner and 0.083 ns for
-hold at the fast one.
+views-3, every port figure at every corner agreed with the routed block's
+within 3% plus 25 ps, and the port budgets above were met with at least 1.35 ns
+for setup at the slow corner and 0.103 ns for hold at the fast one. Each scan
+input has a buffer at its pin, so every input port drives less than 10 fF.
 
 A few ports need care:
 
@@ -240,20 +238,20 @@ wire capacitance scaled as the sign-off scales it (1.12 slow, 0.88 fast).
    :header-rows: 1
 
    * - Worst slack (ns)
-     - Netlist and SPEF (views-2)
-     - Sign-off (signoff-4)
+     - Netlist and SPEF (views-3)
+     - Sign-off (signoff-5)
    * - func setup, slow
-     - +1.129
-     - +1.130
+     - +1.089
+     - +1.101
    * - func hold, fast
-     - +0.083
-     - +0.084
+     - +0.094
+     - +0.095
    * - shift setup, slow
-     - +16.42
-     - +16.42
+     - +16.36
+     - +16.37
    * - shift hold, fast
-     - +0.041
-     - +0.040
+     - +0.043
+     - +0.042
 
 Resets
 ======

@@ -117,7 +117,7 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      -
      -
-   * - release-1.0
+   * - release-1.0-rc1
      - b259e1c
      - clean clone, make signoff PASS, then --release PASS
      - +1.13
@@ -126,9 +126,28 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0
      - 602,865
+   * - signoff-5
+     - a7a7021
+     - whole sign-off, PASS, scan inputs buffered
+     - +1.10
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 605,652
+   * - views-3
+     - a7a7021
+     - hand-off views read back, all PASS
+     - +1.09
+     -
+     - +0.043
+     -
+     -
+     -
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
-``signoff-4.rst``, ``views-2.rst``, ``release-1.0.rst``, ``drc-extra-1.rst``. ``signoff.csv`` holds the figures of signoff-4, which
-later runs are held to, and ``layout.png`` is the placement density of signoff-4's layout
+``signoff-4.rst``, ``views-2.rst``, ``signoff-5.rst``, ``views-3.rst``, ``release-1.0.rst``,
+``drc-extra-1.rst``. ``signoff.csv`` holds the figures of signoff-5, which
+later runs are held to, and ``layout.png`` is the placement density of signoff-5's layout
 before fill. Hold is the worst over both modes and all corners.

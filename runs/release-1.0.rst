@@ -1,8 +1,14 @@
-release-1.0: the release run
-============================
+release-1.0: the release runs
+=============================
 
-Release 1.0 is commit ``b259e1c``. It was cloned afresh beside the locked files, with no
-build folder, and run twice on 8 threads.
+Candidate 1, commit b259e1c
+---------------------------
+
+Commit ``b259e1c`` was cloned afresh beside the locked files, with no build folder, and
+run twice on 8 threads. Both runs passed, but the hand-off models missed the routed
+block at two scan inputs (below), so this candidate was withdrawn. Commit ``a7a7021``
+buffers the scan inputs at their pins, and the release was cut again from a later
+commit that holds that change (Release, below).
 
 ``make signoff`` (the whole flow from RTL to GDS, the project's own checks, then
 ``signoff run signoff/gyantse_rcw.toml``), 23 minutes 7 seconds::
@@ -41,7 +47,7 @@ router violations, DRC markers      0, 0
 Run in the same clone afterwards: ``make views`` and ``make views-check``. The LEF, the
 netlist with each corner's SPEF, and the UPF passed; the Liberty models failed on
 ``scan_in[8]`` and ``scan_in[10]`` alone, as in views-2 (3, 4 and 3 mismatches at slow,
-typical and fast), which the README lists.
+typical and fast).
 
 Not run, and why:
 
