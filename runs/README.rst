@@ -144,6 +144,15 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      -
      -
+   * - release-1.0
+     - 72120ca
+     - clean clone, make signoff PASS, --release PASS, views PASS
+     - +1.10
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 605,652
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,

@@ -3,33 +3,35 @@ drc-extra-1: the kit's extra DRC rules
 
 ``make signoff`` leaves the kit's extra DRC rules out, as the sign-off command does at a
 release of over 10,000 cells, because flat on this 4.6 mm2 die they had not ended after
-80 minutes (signoff-1). ``make drc-extra`` runs them once on their own: it copies the
-final DEF and GDS aside, writes a copy of the sign-off configuration with
-``extra_rules = true`` and ``patience = 12``, and runs ``signoff run ... --only drc -j 4``
-on the copy, in the background beside other work.
+80 minutes (signoff-1). ``make drc-extra`` runs them on their own: it copies the final
+DEF and GDS aside, writes a copy of the sign-off configuration with ``extra_rules =
+true`` and ``patience = 12``, and runs ``signoff run ... --only drc -j 4`` on the copy, in
+the background beside other work.
 
-Two runs were made. The first started at 10:07 on the layout of signoff-3 (commit
-``8e3ed04``), before the changes of this release. The second started at 11:17 on the
-layout of signoff-4, which release 1.0 rebuilds exactly.
+Three runs were made, one on each layout that looked closed when it started: the layout
+of signoff-3 (commit ``8e3ed04``, started 10:07), that of signoff-4 (``d3c97f8``, 11:17),
+and that of signoff-5 and release 1.0 (``a7a7021``, 12:47).
 
-The deck runs in eight parts on one core each: the main front-end, back-end and well
-rules, and six parts of extra rules. Progress, with the markers found:
+The deck runs in nine parts, each on one core: the main front-end, back-end and well
+rules, which sign-off also runs, and six parts of extra rules. Minutes from the start to
+the end of each part, with the markers it found:
 
-==========================  ====================  ====================
-Part                        signoff-3 layout      signoff-4 layout
-==========================  ====================  ====================
-main, front end             0, 41 min             0, 47 min
-main, back end              0, 48 min             0, 53 min
-main, wells                 0, 41 min             0, 47 min
-extra1                      0, 21 min             0, 29 min
-extra2                      0, 17 min             0, 24 min
-extra3                      0, 33 min             0, 39 min
-extra5                      0, 31 min             0, 37 min
-extra0 (front-end extras)   running               running
-extra4 (latch-up LU.c)      running               running
-==========================  ====================  ====================
+==========================  ===========  ===========  ===========
+Part                        signoff-3    signoff-4    release 1.0
+==========================  ===========  ===========  ===========
+main, front end             0 in 41      0 in 47      0 in 48
+main, back end              0 in 48      0 in 53      0 in 57
+main, wells                 0 in 41      0 in 47      0 in 49
+extra1                      0 in 21      0 in 29      0 in 27
+extra2                      0 in 17      0 in 24      0 in 23
+extra3                      0 in 33      0 in 39      0 in 40
+extra5                      0 in 31      0 in 37      0 in 38
+extra0 (front-end extras)   running      running      running
+extra4 (latch-up)           running      running      running
+==========================  ===========  ===========  ===========
 
-At the time of this record the parts extra0 (181 front-end rules such as NW, pSD, Gat and
-the fill keep-outs) and extra4 (the latch-up rules LU.c and LU.c1) were still running on
-both layouts, after 2 hours 16 minutes and 1 hour 6 minutes. No marker had been found in
-the parts that ended.
+The parts extra0 (181 front-end rules such as NW, pSD, Gat and the fill keep-outs) and
+extra4 (the latch-up rules LU.c and LU.c1) had not ended on any layout at 14:15, after
+4 hours 8 minutes, 2 hours 58 minutes and 1 hour 28 minutes. KLayout writes a part's
+markers only when the part ends, so how far they have got is not known. No marker was
+found in the seven parts that ended, on any of the three layouts.
