@@ -26,12 +26,22 @@ extra1                      0 in 21      0 in 29      0 in 27
 extra2                      0 in 17      0 in 24      0 in 23
 extra3                      0 in 33      0 in 39      0 in 40
 extra5                      0 in 31      0 in 37      0 in 38
-extra0 (front-end extras)   running      running      running
-extra4 (latch-up)           running      running      running
+extra0 (front-end extras)   not ended      not ended      not ended
+extra4 (latch-up)           not ended      not ended      not ended
 ==========================  ===========  ===========  ===========
 
 The parts extra0 (181 front-end rules such as NW, pSD, Gat and the fill keep-outs) and
-extra4 (the latch-up rules LU.c and LU.c1) had not ended on any layout at 14:15, after
-4 hours 8 minutes, 2 hours 58 minutes and 1 hour 28 minutes. KLayout writes a part's
-markers only when the part ends, so how far they have got is not known. No marker was
-found in the seven parts that ended, on any of the three layouts.
+extra4 (the latch-up rules LU.c and LU.c1) had not ended on any layout when this record
+was written at 15:07, after 5 hours 0 minutes on the signoff-3 layout, 3 hours 50
+minutes on signoff-4's and 2 hours 20 minutes on the release layout, each on one core
+at full load and about 1.8 and 2.8 GB. So the run on the signoff-3 layout went past
+the four hours allowed without finishing, and the run on the release layout, which is
+the one that matters, got through seven of its nine parts. KLayout writes a part's
+markers only when the part ends, so how far the two open parts have got is not known.
+No marker was found in the seven parts that ended, on any of the three layouts.
+
+The result is therefore incomplete: the release layout is clean under the main rules
+(as sign-off also found) and under the extra parts 1, 2, 3 and 5, and the front-end
+extras and the latch-up rules stay unchecked on it. A run that is to finish them needs
+more than five hours on one core each, or a tiled run of those two parts, which the
+sign-off command does not offer.
