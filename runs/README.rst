@@ -144,6 +144,15 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      -
      -
+   * - drc-extra-1
+     - 8e3ed04, d3c97f8, a7a7021
+     - extra DRC rules, 7 of 9 parts clean, 2 not ended
+     -
+     -
+     -
+     -
+     - 0 so far
+     -
    * - release-1.0
      - 72120ca
      - clean clone, make signoff PASS, --release PASS, views PASS

@@ -43,5 +43,4 @@ No marker was found in the seven parts that ended, on any of the three layouts.
 The result is therefore incomplete: the release layout is clean under the main rules
 (as sign-off also found) and under the extra parts 1, 2, 3 and 5, and the front-end
 extras and the latch-up rules stay unchecked on it. A run that is to finish them needs
-more than five hours on one core each, or a tiled run of those two parts, which the
-sign-off command does not offer.
+more than five hours for those two parts.
