@@ -37,7 +37,7 @@ The models as built failed at every corner (752, 758 and 743 mismatches at slow,
 typical and fast). Their arcs were present, but their figures were far from the routed
 block's. The cause was in ``flow/views.tcl``, which wrote each model right after
 ``extract_parasitics``. The timer sees an extraction only once the SPEF has been written
-and read back (the log says so in LPN-0014), so the models were written without any wire.
+and read back (the router says so in its log), so the models were written without any wire.
 Each corner's session now writes the SPEF and reads it back before its model. The SPEF
 differs from the old one in 32 of its 1.8 million lines, by the last digit of a value or
 the order of a net's entries, and the abstract is identical.
