@@ -1137,7 +1137,11 @@ Scan
 
 The design has full scan with muxed scan flops. Synthesis builds plain flops,
 and layout swaps every one for its scan twin and stitches the chains by
-location after the first global placement. There are 16 chains. Chain 0 holds
+location after the first global placement. There are 16 chains, one for each
+bit of the scan ports, whose width is ``SCAN_CHAINS`` in ``rcw_pkg``. The
+placement script and the scan shift check take the count from those ports, and
+the UPF check fails when the UPF's own count of scan-output clamps differs from
+the netlist's. Chain 0 holds
 the PD_AO flops on axi_clk, and chains 1 to 15 hold the PD_CUBE flops on
 core_clk, so no chain crosses a domain or a clock. The PD_CUBE flops are cut
 into 15 chains by x, and each chain snakes over 60 um bands of y.
@@ -1166,7 +1170,162 @@ which leaves through its clamp in ``u_iso`` (``gen_scan_out[N]``) to
 ``scan_out[0]`` straight to the last flop of chain 0, and the last flop of each
 PD_CUBE chain to the data input of that chain's clamp in place of the tie. It
 adds no clamp of its own. A chain never ends on the first flop of a
-synchronizer.
+synchronizer. The spare flops are on no chain (section Spare cells).
+
+Spare cells
+===========
+
+The base layers hold clusters of spare cells, so that a logic fix found after
+the base masks are made can be done in metal alone. Each cluster is a small
+kit of the gates that this netlist uses most, placed and fixed before global
+placement, with every input tied low and every output open. A spare goes by
+the prefix ``spare_`` followed by its cluster (``cube_NN`` on VDD_CUBE,
+``ao_NN`` on VDD_AO), its cell and an index, for example
+``spare_cube_14_inv_1_0``, and its ties by ``spare_<cluster>_tielo_<k>``. The
+plan lives in ``flow/spare_plan.tcl``, which the flow places from and the
+spare-cell check counts against.
+
+Cluster
+-------
+
+The mix follows the cell counts of the release 1.0 netlist (31,621 placed
+cells). An ECO here most often gates or inverts a control signal, adds a term
+to a compare or a select, or fixes a bit of a bus, so a cluster holds the
+common two-input gates, the complex gates that the datapath is built from, a
+select, a parity gate, a strong buffer and one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Cell
+     - Per cluster
+     - Why (count in the release 1.0 netlist)
+   * - ``sg13g2_nand2_1``
+     - 2
+     - most used two-input gate (1,320)
+   * - ``sg13g2_nor2_1``
+     - 2
+     - second two-input gate (959)
+   * - ``sg13g2_inv_1``
+     - 2
+     - most used inverter (2,765), and two make a delay or a polarity fix
+   * - ``sg13g2_inv_4``
+     - 1
+     - stronger inverter (485) for a fanout of four to eight
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - most used complex gate (3,361), the read and bus selects
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - most used OR-AND-invert gate (1,689)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a two-input select without building it from gates
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity and compare terms (295, and 541 XNOR)
+   * - ``sg13g2_buf_8``
+     - 1
+     - drives a frame bus wire across a bank (362 in the netlist)
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - the scan flop with reset that the chains use (5,571)
+
+A cluster holds 13 cells with 29 inputs. The always-on clusters beside the
+clamps also hold two ``sg13g2_and2_1``, the clamp cell of ``rcw_clamp``. A
+PD_CUBE spare that comes to drive an always-on signal must pass such a spare
+clamp, enabled by the inverted ``isolate`` as the other clamps are, or it would
+float while VDD_CUBE is off.
+
+Number and placement
+--------------------
+
+We planned about 1.5% of the placed cells as spares. That is enough for one
+cluster near every place where logic lives, which is what a metal-only fix
+needs, since a spare more than a few hundred microns away costs the fix its
+timing. More clusters would take area that the 50% utilization of the outline
+was not sized for. There are 35 clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 46 14
+
+   * - Domain
+     - Where
+     - Anchor
+     - Clusters
+   * - PD_CUBE
+     - bank interfaces
+     - at the middle of each bank's pin edge, in the center band, four rows
+       from the halo (north row) or two rows (south row), three in each group
+     - 12
+   * - PD_CUBE
+     - datapath
+     - center band, 300 and 900 um each side of the center gap, at a quarter,
+       half and three quarters of the band's height, over search, alignment,
+       staging and packing
+     - 12
+   * - PD_CUBE
+     - center gaps
+     - the PD_CUBE part of the north gap (staging) and of the south gap (read
+       path)
+     - 2
+   * - PD_AO
+     - west region
+     - at 20%, 50% and 80% of the height, by the AXI registers, counters and
+       power controller
+     - 3
+   * - PD_AO
+     - corridors
+     - a quarter and three quarters of the core width in the north and south
+       corridors, with spare clamps
+     - 4
+   * - PD_AO
+     - pockets
+     - the north and south pockets, with spare clamps, beside the output clamps
+     - 2
+
+That gives 35 x 13 + 6 x 2 = 467 spare cells, and 146 ties. In run spare-1 the
+layout has 31,958 placed cells, of which the spares are 1.5% (1.9% with their
+ties), and 7,836 um2 of spare and tie area. The routed utilization is 53.5%,
+against 53.4% without spares, under the ceiling of the specification's limits.
+
+Each cluster stands in two rows of about equal width on rows of its own
+domain's region, so its cells sit on that domain's supply. The flow puts them
+into the domain's group before global placement and marks them fixed and
+don't-touch, so that placement, the clock tree and repair work around them.
+
+Ties, clock and reset
+---------------------
+
+Every spare input is held low by a ``sg13g2_tielo`` of its own cluster, and so
+of its own domain, with at most eight inputs on one tie, which is the SDC's
+fanout limit. No input floats and no gate draws current through a half-open
+input. A tie costs 7.3 um2, and 146 of them are 1,060 um2.
+
+The spare flops are tied off, clock and reset included, with the reset held
+asserted. On the tree, 35 flops would add about 3 fF of clock pin each plus
+their leaf wires and a few leaf buffers, about 0.05 mW at 120 MHz for pins and
+wires alone, and the tree would have to balance them. Tied off they cost
+nothing, and an ECO that uses one must connect its ``CLK`` to a leaf net of the
+right clock near the cluster and its ``RESET_B`` to the domain's synchronized
+reset, which moves that leaf's arrival by a few picoseconds and is timed by the
+ECO's own sign-off run. The spare flops are on no scan chain, because an
+unclocked flop would stop a chain and the chains would then depend on the spare
+plan. A used spare flop is therefore not scanned unless the ECO also stitches
+it into a chain, which is a metal change too (``SCD`` from the chain, ``SCE``
+to ``scan_en``).
+
+Checks
+------
+
+``make check-spares`` holds the final layout to this plan: every ``spare_``
+cell has its inputs tied and its outputs open, lies on its own domain's rows
+with that domain's supply, and the counts by domain and cell match the plan.
+The UPF puts the PD_CUBE spares into PD_CUBE by their prefix, and the always-on
+ones fall to PD_AO with the top scope. The spares are in the final netlist that
+equivalence, structure, LVS and the power check read.
 
 Verification figures
 ====================

@@ -162,6 +162,9 @@ def owner(inst):
         return "PD_AO"
     if re.match(r"u_cube[./]", inst):
         return "PD_CUBE"
+    spare = re.match(r"spare_(ao|cube)_", inst)
+    if spare:
+        return "PD_AO" if spare.group(1) == "ao" else "PD_CUBE"
     return None
 
 
@@ -385,7 +388,9 @@ def main():
                 found += next_flops(netlist.outputs(inst, directions)[0], depth + 1)
         return found
 
-    scan_flops = {inst for inst, (master, _) in components.items() if master.startswith("sg13g2_sdf")}
+    # Spare flops stand off the chains, with their scan inputs tied
+    scan_flops = {inst for inst, (master, _) in components.items()
+                  if master.startswith("sg13g2_sdf") and not inst.startswith("spare_")}
     stitched = set()
     chain = 0
     while f"scan_in[{chain}]" in design["pins"]:

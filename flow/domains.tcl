@@ -12,6 +12,9 @@ proc owner_domain {inst} {
   if {[regexp {^\\?u_cube[./]} $name]} {
     return PD_CUBE
   }
+  if {[regexp {^spare_(ao|cube)_} $name -> domain]} {
+    return [expr {$domain eq "ao" ? "PD_AO" : "PD_CUBE"}]
+  }
   return unowned
 }
 

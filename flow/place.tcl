@@ -50,6 +50,9 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $swapped flops swapped"
 
+# Spare cells
+source $flow_dir/spares.tcl
+
 # Global placement
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -124,6 +127,9 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set domain [[$inst getGroup] getName]
   set clock [clock_port [$inst findITerm CLK]]
   if {$domain eq "PD_AO" && $clock eq "axi_clk"} {
@@ -135,9 +141,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# PD_CUBE flops are cut into 15 chains by x, each walked in a snake over
-# 60 um bands of y. The AO chain walks the west region the same way.
-set cube_chains 15
+# Chain 0 takes the AO flops, and the PD_CUBE flops are cut by x into one chain
+# for each other scan port, each walked in a snake over 60 um bands of y. The AO
+# chain walks the west region the same way.
+set cube_chains [expr {[llength [get_ports scan_in*]] - 1}]
 set band [expr {60 * [$block getDefUnits]}]
 proc snake {flops band} {
   set rows {}

@@ -57,13 +57,14 @@ def write_lists(path, netlist, library, supply, sources):
         cell, pins = netlist.instances[name]
         outputs = library.outputs(cell)
         if any(net in cube_driven for pin, bits in pins.items() if pin not in outputs for net in bits):
-            clamps += [(name, net) for pin in outputs for net in pins[pin]]
+            clamps += [(name, net) for pin in outputs for net in pins.get(pin, [])]
 
+    # Outputs left open (spare flops) have nothing to watch
     registers = []
     for name in always_on:
         cell, pins = netlist.instances[name]
         if cell in stateful and "CLK" in pins and "GATE" not in pins:
-            registers += [(name, net) for pin in library.outputs(cell) for net in pins[pin]]
+            registers += [(name, net) for pin in library.outputs(cell) for net in pins.get(pin, [])]
 
     # A change on the notifier input of a kit cell's state primitive makes it unknown, as after a
     # timing violation, so toggling it clears a flop or latch as a power-off would. The banks'
@@ -76,7 +77,7 @@ def write_lists(path, netlist, library, supply, sources):
         if cell in stateful:
             scramble.append(f"    dut.{reference(name)}.notifier = dut.{reference(name)}.notifier !== 1'b1;\n")
             if "GATE" not in pins:
-                cube_registers += [(name, net) for pin in library.outputs(cell) for net in pins[pin]]
+                cube_registers += [(name, net) for pin in library.outputs(cell) for net in pins.get(pin, [])]
         elif cell.startswith("RM_IHPSG13_"):
             rows = int(re.search(r"_(\d+)x\d+_", cell).group(1))
             memory = f"dut.{reference(name)}.{MEMORY_MODEL}"

@@ -9,8 +9,7 @@ from pathlib import Path
 from gate_netlist import Drivers, Library, Netlist, simulate
 
 ROOT = Path(__file__).resolve().parent.parent
-CHAINS = 16
-CHAIN_CLOCK = ["axi_clk"] + ["clk"] * (CHAINS - 1)
+SPARE = re.compile(r"spare_")
 
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -41,9 +40,20 @@ def trace_back(netlist, drivers, net, through):
     raise ValueError(f"scan: {net} is on a loop of buffers")
 
 
+def chain_count(netlist):
+    """One chain for each bit of scan_in: chain 0 on axi_clk, the others on clk."""
+    if "scan_in" not in netlist.ports:
+        raise ValueError("scan: the netlist has no scan_in port")
+    return len(netlist.port_bits("scan_in"))
+
+
 def trace_chains(netlist, library):
     drivers = Drivers(netlist, library)
-    flops = sorted(name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins)
+    chain_clock = ["axi_clk"] + ["clk"] * (chain_count(netlist) - 1)
+
+    # Spare flops stand off the chains, with their scan inputs tied
+    flops = sorted(name for name, (cell, pins) in netlist.instances.items()
+                   if "SCD" in pins and not SPARE.match(name))
     gates = {cell: "CLK" for cell, _ in netlist.instances.values() if CLOCK_GATE.match(cell)}
 
     # Successor of every scan source
@@ -60,7 +70,7 @@ def trace_chains(netlist, library):
     chains = []
     errors = []
     chained = set()
-    for chain in range(CHAINS):
+    for chain in range(len(chain_clock)):
         members = []
         inverted = False
         source = f"scan_in[{chain}]"
@@ -85,8 +95,8 @@ def trace_chains(netlist, library):
         for flop in members:
             clock_kind, clock, _ = trace_back(netlist, drivers, netlist.instances[flop][1]["CLK"][0], gates)
             clocks.add(clock if clock_kind == "port" else f"{clock_kind} {clock}")
-        if clocks != {CHAIN_CLOCK[chain]}:
-            errors.append(f"chain {chain}: clocked by {sorted(clocks)}, expected {CHAIN_CLOCK[chain]}")
+        if clocks != {chain_clock[chain]}:
+            errors.append(f"chain {chain}: clocked by {sorted(clocks)}, expected {chain_clock[chain]}")
         chains.append((members, inverted ^ out_inverted))
 
     unchained = [flop for flop in flops if flop not in chained]
@@ -99,9 +109,10 @@ def write_chains(path, chains):
     lengths = ", ".join(str(len(members)) for members, _ in chains)
     inverts = ", ".join(str(int(inverted)) for _, inverted in chains)
     path.write_text(
-        "// Written by tests/scan_shift.py from the netlist's SCD connections\n"
-        f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{lengths}}};\n"
-        f"localparam bit CHAIN_INVERTED [{CHAINS}] = '{{{inverts}}};\n"
+        "// Written by tests/scan_shift.py from the netlist's scan ports and SCD connections\n"
+        f"localparam int CHAINS = {len(chains)};\n"
+        f"localparam int CHAIN_LENGTH [{len(chains)}] = '{{{lengths}}};\n"
+        f"localparam bit CHAIN_INVERTED [{len(chains)}] = '{{{inverts}}};\n"
     )
 
 
@@ -129,7 +140,7 @@ def main():
     if status != 0 or "SHIFT PASS" not in text:
         print(f"FAIL scan_shift: simulation exit {status}, see {args.work / 'sim.log'}")
         return 1
-    print(f"PASS scan_shift: {CHAINS} chains, {sum(len(members) for members, _ in chains)} flops")
+    print(f"PASS scan_shift: {len(chains)} chains, {sum(len(members) for members, _ in chains)} flops")
     return 0
 
 

@@ -3,10 +3,9 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
-  localparam time HALF_PERIOD = 20ns;
-
   `include "scan_chains.svh"
+
+  localparam time HALF_PERIOD = 20ns;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
