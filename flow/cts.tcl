@@ -10,7 +10,8 @@ read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-read_sdc $::env(SDC_FILE)
+set ::env(SIGNOFF_MODE) func
+read_sdc -mode func $::env(SDC_FILE)
 source $flow_dir/wire_rc.tcl
 corner_wire_rc $platform $corner_scales
 source $flow_dir/domains.tcl
@@ -54,7 +55,7 @@ restore_regions
 detailed_placement
 
 # Port budgets now count from the mean arrival of each tree
-read_sdc $::env(SDC_FILE)
+read_sdc -mode func $::env(SDC_FILE)
 
 estimate_parasitics -placement
 report_clock_skew
@@ -63,11 +64,20 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
-# Setup, then hold
+# Setup, then hold, in func
 # Hold slack on placement estimates read up to 0.07 ns better than on the
 # routed wires of signoff-4's layout, so hold is repaired with 0.1 ns here.
 lift_regions
 repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+
+# Shift mode
+source $flow_dir/modes.tcl
+define_shift_mode $platform
+estimate_parasitics -placement
+read_shift_sdc
+
+# Hold in both modes
 repair_timing -hold -hold_margin 0.1
 restore_regions
 detailed_placement
@@ -79,6 +89,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
+report_modes
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
   > $::env(REPORTS_DIR)/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 \

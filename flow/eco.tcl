@@ -10,9 +10,12 @@ read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p0
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+set ::env(SIGNOFF_MODE) func
+read_sdc -mode func $::env(SDC_FILE)
+
 source $flow_dir/wire_rc.tcl
-corner_wire_rc $platform $corner_scales
+source $flow_dir/modes.tcl
+define_shift_mode $platform
 source $flow_dir/domains.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -25,10 +28,11 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set block [ord::get_db_block]
 
 # Routed timing
-extract_corners $platform $::env(RESULTS_DIR) $corner_scales
+extract_modes $platform $::env(RESULTS_DIR)
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+report_modes
 
 # Margin
 # With the corner parasitics that sign-off reads, the flow's hold slack agrees
@@ -117,11 +121,12 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 
 # Timing after the ECO
-extract_corners $platform $::env(RESULTS_DIR) $corner_scales
+extract_modes $platform $::env(RESULTS_DIR)
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
+report_modes
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
   > $::env(REPORTS_DIR)/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 \

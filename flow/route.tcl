@@ -10,9 +10,11 @@ read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p0
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+set ::env(SIGNOFF_MODE) func
+read_sdc -mode func $::env(SDC_FILE)
 source $flow_dir/wire_rc.tcl
-corner_wire_rc $platform $corner_scales
+source $flow_dir/modes.tcl
+define_shift_mode $platform
 source $flow_dir/domains.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -28,6 +30,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Global route
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
 estimate_parasitics -global_routing
+read_shift_sdc
+report_modes
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -35,7 +39,8 @@ report_tns -min
 
 # Repair on the global routes, then route again around the moved cells
 # The new cells' nets are routed again after each round, which costs some of
-# the hold margin, so a second round wins it back on the new routes.
+# the hold margin, so a second round wins it back on the new routes. Hold is
+# repaired in both modes.
 for {set round 1} {$round <= 2} {incr round} {
   lift_regions
   repair_timing -setup -setup_margin 0.05
@@ -111,11 +116,12 @@ write_def $::env(RESULTS_DIR)/5_route.def
 write_verilog $::env(RESULTS_DIR)/5_route.v
 
 # Routed timing
-extract_corners $platform $::env(RESULTS_DIR) $corner_scales
+extract_modes $platform $::env(RESULTS_DIR)
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
+report_modes
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
   > $::env(REPORTS_DIR)/5_route_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 \
