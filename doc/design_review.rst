@@ -7,7 +7,9 @@ review of the changed architecture (S1 to S3), showed with a concrete case. Row
 D1 records a departure from the statement of work made in the RTL, which has no
 failing case. Rows C1 to C6 come from a reading of the post-freeze change that
 moved the 15 scan-output clamps from the layout flow into the RTL and the power
-intent, done before the change was committed by someone who had no part in it. The last column names the testbench runs (listed in
+intent, done before the change was committed by someone who had no part in it.
+Rows P1 to P6 come from the same kind of reading of the spare-cell plan, on the
+layout of run spare-1, before the plan was committed in its present form. The last column names the testbench runs (listed in
 ``tb/runs.txt``), the reference model's test classes in
 ``model/test_model.py``, the gate-level checks in ``tests/`` (``make netsim``),
 the floorplan check and the sign-off command's checks that cover each row.
@@ -211,3 +213,53 @@ the floorplan check and the sign-off command's checks that cover each row.
        and after).
      - every bench run in the four-state simulator from random starts (seeds
        1, 2, 3, 9 and 14, and seeds 1 to 40 of the axi run)
+   * - P1
+     - The spare flop's reset input was tied low. Every register of the design
+       resets synchronously through its data input with ``RESET_B`` tied high,
+       so a spare flop used as a pipeline stage would have stayed cleared, and
+       the cluster had no tie-high to release it.
+     - high
+     - ``RESET_B`` of each spare flop is held by a ``sg13g2_tiehi`` of its own
+       cluster, and an ECO puts any reset into the data input.
+     - ``make check-spares`` (ties by pin), run spare-2
+   * - P2
+     - The spare clamps stood in the corridors and the north pocket, 0.8 to
+       2.0 mm from the isolation enable tree, which lies in the west and south
+       of the core, and six always-on spare flops stood where no axi_clk branch
+       runs.
+     - medium
+     - Spare clamps go to the west clusters (2, 1, 1), the south corridor's
+       west cluster (2) and the south pocket (2). The corridor and pocket
+       clusters hold no flop.
+     - the plan, ``make check-spares``
+   * - P3
+     - The UPF left the PD_CUBE spares in PD_AO by the top scope, while the
+       layout put them on VDD_CUBE, and no check compared the two.
+     - medium
+     - PD_CUBE's elements take the spares by prefix with ``find_objects``, and
+       the UPF check compares every spare's domain with its supply in the DEF.
+       A used spare clamp must be added to the isolation list like the others.
+     - ``tests/views/upf.py``
+   * - P4
+     - The domain rule took only ``u_iso`` clamps as clamp data inputs, so a
+       datapath net joined to a spare clamp would have pulled its drivers onto
+       VDD_AO at the next legalization, and the floorplan check would have
+       failed a correct ECO.
+     - medium
+     - Pin A of a ``spare_ao_`` clamp counts as a clamp data input in the flow
+       and in the floorplan check.
+     - ``flow/domains.tcl``, ``flow/check_floorplan.py``
+   * - P5
+     - A bank's data pins span 780 um of its edge and the bank cluster stands
+       at the middle, so a fix between an edge bit's ``A_DOUT`` and its register
+       would need up to 390 um of wire on a pin held to 0.064 pF.
+     - low
+     - None in the plan. A fix on read data goes after the group register. The
+       specification says so.
+     - specification, section Spare cells
+   * - P6
+     - The specification gave the routed utilization as under a ceiling that
+       the limits do not set.
+     - low
+     - The text names the limits that do apply (cells and outline).
+     - specification, section Spare cells

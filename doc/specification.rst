@@ -1051,8 +1051,10 @@ share. The isolation enable, the axi_clk tree and every buffer on an always-on
 net are placed in PD_AO rows only. The south pocket holds the read port's 194
 clamps, their output buffers and the isolation enable buffers, about 410 cells
 or 3,750 um2 (estimate), so it is about 35% full in its 15 rows of 190 um
-(10,773 um2). The north pocket holds the ``rfft_ready`` clamp and its
-buffers. The rest of the core is PD_CUBE, drawn as a region with its own rows'
+(10,773 um2). The north pocket holds the ``rfft_ready`` output buffer and the
+antenna diodes of the sample stream pins. The ``rfft_ready`` clamp itself was
+placed in the south pocket with the other clamps, from where its always-on
+wire crosses the center band. The rest of the core is PD_CUBE, drawn as a region with its own rows'
 rails.
 
 Pins
@@ -1178,10 +1180,10 @@ Spare cells
 The base layers hold clusters of spare cells, so that a logic fix found after
 the base masks are made can be done in metal alone. Each cluster is a small
 kit of the gates that this netlist uses most, placed and fixed before global
-placement, with every input tied low and every output open. A spare goes by
-the prefix ``spare_`` followed by its cluster (``cube_NN`` on VDD_CUBE,
-``ao_NN`` on VDD_AO), its cell and an index, for example
-``spare_cube_14_inv_1_0``, and its ties by ``spare_<cluster>_tielo_<k>``. The
+placement, with every input tied and every output open. A spare goes by the
+prefix ``spare_`` followed by its cluster (``cube_NN`` on VDD_CUBE, ``ao_NN``
+on VDD_AO), its cell and an index, for example ``spare_cube_14_inv_1_0``, and
+its ties by ``spare_<cluster>_tielo_<k>`` and ``spare_<cluster>_tiehi_0``. The
 plan lives in ``flow/spare_plan.tcl``, which the flow places from and the
 spare-cell check counts against.
 
@@ -1192,7 +1194,8 @@ The mix follows the cell counts of the release 1.0 netlist (31,621 placed
 cells). An ECO here most often gates or inverts a control signal, adds a term
 to a compare or a select, or fixes a bit of a bus, so a cluster holds the
 common two-input gates, the complex gates that the datapath is built from, a
-select, a parity gate, a strong buffer and one register.
+select, a parity gate, a strong buffer and, where its clock is near, one
+register.
 
 .. list-table::
    :header-rows: 1
@@ -1229,14 +1232,18 @@ select, a parity gate, a strong buffer and one register.
      - 1
      - drives a frame bus wire across a bank (362 in the netlist)
    * - ``sg13g2_sdfrbpq_1``
-     - 1
+     - 1, where the cluster's clock runs
      - the scan flop with reset that the chains use (5,571)
+   * - ``sg13g2_and2_1``
+     - 0 to 2, always-on clusters near the isolation enable
+     - the clamp cell of ``rcw_clamp``
 
-A cluster holds 13 cells with 29 inputs. The always-on clusters beside the
-clamps also hold two ``sg13g2_and2_1``, the clamp cell of ``rcw_clamp``. A
-PD_CUBE spare that comes to drive an always-on signal must pass such a spare
-clamp, enabled by the inverted ``isolate`` as the other clamps are, or it would
-float while VDD_CUBE is off.
+The twelve gates have 24 inputs and the flop five more. A PD_CUBE spare that
+comes to drive an always-on signal must pass a spare clamp, enabled by the
+inverted ``isolate`` as the other clamps are, or it would float while VDD_CUBE
+is off. The isolation enable's buffers stand in the west region and along the
+south edge, so the spare clamps do too. The axi_clk tree stays in the west
+region, so only the west clusters of PD_AO hold a flop.
 
 Number and placement
 --------------------
@@ -1249,83 +1256,100 @@ was not sized for. There are 35 clusters.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 46 14
+   :widths: 12 18 46 10 14
 
    * - Domain
      - Where
      - Anchor
      - Clusters
+     - Flops, clamps
    * - PD_CUBE
      - bank interfaces
      - at the middle of each bank's pin edge, in the center band, four rows
        from the halo (north row) or two rows (south row), three in each group
      - 12
+     - 12, 0
    * - PD_CUBE
      - datapath
      - center band, 300 and 900 um each side of the center gap, at a quarter,
        half and three quarters of the band's height, over search, alignment,
        staging and packing
      - 12
+     - 12, 0
    * - PD_CUBE
      - center gaps
      - the PD_CUBE part of the north gap (staging) and of the south gap (read
        path)
      - 2
+     - 2, 0
    * - PD_AO
      - west region
-     - at 20%, 50% and 80% of the height, by the AXI registers, counters and
-       power controller
+     - at 20%, 50% and 80% of the height, by the AXI registers, counters,
+       power controller and the status clamps
      - 3
+     - 3, 4
    * - PD_AO
      - corridors
      - a quarter and three quarters of the core width in the north and south
-       corridors, with spare clamps
+       corridors
      - 4
+     - 0, 2 (south, west quarter)
    * - PD_AO
      - pockets
-     - the north and south pockets, with spare clamps, beside the output clamps
+     - the north pocket, and the south pocket beside the read port's clamps
      - 2
+     - 0, 2 (south)
 
-That gives 35 x 13 + 6 x 2 = 467 spare cells, and 146 ties. In run spare-1 the
-layout has 31,958 placed cells, of which the spares are 1.5% (1.9% with their
-ties), and 7,836 um2 of spare and tie area. The routed utilization is 53.5%,
-against 53.4% without spares, under the ceiling of the specification's limits.
+That gives 35 x 12 gates, 29 flops and 8 clamps, 457 spare cells, held by
+130 low ties and 35 high ties (165). In run spare-2 the layout has 31,890
+placed cells, of which the spares are 1.4% (2.0% with their ties), with
+6,359 um2 of spare and 1,198 um2 of tie area. The routed utilization is 53.4%,
+as without spares, and the layout keeps the specification's outline and cell
+count limits.
 
 Each cluster stands in two rows of about equal width on rows of its own
 domain's region, so its cells sit on that domain's supply. The flow puts them
 into the domain's group before global placement and marks them fixed and
 don't-touch, so that placement, the clock tree and repair work around them.
+A bank cluster sits at the middle of a bank's 780 um pin edge, so a fix on an
+edge bit of read data goes after its group register, since the bank's
+``A_DOUT`` pins are held to 0.064 pF.
 
 Ties, clock and reset
 ---------------------
 
-Every spare input is held low by a ``sg13g2_tielo`` of its own cluster, and so
-of its own domain, with at most eight inputs on one tie, which is the SDC's
-fanout limit. No input floats and no gate draws current through a half-open
-input. A tie costs 7.3 um2, and 146 of them are 1,060 um2.
+Every spare input but a flop's reset is held low by a ``sg13g2_tielo`` of its
+own cluster, and so of its own domain, with at most eight inputs on one tie,
+which is the SDC's fanout limit. The flop's ``RESET_B`` is held high by the
+cluster's ``sg13g2_tiehi``, as on every register of the design, which resets
+synchronously through its data input. No input floats and no gate draws
+current through a half-open input.
 
-The spare flops are tied off, clock and reset included, with the reset held
-asserted. On the tree, 35 flops would add about 3 fF of clock pin each plus
-their leaf wires and a few leaf buffers, about 0.05 mW at 120 MHz for pins and
-wires alone, and the tree would have to balance them. Tied off they cost
-nothing, and an ECO that uses one must connect its ``CLK`` to a leaf net of the
-right clock near the cluster and its ``RESET_B`` to the domain's synchronized
-reset, which moves that leaf's arrival by a few picoseconds and is timed by the
-ECO's own sign-off run. The spare flops are on no scan chain, because an
-unclocked flop would stop a chain and the chains would then depend on the spare
-plan. A used spare flop is therefore not scanned unless the ECO also stitches
-it into a chain, which is a metal change too (``SCD`` from the chain, ``SCE``
-to ``scan_en``).
+The spare flops are tied off, with the clock held low. On the tree, 29 flops
+would add about 3 fF of clock pin each plus their leaf wires and a few leaf
+buffers, about 0.04 mW at 120 MHz for pins and wires alone, and the tree would
+have to balance them. Tied off they cost nothing, and an ECO that uses one
+must connect its ``CLK`` to a leaf net of its clock near the cluster and its
+data input to the new logic, reset term included. That moves the leaf's
+arrival by a few picoseconds, which the ECO's own sign-off run times. The
+spare flops are on no scan chain, because an unclocked flop would stop a chain
+and the chains would then depend on the spare plan. A used spare flop is
+therefore not scanned unless the ECO also stitches it into a chain, which is a
+metal change too (``SCD`` from the chain, ``SCE`` to ``scan_en``).
 
-Checks
-------
+Power intent and checks
+-----------------------
+
+The UPF puts the PD_CUBE spares into PD_CUBE by their prefix, and the
+always-on ones fall to PD_AO with the top scope. A spare clamp that an ECO
+uses joins the UPF's list of isolation cells, and the domain rule counts its
+pin A as a clamp data input, so that the cells behind it stay on VDD_CUBE.
 
 ``make check-spares`` holds the final layout to this plan: every ``spare_``
 cell has its inputs tied and its outputs open, lies on its own domain's rows
 with that domain's supply, and the counts by domain and cell match the plan.
-The UPF puts the PD_CUBE spares into PD_CUBE by their prefix, and the always-on
-ones fall to PD_AO with the top scope. The spares are in the final netlist that
-equivalence, structure, LVS and the power check read.
+The spares are in the final netlist that equivalence, structure, LVS and the
+power check read.
 
 Verification figures
 ====================

@@ -169,7 +169,7 @@ def owner(inst):
 
 
 def is_clamp_data(design, inst, pin):
-    return (re.match(r"u_iso[./]", inst) and pin == "A"
+    return (re.match(r"u_iso[./]|spare_ao_", inst) and pin == "A"
             and re.match(r"sg13g2_(and|or)2_1$", design["components"][inst][0]))
 
 

@@ -19,10 +19,10 @@ proc owner_domain {inst} {
 }
 
 # A clamp's data input (pin A of its gate) comes from PD_CUBE, and reaching it
-# does not make a cell always-on
+# does not make a cell always-on. Spare clamps count once an ECO uses them.
 proc is_clamp_data_input {iterm} {
   set inst [$iterm getInst]
-  return [expr {[regexp {^\\?u_iso[./]} [$inst getName]] \
+  return [expr {[regexp {^(\\?u_iso[./]|spare_ao_)} [$inst getName]] \
     && [regexp {^sg13g2_(and|or)2_1$} [[$inst getMaster] getName]] \
     && [[$iterm getMTerm] getName] eq "A"}]
 }

@@ -117,24 +117,24 @@ proc spare_row {domain x y width} {
 # Clusters
 set spare_count 0
 foreach cluster $spare_clusters {
-  lassign $cluster name domain anchor position share clamps
+  lassign $cluster name domain anchor position share flops clamps
   set masters {}
   foreach {master count} $spare_cluster {
     for {set index 0} {$index < $count} {incr index} {
       lappend masters $master
     }
   }
-  if {$clamps} {
-    foreach {master count} $spare_clamps {
-      for {set index 0} {$index < $count} {incr index} {
-        lappend masters $master
-      }
-    }
+  for {set index 0} {$index < $flops} {incr index} {
+    lappend masters $spare_flop
+  }
+  for {set index 0} {$index < $clamps} {incr index} {
+    lappend masters $spare_clamp
   }
 
   # Cells, and their inputs
   set cells {}
   set inputs {}
+  set resets {}
   set counts [dict create]
   foreach master $masters {
     set short [string map {sg13g2_ ""} $master]
@@ -143,15 +143,32 @@ foreach cluster $spare_clusters {
     set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${name}_${short}_$index"]
     lappend cells $inst
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend resets $iterm
+      } else {
         lappend inputs $iterm
       }
     }
   }
 
-  # Ties, each next to the cells whose inputs it holds
-  set ties [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
+  # Reset inputs held high
   set tie_cells {}
+  if {[llength $resets] > 0} {
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie_high] "spare_${name}_tiehi_0"]
+    set net [odb::dbNet_create $block "spare_${name}_tie_high"]
+    [$tie findITerm L_HI] connect $net
+    foreach iterm $resets {
+      $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    lappend tie_cells $tie
+  }
+
+  # Other inputs held low, eight to a tie
+  set ties [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
   for {set index 0} {$index < $ties} {incr index} {
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "spare_${name}_tielo_$index"]
     set net [odb::dbNet_create $block "spare_${name}_tie_$index"]
@@ -165,8 +182,9 @@ foreach cluster $spare_clusters {
   }
 
   # Two rows of about equal width, ties leading each row
-  set order [concat [lrange $tie_cells 0 [expr {$ties / 2 - 1}]] [lrange $cells 0 [expr {[llength $cells] / 2 - 1}]] \
-    | [lrange $tie_cells [expr {$ties / 2}] end] [lrange $cells [expr {[llength $cells] / 2}] end]]
+  set half [expr {[llength $tie_cells] / 2}]
+  set order [concat [lrange $tie_cells 0 [expr {$half - 1}]] [lrange $cells 0 [expr {[llength $cells] / 2 - 1}]] \
+    | [lrange $tie_cells $half end] [lrange $cells [expr {[llength $cells] / 2}] end]]
   set split [lsearch -exact $order |]
   lassign [spare_anchor $domain $anchor $position $share] x y
   foreach part [list [lrange $order 0 [expr {$split - 1}]] [lrange $order [expr {$split + 1}] end]] {
