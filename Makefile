@@ -15,7 +15,7 @@ BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 
 .PHONY: drc-extra netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths
 .PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
-        final early check-floorplan check-final check-spares spare-map equivalence picture signoff clean
+        final early check-floorplan check-final check-upf check-spares spare-map equivalence picture signoff clean
 
 all: final views
 
@@ -93,12 +93,17 @@ check-floorplan: $(BUILD)/pnr/place.def
 check-final: $(BUILD)/pnr/final.def
 	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/final.def --limits signoff/gyantse_rcw.limits.toml
 
+# Power intent against the final netlist and its supplies
+check-upf: $(BUILD)/pnr/final.def
+	$(PYTHON) tests/views/upf.py --upf upf/gyantse_rcw.upf --netlist $(BUILD)/pnr/final.v --def $(BUILD)/pnr/final.def
+
 # Spare cells against their plan, and the cluster map in runs/ from a layout that passes
 SPARE_DEF ?= $(BUILD)/pnr/final.def
 SPARE_NETLIST ?= $(BUILD)/pnr/final.v
 
 check-spares: $(SPARE_DEF)
-	$(PYTHON) tests/spare_cells.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --plan flow/spare_plan.tcl
+	$(PYTHON) tests/spare_cells.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --plan flow/spare_plan.tcl \
+		$(if $(SPARE_ECO),--eco $(SPARE_ECO))
 
 spare-map: $(SPARE_DEF)
 	$(if $(SPARE_RUN),,$(error SPARE_RUN must name the run that built $(SPARE_DEF)))
@@ -117,7 +122,7 @@ picture: $(BUILD)/pnr/final.def
 ci: model-test bench mutants place equivalence io-paths early check-floorplan
 
 signoff: final
-	$(MAKE) netsim check-final io-paths check-spares
+	$(MAKE) netsim check-final io-paths check-spares check-upf
 	signoff run $(CONFIG)
 
 clean:

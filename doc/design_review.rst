@@ -202,8 +202,11 @@ the floorplan check and the sign-off command's checks that cover each row.
        ``SCAN_CHAINS`` in the package. Placement stops on a missing clamp, but
        the UPF would drift without an error.
      - low
-     - None in the RTL. The UPF check finds a clamp that the UPF does not name.
-     - ``tests/views/upf.py``
+     - The placement script and the scan shift check take the count from the
+       scan ports, whose width is ``SCAN_CHAINS``. The UPF keeps its own count,
+       and ``make check-upf``, part of ``make signoff``, fails on a clamp that
+       the UPF does not name.
+     - faults (``upf_chain_count``), ``make check-upf``
    * - C6
      - The alignment buffer judged nothing before its first reset, and from a
        random start its ordering assertion fired at the first edge.

@@ -1300,12 +1300,12 @@ was not sized for. There are 35 clusters.
      - 2
      - 0, 2 (south)
 
-That gives 35 x 12 gates, 29 flops and 8 clamps, 457 spare cells, held by
-130 low ties and 35 high ties (165). In run spare-2 the layout has 31,890
-placed cells, of which the spares are 1.4% (2.0% with their ties), with
-6,359 um2 of spare and 1,198 um2 of tie area. The routed utilization is 53.4%,
-as without spares, and the layout keeps the specification's outline and cell
-count limits.
+That gives 35 x 12 gates, 29 flops and 8 clamps, 457 spare cells, held by 136
+low ties and 29 high ties (165). In run signoff-6 the layout has 31,837 placed
+cells, of which the spares are 1.4% (2.0% with their ties), with 6,359 um2 of
+spare and 1,198 um2 of tie area. The routed utilization is 53.4%, as without
+spares, and the layout keeps the specification's outline and cell count limits.
+The map of the clusters is in ``runs/spare-map.rst``.
 
 Each cluster stands in two rows of about equal width on rows of its own
 domain's region, so its cells sit on that domain's supply. The flow puts them
@@ -1348,8 +1348,36 @@ pin A as a clamp data input, so that the cells behind it stay on VDD_CUBE.
 ``make check-spares`` holds the final layout to this plan: every ``spare_``
 cell has its inputs tied and its outputs open, lies on its own domain's rows
 with that domain's supply, and the counts by domain and cell match the plan.
+After a metal-only ECO it is given the change list, and leaves the spares that
+the list wires out of the tie and open-output rules.
 The spares are in the final netlist that equivalence, structure, LVS and the
 power check read.
+
+Metal-only ECO
+--------------
+
+A fix on the base layers is written as a change list in ``eco/`` (format in
+``eco/README.rst``), which names the spares to use and the pins to connect and
+disconnect. ``make metal-eco ECO_LIST=eco/NAME.txt`` applies it to the routed
+database of ``build/pnr`` and refuses any edit that would add, move, resize or
+remove a cell, or let a cell other than a spare drive a net. Only the touched
+nets lose their wires, the router joins them again incrementally and cures
+antennas with metal alone, and the stage then checks that no cell changed,
+that the router left no marker and no antenna, and times both modes at both
+corners. The layout goes to ``build/eco/NAME``, and
+``signoff/gyantse_rcw_eco.toml`` signs it off under the same limits with a
+``[frozen]`` table that keeps the base layers, pins and outline of
+``build/pnr``::
+
+  make metal-eco ECO_LIST=eco/NAME.txt
+  make check-spares SPARE_DEF=build/eco/NAME/final.def SPARE_NETLIST=build/eco/NAME/final.v SPARE_ECO=eco/NAME.txt
+  signoff run signoff/gyantse_rcw_eco.toml -D layout=build/eco/NAME
+
+The stage has been tried only with a change list that keeps the function
+(``eco/trial.txt``, run eco-trial-1). A functional fix will also need its RTL
+change as a patch in ``eco/`` that make applies to a copy, and the sign-off
+configuration of the ECO will then compare the new netlist with that copy's
+synthesis. Neither exists yet.
 
 Verification figures
 ====================

@@ -4,10 +4,13 @@ design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/gyantse_rcw.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Scan ports in func, and every port in shift: 40% of the period each way
 [[timing.port]]
@@ -152,3 +155,24 @@ build = "python3 tests/faults/ready_from_request.py"
 command = "make -o build/pnr/place.def io-paths THREADS=1"
 says = "the worst path from an input port to an output port"
 needs = ["build/pnr/place.def"]
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/spare_input_floating.py"
+command = "make -o build/pnr/final.def check-spares"
+says = "input floats in the DEF"
+needs = ["build/pnr/final.def", "build/pnr/final.v"]
+
+[[fault]]
+name = "spare_on_always_on_rows"
+build = "python3 tests/faults/spare_on_always_on_rows.py"
+command = "make -o build/pnr/final.def check-spares"
+says = "outside the PD_CUBE region"
+needs = ["build/pnr/final.def", "build/pnr/final.v"]
+
+[[fault]]
+name = "upf_chain_count"
+build = "python3 tests/faults/upf_chain_count.py"
+command = "make -o build/pnr/final.def check-upf"
+says = "not in the UPF"
+needs = ["build/pnr/final.def", "build/pnr/final.v"]

@@ -22,9 +22,13 @@ connect_supply_net VSS -ports VSS
 create_supply_set SS_AO -function {power VDD_AO} -function {ground VSS}
 create_supply_set SS_CUBE -function {power VDD_CUBE} -function {ground VSS}
 
-# Domains: the top scope with u_ao and u_iso always on, u_cube with its banks switched
+# Domains: the top scope with u_ao and u_iso always on, u_cube with its banks switched.
+# Spare cells stand at the top level, so the switched ones (spare_cube_*) are named
+# by pattern, and the always-on ones (spare_ao_*) fall in the top scope.
 create_power_domain PD_AO -include_scope -supply {primary SS_AO}
-create_power_domain PD_CUBE -elements {u_cube} -supply {primary SS_CUBE}
+create_power_domain PD_CUBE \
+  -elements [concat u_cube [find_objects . -pattern spare_cube_* -object_type inst]] \
+  -supply {primary SS_CUBE}
 
 # Supply and domain states
 add_power_state SS_AO \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""UPF of gyantse_rcw against its netlist: the names it gives exist, and it names every clamp."""
+"""UPF of gyantse_rcw against its netlist: the names it gives exist, it names every clamp,
+and every spare cell's supply is that of its UPF domain."""
 
 import argparse
 import re
@@ -19,20 +20,50 @@ UPF_COMMANDS = [
 CLAMP_CELLS = {0: re.compile(r"sg13g2_and2_\d+$"), 1: re.compile(r"sg13g2_or2_\d+$")}
 
 
-def read_upf(path):
-    """Run the UPF as Tcl with each command recording its words; any other command is an error."""
+def find_objects(instances, searches, scope, *words):
+    """UPF find_objects for instances directly below a scope of the flat netlist, by a
+    pattern whose only wildcards are * and ?; any other option is an error."""
+    found = dict(zip(words[::2], words[1::2]))
+    if len(words) % 2 or set(found) != {"-pattern", "-object_type"} or found["-object_type"] != "inst":
+        raise ValueError(f"find_objects {scope} {' '.join(words)}: only -pattern with -object_type inst is known here")
+    prefix = "" if scope in (".", "/") else flat(scope).strip(".") + "."
+    pattern = re.compile(re.escape(found["-pattern"]).replace(r"\*", ".*").replace(r"\?", "."))
+    children = {name[len(prefix):].split(".")[0] for name in instances if name.startswith(prefix)}
+    matched = sorted(child for child in children if pattern.fullmatch(child))
+    searches.append((f"find_objects {scope} {' '.join(words)}", len(matched)))
+    return tuple(prefix + child for child in matched)
+
+
+def read_upf(path, instances):
+    """Run the UPF as Tcl with each command recording its words; any other command is an error.
+    find_objects is answered from the netlist's instance names."""
     interpreter = tkinter.Tcl()
     interpreter.eval("set ::upf_calls {}")
     for command in UPF_COMMANDS:
         interpreter.eval(f"proc {command} {{args}} {{ lappend ::upf_calls [linsert $args 0 {command}] }}")
+    searches = []
+    refused = []
+
+    # A Python error inside a Tcl command reaches the caller without its message, so it is kept aside
+    def search(*words):
+        try:
+            return find_objects(instances, searches, *words)
+        except (ValueError, TypeError) as error:
+            refused.append(str(error))
+            raise
+
+    interpreter.createcommand("find_objects", search)
     interpreter.eval("rename unknown tcl_unknown")
     interpreter.eval('proc unknown {args} { error "not a UPF command this check knows: [lindex $args 0]" }')
-    interpreter.eval(f"source {{{path}}}")
+    try:
+        interpreter.eval(f"source {{{path}}}")
+    except tkinter.TclError as error:
+        raise tkinter.TclError(refused[0] if refused else str(error)) from None
     calls = []
     for index in range(int(interpreter.eval("llength $::upf_calls"))):
         call = interpreter.eval(f"lindex $::upf_calls {index}")
         calls.append([str(word) for word in interpreter.splitlist(call)])
-    return interpreter, calls
+    return interpreter, calls, searches
 
 
 def options(words):
@@ -61,31 +92,78 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     args = parser.parse_args()
 
+    netlist = Netlist(args.netlist)
     try:
-        interpreter, calls = read_upf(args.upf)
+        interpreter, calls, searches = read_upf(args.upf, netlist.instances)
     except tkinter.TclError as error:
         print(f"upf: FAIL, {args.upf} not read: {error}")
         return 1
-    netlist = Netlist(args.netlist)
     library = Library()
     supply = read_supplies(args.def_file, netlist, library)
     drivers = Drivers(netlist, library)
     scopes = {name.split(".")[0] for name in netlist.instances if "." in name}
     problems = []
 
+    # Searches by pattern
+    for search, count in searches:
+        print(f"upf: {search}: {count} netlist instances")
+        if not count:
+            problems.append(f"{search} matches no instance of the netlist")
+
+    # Supply nets of the supply sets
+    power = {}
+    for words in calls:
+        if words[0] == "create_supply_set":
+            for position in range(2, len(words) - 1):
+                function = interpreter.splitlist(words[position + 1]) if words[position] == "-function" else ()
+                if len(function) == 2 and str(function[0]) == "power":
+                    power[words[1]] = str(function[1])
+
     # Domains and their elements
+    element_domain = {}
+    top_domain = None
+    domain_power = {}
     for words in calls:
         if words[0] != "create_power_domain":
             continue
         found = options(words)
-        elements = interpreter.splitlist(found.get("-elements", ""))
+        supply_words = [str(word) for word in interpreter.splitlist(found.get("-supply", ""))]
+        supply_set = supply_words[supply_words.index("primary") + 1] if "primary" in supply_words[:-1] else None
+        domain_power[words[1]] = power.get(supply_set)
+        elements = [flat(str(element)) for element in interpreter.splitlist(found.get("-elements", ""))]
+        leaves = [element for element in elements if element in netlist.instances]
         for element in elements:
-            inside = sum(1 for name in netlist.instances if name.startswith(flat(element) + "."))
+            element_domain[element] = words[1]
+            if element in leaves:
+                continue
+            inside = sum(1 for name in netlist.instances if name.startswith(element + "."))
             if not inside:
                 problems.append(f"domain {words[1]} element {element} has no instance in the netlist")
             print(f"upf: domain {words[1]} element {element}: {inside} netlist instances below it")
+        if leaves:
+            print(f"upf: domain {words[1]} elements: {len(leaves)} netlist instances by name")
         if "-include_scope" in found:
+            top_domain = words[1]
             print(f"upf: domain {words[1]} takes the top scope")
+
+    def domain_of(name):
+        parts = name.split(".")
+        for depth in range(len(parts), 0, -1):
+            if ".".join(parts[:depth]) in element_domain:
+                return element_domain[".".join(parts[:depth])]
+        return top_domain
+
+    # Spare cells on the supply of their UPF domain
+    spare_domains = defaultdict(int)
+    for name in sorted(netlist.instances):
+        if not name.startswith("spare_"):
+            continue
+        domain = domain_of(name)
+        spare_domains[domain] += 1
+        if supply.get(name) != domain_power.get(domain):
+            problems.append(f"spare {name} is on {supply.get(name)}, its UPF domain {domain} on {domain_power.get(domain)}")
+    print("upf: spare cells by UPF domain: "
+          + (", ".join(f"{domain} {count}" for domain, count in sorted(spare_domains.items(), key=str)) or "none"))
 
     # Isolation strategies and their clamps
     named = defaultdict(list)
