@@ -27,7 +27,7 @@ $(BUILD)/synth/gyantse_rcw.v: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/gyantse_rcw.v
 
 # Floorplan, grid and placement
-$(PNR)/floorplan.sha: $(BUILD)/synth/gyantse_rcw.v flow/floorplan.tcl flow/domains.tcl $(SDC)
+$(PNR)/floorplan.sha: $(BUILD)/synth/gyantse_rcw.v flow/floorplan.tcl flow/domains.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/2_floorplan.odb: $(PNR)/floorplan.sha
@@ -39,7 +39,7 @@ $(PNR)/pdn.sha: $(PNR)/2_floorplan.odb flow/pdn.tcl
 $(PNR)/2_pdn.odb: $(PNR)/pdn.sha
 	$(PNR_ENV) laypnr -exit flow/pdn.tcl > $(PNR)/pdn.log 2>&1 || (tail -20 $(PNR)/pdn.log; exit 1)
 
-$(PNR)/place.sha: $(PNR)/2_pdn.odb flow/place.tcl flow/domains.tcl
+$(PNR)/place.sha: $(PNR)/2_pdn.odb flow/place.tcl flow/domains.tcl flow/spares.tcl flow/spare_plan.tcl flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/3_place.def: $(PNR)/place.sha
@@ -48,26 +48,26 @@ $(PNR)/3_place.def: $(PNR)/place.sha
 $(PNR)/place.def: $(PNR)/3_place.def
 	cp $< $@
 
-$(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/domains.tcl $(SDC)
+$(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/domains.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/3_resize.def: $(PNR)/resize.sha
 	$(PNR_ENV) laypnr -exit flow/resize.tcl > $(PNR)/resize.log 2>&1 || (tail -20 $(PNR)/resize.log; exit 1)
 
-$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/domains.tcl $(SDC)
+$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/4_cts.def: $(PNR)/cts.sha
 	$(PNR_ENV) laypnr -exit flow/cts.tcl > $(PNR)/cts.log 2>&1 || (tail -20 $(PNR)/cts.log; exit 1)
 
-$(PNR)/route.sha: $(PNR)/4_cts.def flow/route.tcl flow/domains.tcl $(SDC)
+$(PNR)/route.sha: $(PNR)/4_cts.def flow/route.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/5_route.def: $(PNR)/route.sha
 	$(PNR_ENV) laypnr -exit flow/route.tcl > $(PNR)/route.log 2>&1 || (tail -20 $(PNR)/route.log; exit 1)
 
 # Hold ECO on the routed design; final.odb, .def and .v come from here
-$(PNR)/eco.sha: $(PNR)/5_route.def flow/eco.tcl flow/domains.tcl $(SDC)
+$(PNR)/eco.sha: $(PNR)/5_route.def flow/eco.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/final.def: $(PNR)/eco.sha
@@ -140,7 +140,7 @@ io-paths: $(IO_PATHS_DEF)
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-$(VIEWS)/gyantse_rcw.lef: $(PNR)/final.def flow/views.tcl
+$(VIEWS)/gyantse_rcw.lef: $(PNR)/final.def flow/views.tcl flow/wire_rc.tcl
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 		$(PNR_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) laypnr -exit flow/views.tcl \
@@ -180,3 +180,30 @@ timing-compare: $(PNR)/final.def
 	$(PYTHON) flow/compare_timing.py --folder $(COMPARE) | tee $(COMPARE)/compare.txt; exit $${PIPESTATUS[0]}
 
 .PHONY: timing-compare
+
+# Metal-only ECO: the change list ECO_LIST rewires spare cells of the routed design in
+# ECO_START, and the layout goes to a folder named after the list. The start is never
+# rebuilt here, since a change list holds only for the layout it was written against.
+# The router cures antennas with metal bridges alone (-bridge_antennas), so no cell is added.
+ECO_LIST ?= eco/trial.txt
+ECO_START ?= $(PNR)
+ECO_BUILD ?= $(BUILD)/eco
+METAL_ECO := $(ECO_BUILD)/$(basename $(notdir $(ECO_LIST)))
+
+$(METAL_ECO)/inputs.sha: $(ECO_LIST) $(ECO_START)/final.odb flow/spare_eco.tcl flow/wire_rc.tcl flow/modes.tcl $(SDC)
+	$(stamp)
+
+$(METAL_ECO)/final.def: $(METAL_ECO)/inputs.sha
+	$(PNR_ENV) ECO_LIST=$(abspath $(ECO_LIST)) ECO_START=$(abspath $(ECO_START)) ECO_DIR=$(abspath $(METAL_ECO)) \
+		DETAILED_ROUTE_ARGS=-bridge_antennas \
+		laypnr -exit flow/spare_eco.tcl > $(METAL_ECO)/eco.log 2>&1 || (tail -20 $(METAL_ECO)/eco.log; exit 1)
+
+$(METAL_ECO)/final.gds: $(METAL_ECO)/final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(METAL_ECO)/final.def \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_' --out $@ > $(METAL_ECO)/gds.log 2>&1 || (tail -20 $(METAL_ECO)/gds.log; exit 1)
+
+metal-eco: $(METAL_ECO)/final.gds
+
+.PHONY: metal-eco
