@@ -20,12 +20,34 @@ read_sdc $views/gyantse_rcw.sdc
 read_spef $views/gyantse_rcw_${corner}.spef
 
 # Parasitics cover every net
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+# A driver pin on no net (a spare cell's output) has no parasitics to carry, so
+# only the unannotated drivers that are on a net count.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated} $annotation -> listed]} {
   puts "$label: FAIL, no parasitic annotation summary"
   exit 1
 }
+set unannotated 0
+set open_outputs 0
+set named 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  incr named
+  if {[[get_pins $name] net] eq "NULL"} {
+    incr open_outputs
+  } else {
+    incr unannotated
+    puts "$label: unannotated driver $name"
+  }
+}
+if {$named < $listed} {
+  puts "$label: FAIL, $listed unannotated drivers reported, $named named"
+  exit 1
+}
+puts "$label: $listed drivers without parasitics, $open_outputs of them on no net"
 
 # Worst paths
 report_checks -path_delay max -format full_clock_expanded -digits 4
