@@ -11,9 +11,11 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The layout of commit a7a7021 is signed off (run signoff-5, SIGNOFF PASS). The
-views below were read back as a top would read them in run views-3, from the
-same layout.
+The layout of release 1.1 is signed off (run signoff-6, SIGNOFF PASS). The
+views below were read back as a top would read them in run views-4, from the
+same layout. The layout holds 457 spare cells for metal-only fixes
+(specification, section Spare cells), which the views carry like any other
+cell. Their outputs are open, so the netlist and the SPEF have no net on them.
 
 Hand-off views
 ==============
@@ -60,14 +62,21 @@ stays in ``build/pnr/final.def``.
 
 The SDC sources the sign-off installation's ``sdc.tcl``, which defines the
 procedure ``at_mean_arrival``. A chip flow without that file must define it.
-The UPF names every clamp of the netlist, the 15 on ``scan_out[15:1]`` too.
+The UPF names every clamp of the netlist, the 15 on ``scan_out[15:1]`` too,
+and puts the PD_CUBE spare cells into PD_CUBE by their prefix. It is written
+against the RTL's hierarchy (``u_cube`` in PD_CUBE, the top scope in PD_AO). In
+the flat netlist, synthesis left most gates of ``u_cube`` without a
+hierarchical name (about 20,000 cells such as ``_16450_``), so a tool that
+applies this UPF to the flat netlist by name would place them in PD_AO. The
+supplies in the layout are right (checked by LVS and the floorplan check), and
+a UPF written for the flat netlist is not part of the views.
 Layout connects the last flop of each PD_CUBE chain to the data input of its
 clamp, which the RTL ties low.
 
 Outline and supplies
 ====================
 
-The die is 5,032.32 x 922.32 um (views-3), with its origin at the southwest
+The die is 5,032.32 x 922.32 um (views-4), with its origin at the southwest
 corner. Signals inside use Metal1 to Metal5, and the block's grid uses
 TopMetal1 and TopMetal2 over the whole core. Each supply enters through five
 TopMetal2 pins of 8 x 4 um, centered on each fifth of the core length at
@@ -91,8 +100,8 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
-each rail to 1.6% at peak power with ideal supplies at the taps (signoff-5
-gives 0.26% on VDD_AO, 0.15% on VDD_CUBE and 0.16% on VSS). The chip's own drop
+each rail to 1.6% at peak power with ideal supplies at the taps (signoff-6
+gives 0.25% on VDD_AO, 0.14% on VDD_CUBE and 0.14% on VSS). The chip's own drop
 up to the taps adds to that, so the chip must budget for it.
 
 Pins
@@ -121,7 +130,8 @@ Pins
 The pins sit on the block's tracks, which have a pitch of 0.48 um in x and
 0.42 um in y from the block's origin. When the origin is placed on a multiple of
 both, the kit's default tracks run through every pin. Placed so in a probe top,
-the router found access to all 433 signal pins (views-3). The abstract
+the router found access to all 433 signal pins (views-3, with the same pins as
+views-4). The abstract
 obstructs every routing layer over the whole outline, so the top routes nothing
 across the block and joins it only at the edge pins and the supply taps.
 
@@ -149,8 +159,8 @@ between them. In func, ``axi_clk`` must rise on every other rising edge of
 ``clk``, and both must reach the block's pins aligned, since the SDC starts
 both waveforms at 0. Inside the block the axi_clk tree is delayed at its port
 to match the core_clk tree, so both arrive at their registers about 1.9 ns
-after their pins at the slow corner (mean arrival 1.91 ns for both, and 0.81 ns
-for core_clk and 0.80 ns for axi_clk at the fast corner, signoff-5). The banks'
+after their pins at the slow corner (mean arrival 1.76 ns for core_clk and
+1.77 ns for axi_clk, and 0.79 ns and 0.75 ns at the fast corner, views-4). The banks'
 clock pins are planned 1.0 ns ahead of the registers at the slow corner. The
 port budgets count from each tree's mean arrival, so the chip's clock tree must
 balance the neighbors' registers with the block's registers, as it would for
@@ -210,9 +220,9 @@ with the clock tree inside the arcs. Their setup and hold arcs already contain
 the block's 5% OCV, and their clock-to-output arcs do not. A top that derates
 cell delays by 5%, as the block's SDC does, and gives the timing checks no
 derate therefore reads the block as the block reads itself. Read so in
-views-3, every port figure at every corner agreed with the routed block's
-within 3% plus 25 ps, and the port budgets above were met with at least 1.35 ns
-for setup at the slow corner and 0.103 ns for hold at the fast one. Each scan
+views-4, every port figure at every corner agreed with the routed block's
+within 3% plus 25 ps, and the port budgets above were met with at least 1.19 ns
+for setup at the slow corner and 0.102 ns for hold at the fast one. Each scan
 input has a buffer at its pin, so every input port drives less than 10 fF.
 
 A few ports need care:
@@ -238,20 +248,20 @@ wire capacitance scaled as the sign-off scales it (1.12 slow, 0.88 fast).
    :header-rows: 1
 
    * - Worst slack (ns)
-     - Netlist and SPEF (views-3)
-     - Sign-off (signoff-5)
+     - Netlist and SPEF (views-4)
+     - Sign-off (signoff-6)
    * - func setup, slow
-     - +1.089
-     - +1.101
+     - +0.875
+     - +0.883
    * - func hold, fast
-     - +0.094
-     - +0.095
+     - +0.098
+     - +0.092
    * - shift setup, slow
-     - +16.36
-     - +16.37
+     - +17.15
+     - +17.18
    * - shift hold, fast
-     - +0.043
-     - +0.042
+     - +0.098
+     - +0.092
 
 Resets
 ======

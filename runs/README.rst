@@ -163,9 +163,65 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 605,652
 
+   * - spare-1
+     - f24a402
+     - detailed route, spares of the first plan, partial sign-off PASS
+     - +1.57 (flow)
+     - 0
+     - +0.06 (flow)
+     - 0
+     -
+     - 610,188
+   * - spare-2
+     - ce9a21c
+     - detailed route, spares after review
+     - +1.04 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     -
+     - 607,753
+   * - hold-1
+     - 2a9381c, 448934f
+     - hold in both modes, slack PASS before and after
+     - +0.64
+     - 0
+     - +0.076
+     - 0
+     -
+     -
+   * - signoff-6
+     - 448934f
+     - whole sign-off, PASS, spares and hold in both modes
+     - +0.88
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 607,369
+   * - views-4
+     - 448934f
+     - hand-off views read back, all PASS after the check's fix
+     - +0.88
+     -
+     - +0.098
+     -
+     -
+     -
+   * - eco-trial-1
+     - 448934f
+     - metal-only ECO trial, frozen, equiv, slack, routing PASS
+     - +0.88
+     - 0
+     - +0.092
+     - 0
+     - 0 (router)
+     - 607,369
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
 ``signoff-4.rst``, ``views-2.rst``, ``signoff-5.rst``, ``views-3.rst``, ``release-1.0.rst``,
-``drc-extra-1.rst``. ``signoff.csv`` holds the figures of signoff-5, which
-later runs are held to, and ``layout.png`` is the placement density of signoff-5's layout
-before fill. Hold is the worst over both modes and all corners.
+``drc-extra-1.rst``, ``spare-1.rst`` (spare-1 and spare-2), ``hold-1.rst``,
+``signoff-6.rst``, ``views-4.rst``, ``eco-trial-1.rst``. ``spare-map.rst`` maps the spare
+clusters of signoff-6's layout. ``signoff.csv`` holds the figures of signoff-6, which later
+runs are held to, and ``layout.png`` is the placement density of signoff-6's layout before
+fill. Hold is the worst over both modes and all corners.

@@ -3,16 +3,16 @@ gyantse_rcw,bench_block_interval_cycles,8
 gyantse_rcw,bench_cycles,18628
 gyantse_rcw,bench_read_latency_cycles,4
 gyantse_rcw,bench_write_latency_cycles,26
-gyantse_rcw,cell_area_um2,605652
+gyantse_rcw,cell_area_um2,607369
 gyantse_rcw,core_area_um2,4.50914e+06
 gyantse_rcw,die_area_um2,4.64141e+06
 gyantse_rcw,excepted_endpoints,16
 gyantse_rcw,exceptions,8
-gyantse_rcw,hold_slack_ns,0.042161
+gyantse_rcw,hold_slack_ns,0.092458
 gyantse_rcw,max_delays_ns,8.333
 gyantse_rcw,period_ns,8.333
-gyantse_rcw,power_mw,39.5895
-gyantse_rcw,setup_slack_ns,1.10116
+gyantse_rcw,power_mw,38.6495
+gyantse_rcw,setup_slack_ns,0.882968
 gyantse_rcw,synth_cells,21530
 gyantse_rcw,timed_endpoints,25156
-gyantse_rcw,wire_length_um,3.22636e+06
+gyantse_rcw,wire_length_um,3.2296e+06
