@@ -217,11 +217,30 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0 (router)
      - 607,369
+   * - release-1.1
+     - 7a86b31
+     - clean clone, make signoff PASS, --release PASS, views PASS
+     - +0.88
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 607,369
+   * - drc-extra-2
+     - 448934f
+     - extra DRC rules, 7 of 9 parts clean, 2 not ended
+     -
+     -
+     -
+     -
+     - 0 so far
+     -
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
 ``signoff-4.rst``, ``views-2.rst``, ``signoff-5.rst``, ``views-3.rst``, ``release-1.0.rst``,
 ``drc-extra-1.rst``, ``spare-1.rst`` (spare-1 and spare-2), ``hold-1.rst``,
-``signoff-6.rst``, ``views-4.rst``, ``eco-trial-1.rst``. ``spare-map.rst`` maps the spare
+``signoff-6.rst``, ``views-4.rst``, ``eco-trial-1.rst``, ``release-1.1.rst``,
+``drc-extra-2.rst``. ``spare-map.rst`` maps the spare
 clusters of signoff-6's layout. ``signoff.csv`` holds the figures of signoff-6, which later
 runs are held to, and ``layout.png`` is the placement density of signoff-6's layout before
 fill. Hold is the worst over both modes and all corners.

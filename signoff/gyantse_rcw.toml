@@ -28,6 +28,10 @@ output_pct = [0.0, 40.0]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The spare cells (spare_*) need no allowance: with their inputs on tie cells and their
+# outputs open, structure, equivalence, gate-level simulation, electrical, constraints
+# and LVS pass as they are (runs signoff-6 and release-1.1).
+
 # The kit's extra DRC rules run flat on one core each and had not ended after 80 minutes on
 # this 4.6 mm2 die (run signoff-1). They are left out as at a release of over 10,000 cells,
 # and every run prints that they were.
