@@ -43,6 +43,18 @@ shift-mode reset path that set 1.0's worst hold reads +0.146 ns. Setup at the sl
 fell by 0.22 ns on the read path's select wires, which the routing step drives with small
 inverters (hold-1). The power fell by 1 mW with the shorter clock tree.
 
+``make timing-compare`` on this run's layout and parasitics puts the flow's routed timing
+beside sign-off's on the 20 worst endpoints of each mode and corner::
+
+    mode   corner  sign-off worst  flow worst  mean diff ps  largest diff ps
+    func   slow           0.8830      0.8747         -33.0            -52.4
+    func   fast           0.0925      0.0984          +1.4             +8.0
+    shift  slow          17.1840     17.1736          -9.1            -24.9
+    shift  fast           0.0925      0.0985          +1.4             +7.9
+
+Setup stays pessimistic in the flow, as in timing-1, and more so than on signoff-5's
+layout (43 ps). Hold is within 8 ps, the largest at two bank data inputs.
+
 Not checked by this run, as it reports: the kit's extra DRC rules (drc-extra-2) and the
 density rules, the insides of the banks, glitch power, and the crossings of the shift
 mode.
