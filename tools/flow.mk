@@ -73,6 +73,8 @@ $(PNR)/eco.sha: $(PNR)/5_route.def flow/eco.tcl flow/domains.tcl flow/modes.tcl 
 $(PNR)/final.def: $(PNR)/eco.sha
 	$(PNR_ENV) laypnr -exit flow/eco.tcl > $(PNR)/eco.log 2>&1 || (tail -20 $(PNR)/eco.log; exit 1)
 
+$(PNR)/final.odb $(PNR)/final.v: $(PNR)/final.def ;
+
 # GDS: the routed DEF with the kit's cell and bank layouts, by KLayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
@@ -140,16 +142,16 @@ io-paths: $(IO_PATHS_DEF)
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-$(VIEWS)/gyantse_rcw.lef: $(PNR)/final.def flow/views.tcl flow/wire_rc.tcl
+$(VIEWS)/gyantse_rcw.lef: $(LAYOUT)/final.gds flow/views.tcl flow/wire_rc.tcl
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-		$(PNR_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) laypnr -exit flow/views.tcl \
+		$(PNR_ENV) RESULTS_DIR=$(abspath $(LAYOUT)) VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) laypnr -exit flow/views.tcl \
 			> $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
-	cp $(PNR)/final.gds $(PNR)/final.v $(VIEWS)/
+	cp $(LAYOUT)/final.gds $(LAYOUT)/final.v $(VIEWS)/
 	cp $(SDC) upf/gyantse_rcw.upf $(VIEWS)/
 
-views: $(PNR)/final.gds $(VIEWS)/gyantse_rcw.lef
+views: $(LAYOUT)/final.gds $(VIEWS)/gyantse_rcw.lef
 
 .PHONY: views
 
@@ -185,12 +187,13 @@ timing-compare: $(PNR)/final.def
 # ECO_START, and the layout goes to a folder named after the list. The start is never
 # rebuilt here, since a change list holds only for the layout it was written against.
 # The router cures antennas with metal bridges alone (-bridge_antennas), so no cell is added.
-ECO_LIST ?= eco/trial.txt
+ECO_LIST ?= eco/$(ECO_NAME).txt
 ECO_START ?= $(PNR)
 ECO_BUILD ?= $(BUILD)/eco
 METAL_ECO := $(ECO_BUILD)/$(basename $(notdir $(ECO_LIST)))
 
-$(METAL_ECO)/inputs.sha: $(ECO_LIST) $(ECO_START)/final.odb flow/spare_eco.tcl flow/wire_rc.tcl flow/modes.tcl $(SDC)
+$(METAL_ECO)/inputs.sha: $(ECO_LIST) $(ECO_START)/final.odb flow/spare_eco.tcl flow/wire_rc.tcl flow/modes.tcl $(SDC) \
+		$(PNR)/base.digest
 	$(stamp)
 
 $(METAL_ECO)/final.def: $(METAL_ECO)/inputs.sha
@@ -204,6 +207,25 @@ $(METAL_ECO)/final.gds: $(METAL_ECO)/final.def flow/gds.py
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 		--allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_' --out $@ > $(METAL_ECO)/gds.log 2>&1 || (tail -20 $(METAL_ECO)/gds.log; exit 1)
 
+$(METAL_ECO)/final.v $(METAL_ECO)/final.odb: $(METAL_ECO)/final.def ;
+
 metal-eco: $(METAL_ECO)/final.gds
 
 .PHONY: metal-eco
+
+# Release 1.2 ECO: the patched copy synthesized by the frozen design's own script, for the
+# ECO's equivalence check. The ECO layout itself is made from the base by metal-eco.
+ECO_SYNTH := $(BUILD)/eco/synth
+
+$(ECO_SYNTH)/inputs.sha: $(ECO_DESIGN)/design.json
+	@mkdir -p $(dir $@)
+	@cd $(ECO_DESIGN) && sha256sum rtl/*.sv constraints/*.sdc tools/synth.tcl > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH)/gyantse_rcw.v: $(ECO_SYNTH)/inputs.sha
+	gatesyn $(ECO_DESIGN)/tools/synth.tcl $(ECO_SYNTH) $(THREADS) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(ECO_SYNTH)/synth.log
+
+eco-synth: $(ECO_SYNTH)/gyantse_rcw.v
+
+.PHONY: eco-synth
