@@ -12,12 +12,33 @@ SDC := constraints/gyantse_rcw.sdc
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 
+# Release 1.2 is the base layout of release 1.1 with the ECO named here
+ECO_NAME := data_lost
+ECO_PATCHES := $(sort $(wildcard eco/patches/$(ECO_NAME)_*.patch))
+ECO_DESIGN := $(BUILD)/eco_design
+ECO_CONFIG := signoff/gyantse_rcw_eco.toml
+RELEASE := $(BUILD)/eco/$(ECO_NAME)
+
+# The own checks and the hand-off views run on the released layout; LAYOUT=build/pnr takes
+# them to release 1.1's base layout, with the frozen design's own tests
+LAYOUT ?= $(RELEASE)
+ifeq ($(LAYOUT),$(RELEASE))
+CHECK_TESTS := $(ECO_DESIGN)/tests
+CHECK_COPY := $(ECO_DESIGN)/design.json
+SPARE_ECO ?= eco/$(ECO_NAME).txt
+else
+CHECK_TESTS := tests
+CHECK_COPY :=
+endif
+
 
 .PHONY: drc-extra netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths
-.PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
+.PHONY: all release base-digest ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
         final early check-floorplan check-final check-upf check-spares spare-map equivalence picture signoff clean
 
-all: final views
+all: release views
+
+release: $(RELEASE)/final.gds
 
 include tools/flow.mk
 
@@ -58,21 +79,53 @@ $(BUILD)/steps%/pass: $(RTL) tb/gyantse_rcw_tb.sv tb/runs.txt
 	done
 	touch $@
 
+# Release 1.2 ECO: the patched copy of the design
+# The frozen design stays as it is, so that the base layout rebuilds exactly; the ECO's RTL,
+# model and testbench changes are patches that apply to a copy in $(ECO_DESIGN).
+
+$(ECO_DESIGN)/design.json: design.json $(RTL) $(SDC) tb/gyantse_rcw_tb.sv tb/runs.txt $(wildcard model/*.py) \
+		$(wildcard tests/* tests/cases/* tests/views/*) tools/synth.tcl $(wildcard tools/*.sh) $(ECO_PATCHES)
+	rm -rf $(ECO_DESIGN) && mkdir -p $(ECO_DESIGN)/tools
+	cp -r rtl tb model constraints tests $(ECO_DESIGN)/
+	cp tools/synth.tcl tools/*.sh $(ECO_DESIGN)/tools/
+	cp design.json $(ECO_DESIGN)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_DESIGN) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -i -e 's|"rtl/|"$(ECO_DESIGN)/rtl/|' -e 's|"tb/|"$(ECO_DESIGN)/tb/|' -e 's|"model/|"$(ECO_DESIGN)/model/|' $@
+
+eco-design: $(ECO_DESIGN)/design.json
+
+eco-model-test: $(ECO_DESIGN)/design.json
+	$(PYTHON) -m unittest discover -s $(ECO_DESIGN)/model
+
+eco-bench: $(ECO_DESIGN)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
+
+eco-mutants: $(ECO_DESIGN)/design.json
+	signoff run $(ECO_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_eco_mutants
+
+# Mutants of every RTL line that the ECO's patch adds, against the patched testbench
+eco-line-mutants: $(ECO_DESIGN)/design.json
+	$(PYTHON) tests/eco_mutants.py -j $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )) --build-jobs 2 --work $(BUILD)/eco_line_mutants
+
+.PHONY: eco-design eco-model-test eco-bench eco-mutants eco-line-mutants
+
 # Gate-level checks of a netlist: scan shift through every chain, control outputs known
 # after reset from an unknown start, and the power-down and wake sequence
-NETSIM_NETLIST ?= $(BUILD)/pnr/final.v
-NETSIM_DEF ?= $(BUILD)/pnr/final.def
+NETSIM_NETLIST ?= $(LAYOUT)/final.v
+NETSIM_DEF ?= $(LAYOUT)/final.def
 
 netsim: netsim-scan netsim-reset netsim-power
 
-netsim-scan: $(NETSIM_NETLIST)
-	$(PYTHON) tests/scan_shift.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/scan
+netsim-scan: $(NETSIM_NETLIST) $(CHECK_COPY)
+	$(PYTHON) $(CHECK_TESTS)/scan_shift.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/scan
 
-netsim-reset: $(NETSIM_NETLIST)
-	$(PYTHON) tests/reset_x.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/reset_x
+netsim-reset: $(NETSIM_NETLIST) $(CHECK_COPY)
+	$(PYTHON) $(CHECK_TESTS)/reset_x.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/reset_x
 
-netsim-power: $(NETSIM_NETLIST) $(NETSIM_DEF)
-	$(PYTHON) tests/power_cycle.py $(NETSIM_NETLIST) $(NETSIM_DEF) --work $(BUILD)/netsim/power_cycle
+netsim-power: $(NETSIM_NETLIST) $(NETSIM_DEF) $(CHECK_COPY)
+	$(PYTHON) $(CHECK_TESTS)/power_cycle.py $(NETSIM_NETLIST) $(NETSIM_DEF) --work $(BUILD)/netsim/power_cycle
 
 # The kit's extra DRC rules, which make signoff leaves out, on a copy of the final layout.
 # They take hours, so the copy keeps later builds from changing the files under them.
@@ -90,16 +143,16 @@ drc-extra: $(PNR)/final.gds
 check-floorplan: $(BUILD)/pnr/place.def
 	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/place.def --limits signoff/gyantse_rcw.limits.toml
 
-check-final: $(BUILD)/pnr/final.def
-	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/final.def --limits signoff/gyantse_rcw.limits.toml
+check-final: $(LAYOUT)/final.def
+	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT)/final.def --limits signoff/gyantse_rcw.limits.toml
 
 # Power intent against the final netlist and its supplies
-check-upf: $(BUILD)/pnr/final.def
-	$(PYTHON) tests/views/upf.py --upf upf/gyantse_rcw.upf --netlist $(BUILD)/pnr/final.v --def $(BUILD)/pnr/final.def
+check-upf: $(LAYOUT)/final.def
+	$(PYTHON) tests/views/upf.py --upf upf/gyantse_rcw.upf --netlist $(LAYOUT)/final.v --def $(LAYOUT)/final.def
 
 # Spare cells against their plan, and the cluster map in runs/ from a layout that passes
-SPARE_DEF ?= $(BUILD)/pnr/final.def
-SPARE_NETLIST ?= $(BUILD)/pnr/final.v
+SPARE_DEF ?= $(LAYOUT)/final.def
+SPARE_NETLIST ?= $(LAYOUT)/final.v
 
 check-spares: $(SPARE_DEF)
 	$(PYTHON) tests/spare_cells.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --plan flow/spare_plan.tcl \
@@ -108,7 +161,7 @@ check-spares: $(SPARE_DEF)
 spare-map: $(SPARE_DEF)
 	$(if $(SPARE_RUN),,$(error SPARE_RUN must name the run that built $(SPARE_DEF)))
 	$(PYTHON) tests/spare_cells.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --plan flow/spare_plan.tcl \
-		--map runs/spare-map.rst --picture runs/spare-map.png --run $(SPARE_RUN)
+		--map runs/spare-map.rst --picture runs/spare-map.png --run $(SPARE_RUN) $(if $(SPARE_ECO),--eco $(SPARE_ECO))
 
 # Constraints and taps before routing
 early: $(BUILD)/pnr/place.def
@@ -119,14 +172,36 @@ picture: $(BUILD)/pnr/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(BUILD)/pnr/5_route.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench mutants place equivalence io-paths early check-floorplan
+ci: model-test bench mutants eco-model-test eco-bench eco-mutants eco-line-mutants place equivalence io-paths early check-floorplan
 
-signoff: final
-	$(MAKE) netsim check-final io-paths check-spares check-upf
-	signoff run $(CONFIG)
+# Release 1.1's layout, rebuilt from the frozen design, against its recorded digests
+$(PNR)/base.digest: $(PNR)/final.def $(PNR)/final.gds flow/layout_digest.py eco/base_1.1.digest
+	$(PYTHON) flow/layout_digest.py --def $(PNR)/final.def --gds $(PNR)/final.gds --expect eco/base_1.1.digest > $@.new; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+base-digest: $(PNR)/base.digest
+
+# Release 1.2: the own checks on the ECO layout, then its sign-off
+signoff: all
+	$(MAKE) base-digest netsim check-final check-spares check-upf
+	$(MAKE) io-paths IO_PATHS_DEF=$(LAYOUT)/final.def
+	signoff run $(ECO_CONFIG)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence $(BUILD)/steps* $(BUILD)/signoff*
+
+# Hand-off UPF for the flat netlist, with each instance in the domain of its rows and supply
+# in the layout that is handed off
+HANDOFF_DEF ?= $(LAYOUT)/final.def
+HANDOFF_NETLIST ?= $(LAYOUT)/final.v
+HANDOFF_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+$(VIEWS)/gyantse_rcw_flat.upf: $(HANDOFF_DEF) $(HANDOFF_NETLIST) upf/gyantse_rcw.upf flow/handoff_upf.py $(HANDOFF_LEFS)
+	mkdir -p $(VIEWS)
+	$(PYTHON) flow/handoff_upf.py --def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) --upf upf/gyantse_rcw.upf \
+		$(addprefix --lef ,$(HANDOFF_LEFS)) --out $@
+
+views: $(VIEWS)/gyantse_rcw_flat.upf
 
 # Hand-off views read back as a top would: the abstract in the router, the netlist with its
 # SPEF and SDC and each Liberty model in the timer, and the UPF against the netlist
@@ -138,7 +213,7 @@ views-check: views-lef views-netlist views-liberty views-upf
 
 views-lef: views
 	mkdir -p $(VIEWS_CHECK)
-	$(VIEWS_CHECK_ENV) DEF_FILE=$(abspath $(PNR)/final.def) openroad -no_splash -threads $(THREADS) -exit tests/views/lef.tcl \
+	$(VIEWS_CHECK_ENV) DEF_FILE=$(abspath $(LAYOUT)/final.def) openroad -no_splash -threads $(THREADS) -exit tests/views/lef.tcl \
 		> $(VIEWS_CHECK)/lef.log 2>&1; status=$$?; grep -E "^lef: (MISMATCH|PASS|FAIL)" $(VIEWS_CHECK)/lef.log; exit $$status
 
 views-netlist: views
@@ -159,6 +234,8 @@ views-liberty: views-netlist
 	done; exit $$status
 
 views-upf: views
-	$(PYTHON) tests/views/upf.py --upf $(VIEWS)/gyantse_rcw.upf --netlist $(VIEWS)/final.v --def $(PNR)/final.def
+	$(PYTHON) tests/views/upf.py --upf $(VIEWS)/gyantse_rcw.upf --netlist $(VIEWS)/final.v --def $(HANDOFF_DEF)
+	$(PYTHON) tests/views/upf.py --flat --upf $(VIEWS)/gyantse_rcw_flat.upf --rtl-upf upf/gyantse_rcw.upf \
+		--netlist $(VIEWS)/final.v --def $(HANDOFF_DEF)
 
 .PHONY: views-check views-lef views-netlist views-liberty views-upf

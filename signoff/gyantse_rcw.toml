@@ -1,8 +1,6 @@
-# Sign-off configuration of gyantse_rcw: the implementation's part; the limits are the specification's.
-include = "signoff/gyantse_rcw.limits.toml"
+# Sign-off configuration of gyantse_rcw as built from the frozen design (release 1.1's layout)
+include = "signoff/gyantse_rcw_common.toml"
 design = "design.json"
-related_clocks = [["core_clk", "axi_clk"]]
-patience = 4
 
 [vars]
 layout = "build/pnr"
@@ -11,172 +9,3 @@ layout = "build/pnr"
 synth = "build/synth/gyantse_rcw.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# Scan ports in func, and every port in shift: 40% of the period each way
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# The spare cells (spare_*) need no allowance: with their inputs on tie cells and their
-# outputs open, structure, equivalence, gate-level simulation, electrical, constraints
-# and LVS pass as they are (runs signoff-6 and release-1.1).
-
-# The kit's extra DRC rules run flat on one core each and had not ended after 80 minutes on
-# this 4.6 mm2 die (run signoff-1). They are left out as at a release of over 10,000 cells,
-# and every run prints that they were.
-[decks]
-extra_rules = false
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gyantse_rcw.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gyantse_rcw.sdc"]
-
-# Resets enter through two-flop synchronizers in func; in shift they come straight from the
-# ports, which the tester holds static while shifting
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset ports, each synchronized on assertion and release in its own clock domain"
-
-
-# The AXI4-Lite port carries the full bus; the registers use fewer bits
-[[allow]]
-what = "unread_input"
-names = [
-  "s_axi_araddr[0]",
-  "s_axi_araddr[1]",
-  "s_axi_awaddr[0]",
-  "s_axi_awaddr[1]",
-  "s_axi_wstrb[2]",
-  "s_axi_wstrb[3]",
-  "s_axi_wdata[4]",
-  "s_axi_wdata[5]",
-  "s_axi_wdata[6]",
-  "s_axi_wdata[7]",
-  "s_axi_wdata[11]",
-  "s_axi_wdata[12]",
-  "s_axi_wdata[13]",
-  "s_axi_wdata[14]",
-  "s_axi_wdata[15]",
-  "s_axi_wdata[16]",
-  "s_axi_wdata[17]",
-  "s_axi_wdata[18]",
-  "s_axi_wdata[19]",
-  "s_axi_wdata[20]",
-  "s_axi_wdata[21]",
-  "s_axi_wdata[22]",
-  "s_axi_wdata[23]",
-  "s_axi_wdata[24]",
-  "s_axi_wdata[25]",
-  "s_axi_wdata[26]",
-  "s_axi_wdata[27]",
-  "s_axi_wdata[28]",
-  "s_axi_wdata[29]",
-  "s_axi_wdata[30]",
-  "s_axi_wdata[31]",
-]
-reason = "registers are word-aligned (address bits 1:0 unused), CONFIG uses data bits 3:0 and 10:8 with strobes 0 and 1, and the counters clear on any write"
-
-# Scan flops are swapped in after the floorplan, and chains stitched after global placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps in the scan flops and stitches the chains, and the last flop of each PD_CUBE chain replaces the tie on the data input of its clamp in the RTL"
-
-# The banks' Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip that reads as no
-# load at all. The SDC holds those pins to 0.064 pF, the end of the pins' own delay tables.
-[[timing.macro_pin]]
-name = ["u_cube.u_banks.u_bank_*.u_macro/A_DOUT*"]
-reason = "Liberty limit of 6.4e-14 pF on the banks' read data outputs, below any wire; held to the SDC's 0.064 pF, the range of the pins' delay tables"
-
-# IR drop: each net enters through its five TopMetal2 taps, which flow/pdn.tcl places and prints.
-# The workload run (full-rate writes with a read in every free cycle) is the peak.
-[power]
-mode = "func"
-workload = "test=workload"
-sources.VDD_CUBE = [["TopMetal2", 511.30, 442.68], ["TopMetal2", 1513.73, 442.68], ["TopMetal2", 2516.16, 442.68], ["TopMetal2", 3518.59, 442.68], ["TopMetal2", 4521.02, 442.68]]
-sources.VSS = [["TopMetal2", 511.30, 462.68], ["TopMetal2", 1513.73, 462.68], ["TopMetal2", 2516.16, 462.68], ["TopMetal2", 3518.59, 462.68], ["TopMetal2", 4521.02, 462.68]]
-sources.VDD_AO = [["TopMetal2", 511.30, 19.34], ["TopMetal2", 1513.73, 19.34], ["TopMetal2", 2516.16, 19.34], ["TopMetal2", 3518.59, 19.34], ["TopMetal2", 4521.02, 19.34]]
-
-# Faults of the own checks that make signoff runs, each planted in a copy of a built file.
-# The commands mark the layout files old (-o), so that make runs the check alone and never
-# rebuilds what it reads.
-[[fault]]
-name = "clamp_enable_tied"
-build = "python3 tests/faults/clamp_enable_tied.py"
-command = "make -o build/pnr/final.def netsim-power THREADS=1"
-says = "instead of its clamp value 0"
-needs = ["build/pnr/final.v", "build/pnr/final.def"]
-
-[[fault]]
-name = "scan_clamp_tied"
-build = "python3 tests/faults/clamp_enable_tied.py gen_scan_out"
-command = "make -o build/pnr/final.def netsim-power THREADS=1"
-says = "expected all 0"
-needs = ["build/pnr/final.v", "build/pnr/final.def"]
-
-[[fault]]
-name = "scan_enable_open"
-build = "python3 tests/faults/scan_enable_open.py"
-command = "make netsim-scan THREADS=1"
-says = "MISMATCH chain"
-needs = ["build/pnr/final.v"]
-
-[[fault]]
-name = "ack_without_reset"
-build = "python3 tests/faults/ack_without_reset.py"
-command = "make netsim-reset THREADS=1"
-says = "unknown control outputs: pwr_down_ack"
-needs = ["build/pnr/final.v"]
-
-[[fault]]
-name = "buffer_off_region"
-build = "python3 tests/faults/buffer_off_region.py"
-command = "make -o build/pnr/final.def check-final"
-says = "placed outside PD_AO"
-needs = ["build/pnr/final.def"]
-
-[[fault]]
-name = "ready_from_request"
-build = "python3 tests/faults/ready_from_request.py"
-command = "make -o build/pnr/place.def io-paths THREADS=1"
-says = "the worst path from an input port to an output port"
-needs = ["build/pnr/place.def"]
-
-[[fault]]
-name = "spare_input_floating"
-build = "python3 tests/faults/spare_input_floating.py"
-command = "make -o build/pnr/final.def check-spares"
-says = "input floats in the DEF"
-needs = ["build/pnr/final.def", "build/pnr/final.v"]
-
-[[fault]]
-name = "spare_on_always_on_rows"
-build = "python3 tests/faults/spare_on_always_on_rows.py"
-command = "make -o build/pnr/final.def check-spares"
-says = "outside the PD_CUBE region"
-needs = ["build/pnr/final.def", "build/pnr/final.v"]
-
-[[fault]]
-name = "upf_chain_count"
-build = "python3 tests/faults/upf_chain_count.py"
-command = "make -o build/pnr/final.def check-upf"
-says = "not in the UPF"
-needs = ["build/pnr/final.def", "build/pnr/final.v"]
