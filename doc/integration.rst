@@ -13,7 +13,8 @@ specification, and the floorplan and grid in the specification.
 
 The layout of release 1.1 is signed off (run signoff-6, SIGNOFF PASS). The
 views below were read back as a top would read them in run views-4, from the
-same layout. The layout holds 457 spare cells for metal-only fixes
+same layout. The UPF generated for the netlist was checked in run views-5
+(section Power intent). The layout holds 457 spare cells for metal-only fixes
 (specification, section Spare cells), which the views carry like any other
 cell. Their outputs are open, so the netlist and the SPEF have no net on them.
 
@@ -42,7 +43,12 @@ Hand-off views
      - ``SIGNOFF_MODE=func`` (the default) or ``SIGNOFF_MODE=shift``
    * - UPF
      - ``gyantse_rcw.upf``
-     - PD_AO and PD_CUBE, and the 225 clamps of the RTL
+     - PD_AO and PD_CUBE by the RTL's hierarchy, and the 225 clamps of the
+       RTL, for the RTL or a hierarchical netlist
+   * - UPF
+     - ``gyantse_rcw_flat.upf``
+     - the same power intent for ``final.v`` and the SPEF, with every
+       instance of PD_CUBE named (section Power intent)
    * - LEF abstract
      - ``gyantse_rcw.lef``
      - outline, signal pins, supply taps, and obstructions on Metal1 to
@@ -62,16 +68,111 @@ stays in ``build/pnr/final.def``.
 
 The SDC sources the sign-off installation's ``sdc.tcl``, which defines the
 procedure ``at_mean_arrival``. A chip flow without that file must define it.
-The UPF names every clamp of the netlist, the 15 on ``scan_out[15:1]`` too,
-and puts the PD_CUBE spare cells into PD_CUBE by their prefix. It is written
-against the RTL's hierarchy (``u_cube`` in PD_CUBE, the top scope in PD_AO). In
-the flat netlist, synthesis left most gates of ``u_cube`` without a
-hierarchical name (about 20,000 cells such as ``_16450_``), so a tool that
-applies this UPF to the flat netlist by name would place them in PD_AO. The
-supplies in the layout are right (checked by LVS and the floorplan check), and
-a UPF written for the flat netlist is not part of the views.
+
+Power intent
+============
+
+Two UPF files carry the same power intent: the supplies VDD_AO, VDD_CUBE and
+VSS, the supply sets SS_AO and SS_CUBE, the power states, the isolation of
+every PD_CUBE output by the existing clamps, and no input isolation or level
+shifter on PD_CUBE. They differ in how they name what is in each domain, so
+each goes with its own netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - File
+     - Use it with
+     - Domains
+   * - ``upf/gyantse_rcw.upf``, copied to the views as ``gyantse_rcw.upf``
+     - the RTL, or a netlist that keeps the RTL's hierarchy
+     - PD_CUBE is ``u_cube`` and the ``spare_cube_*`` spares, PD_AO the top
+       scope
+   * - ``gyantse_rcw_flat.upf``, generated
+     - ``final.v`` and the SPEF files
+     - PD_CUBE lists every instance of ``final.v`` that is in it, PD_AO is the
+       top scope
+
+The hand-off netlist is flat. Synthesis and layout leave most cells of
+``u_cube`` without a hierarchical name (20,058 logic cells such as
+``_16450_``, ``rebuffer6211`` or ``clkbuf_leaf_52_clk``, and the fill cells),
+and the named ones are single escaped names such as
+``\u_cube.u_read.dop_rsp_data[0]$_DFF_P_``. The RTL's UPF therefore does not
+fit ``final.v``. Read against it by exact name, as the flat check below reads
+a UPF, it leaves 531,259 of the 531,727 instances of PD_CUBE in PD_AO, all but
+the spares that it finds by pattern (run views-5).
+
+``make views`` writes ``gyantse_rcw_flat.upf`` with ``flow/handoff_upf.py``
+from the routed DEF and the netlist of the layout that is handed off
+(``HANDOFF_DEF`` and ``HANDOFF_NETLIST``, by default ``build/pnr/final.def``
+and ``build/pnr/final.v``), so the views of a metal-only ECO get the domains of
+the ECO's own layout. An instance is in PD_CUBE when the DEF connects its
+power pin to VDD_CUBE and places it on a row of the PD_CUBE region. The banks
+sit on no row and go by their supply. The script stops with a message when a
+cell's supply, row and group disagree, when the netlist has an instance that
+the DEF lacks or gives another cell, or when the DEF has a cell with an output
+that the netlist lacks. Cells that drive nothing (fill, decap) may be missing
+from the netlist, and are then left out of the UPF and counted in its header.
+The first lines of the file name the script and its three inputs with their
+checksums.
+
+Each name is written as the netlist declares it, without the Verilog escape
+(the leading backslash and the closing space). Because the netlist is flat, the
+dots and brackets are plain characters of one top-level name, and a slash only
+separates an instance from its pin. For example, the clamp
+``\u_iso.gen_dop_rsp_data[0].u_clamp.gen_low.u_cell`` of ``final.v`` is
+``u_iso.gen_dop_rsp_data[0].u_clamp.gen_low.u_cell`` in the UPF. The names
+stand in braced Tcl lists, where brackets and ``$`` need no escape. OpenROAD's
+timer, reading ``final.v``, gives every instance, pin and net of the file
+exactly these names (a probe in run views-5). No UPF tool of a chip flow has
+read the file yet, and one that reads dots as hierarchy or brackets as a bus
+index in ``-elements`` must be set to take the names as they are.
+
+The clamps keep their names, and each is paired with the output pin of the
+PD_CUBE cell that drives it (``u_cube.u_read.dop_rsp_data[0]$_DFF_P_/Q``).
+The RTL's ``isolate`` has no net of its own in ``final.v``, because synthesis
+merged it with ``scan_mode`` into the clamp enable. The file names as the
+isolation signal the net from which every clamp enable is buffered
+(``_00828_`` in views-5), which is low while isolation is on, so its sense is
+``low``. The script finds that net by tracing each enable back through buffers
+and inverters, and stops when the clamps do not share one net and polarity.
 Layout connects the last flop of each PD_CUBE chain to the data input of its
 clamp, which the RTL ties low.
+
+``make views-upf`` checks both files against ``final.v``. It runs
+``tests/views/upf.py`` on the RTL's UPF as ``make check-upf`` does, and then
+with ``--flat`` on the generated file. The flat run reads the file as Tcl and
+fails on any command or option that it does not read, on a search by pattern,
+and on an element that is not an instance of ``final.v``. It takes every
+instance's domain from the DEF by its own reading (supply from the special
+nets, row from the rows and regions), compares the count of each domain and
+then every instance, and prints the first five that disagree. It also traces
+every clamp enable to the isolation signal with the stated sense, checks each
+clamp's port, and compares all other statements with ``upf/gyantse_rcw.upf``.
+Both runs passed in run views-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Instances by the UPF
+     - By rows and supply in the DEF
+     - Of them other than fill
+   * - PD_CUBE
+     - 531,727
+     - 531,727
+     - 29,143, the 12 banks among them
+   * - PD_AO
+     - 45,241
+     - 45,241
+     - 2,706
+
+No instance was in another domain by the UPF than in the layout, and all 225
+clamp enables traced to ``_00828_``. With one PD_CUBE gate (``_16450_``) left
+out of the list by the fault script ``tests/faults/handoff_upf_domain.py``, the
+check failed with ``_16450_ (sg13g2_nor2_1) is in PD_AO by the UPF and on
+VDD_CUBE rows of PD_CUBE in the DEF`` (run views-5).
 
 Outline and supplies
 ====================
