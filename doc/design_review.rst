@@ -9,10 +9,15 @@ failing case. Rows C1 to C6 come from a reading of the post-freeze change that
 moved the 15 scan-output clamps from the layout flow into the RTL and the power
 intent, done before the change was committed by someone who had no part in it.
 Rows P1 to P6 come from the same kind of reading of the spare-cell plan, on the
-layout of run spare-1, before the plan was committed in its present form. The last column names the testbench runs (listed in
-``tb/runs.txt``), the reference model's test classes in
-``model/test_model.py``, the gate-level checks in ``tests/`` (``make netsim``),
-the floorplan check and the sign-off command's checks that cover each row.
+layout of run spare-1, before the plan was committed in its present form.
+Rows E1 to E8 are the risks of release 1.2's DATA_LOST flag, made as a
+metal-only ECO on the release 1.1 layout, and row E9 a weakness of its clearing
+rule found by working through the firmware sequence. The last column names the
+testbench runs (listed in ``tb/runs.txt``), the reference model's test classes
+in ``model/test_model.py``, the gate-level checks in ``tests/``
+(``make netsim``), the floorplan check and the sign-off command's checks that
+cover each row. For rows E1 to E9 these are the runs, tests and checks of the
+patched copy of the design that make builds from the ECO's patches.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +271,112 @@ the floorplan check and the sign-off command's checks that cover each row.
      - low
      - The text names the limits that do apply (cells and outline).
      - specification, section Spare cells
+   * - E1
+     - A loss increment added at the edge of a write to DROP_COUNT or
+       DISCARD_COUNT would be lost to the flag if the clear won, although the
+       counter keeps that increment.
+     - high
+     - The set term takes priority over the clear in the flag's next state,
+       as the counter keeps the increment of its clearing edge.
+     - data_lost run (each kind of loss against a write to either counter
+       one axi_clk edge before, at and after its increment, at both axi_clk
+       phases, two events in one increment, the park discard), the monitor's check of DATA_LOST in every
+       STATUS read, DataLostTest, ``make eco-line-mutants`` (34 mutants of the
+       new RTL lines killed, and a deliberately inert mutant survives and
+       fails the tool)
+   * - E2
+     - Firmware that writes RAW_COUNT or a step counter after every cube, or
+       rewrites CONFIG, would hide a dropped beat if the flag cleared on any
+       counter or register write.
+     - medium
+     - The clear is the write decode of the words of DROP_COUNT and
+       DISCARD_COUNT (address bits 11:2), whatever the data and strobes, as
+       the counters clear.
+     - data_lost run (writes to CONFIG, STATUS, every step counter, RAW_COUNT,
+       its byte address 0x02B and the unmapped word 0x034 leave the flag, and
+       writes to 0x02D with strobes 0001 and 0x032 with strobes 0000 clear
+       it), DataLostTest
+   * - E3
+     - A flag fed from the increments ahead of their clamps, or built on
+       PD_CUBE spares, would take unknown values while VDD_CUBE is off and
+       could read set, or lose a loss, after the wake.
+     - high
+     - The flop and its gates are spares of the always-on cluster ao_00, and
+       every input comes from always-on logic, the increments after their
+       clamps, which hold them at 0 while parked. AXI writes still reach the
+       flag while parked.
+     - data_lost run (kept through a park and a wake, cleared by a write
+       while parked, set by a park discard), power test of the ECO netlist (a
+       park discards a partial block, STATUS 0x42E while VDD_CUBE is off and
+       0x431 after the wake, DISCARD_COUNT 1, STATUS 0x411 after a write to
+       DISCARD_COUNT), which fails on the release 1.1 netlist
+   * - E4
+     - The spare flop's ``RESET_B`` is tied high, so its reset must come
+       through its data input. Without that term the flag would keep a loss
+       across an AXI reset, and taken from the core reset it would clear at
+       every park, since the power controller resets the core.
+     - medium
+     - The synchronized AXI reset clears the flag through its data input, as
+       every register of the design resets, and the core reset does not reach
+       it.
+     - data_lost run (kept through ``rst_n``, cleared by ``axi_rst_n``, 0 in
+       the first AXI cycle after it and after the wake that follows), power
+       test (DATA_LOST 0 after reset), run signoff-eco-1 (equiv and rtl)
+   * - E5
+     - Bit 5 of the read data also carries bit 5 of every counter, and the
+       other STATUS bits share the read-data register. A wrong select would
+       put the flag into counter reads, or the counters' bit 5 into STATUS.
+     - medium
+     - A spare mux ahead of bit 5 of the read-data register selects the flag
+       when STATUS is read and the base logic's bit 5 otherwise. No other bit
+       is rewired.
+     - run signoff-eco-1 (equiv and rtl, which prove the read-data register's
+       next state), the patched bench (bit 5 of every STATUS read against its
+       record, the other bits wherever a run expects a value, and counter
+       reads against its counts), power test (whole STATUS words on the ECO
+       netlist)
+   * - E6
+     - A used spare flop left off the chains is not scanned, and the scan
+       check of release 1.1 skipped every spare flop. Stitched in, chain 0
+       becomes one flop longer, so patterns made for release 1.1 shift one bit
+       short.
+     - medium
+     - The change list stitches the flop into chain 0 between
+       ``event_count[0][1]`` and ``event_count[0][0]``. The scan check fails
+       on a spare flop whose scan input has left its tie but which is on no
+       chain. Patterns must be made for release 1.2's chain 0.
+     - scan shift check of the ECO netlist (chain 0 at 286 flops, 285 in
+       release 1.1)
+   * - E7
+     - A change list that wires a wrong gate or pin still routes clean, meets
+       timing and passes the spare check. A copy of the list with the clear
+       term left out is one.
+     - high
+     - The ECO's sign-off proves the ECO netlist equal to the patched RTL's
+       synthesis (equiv) and to the patched RTL (rtl), register by register.
+     - run signoff-eco-1 (equiv and rtl pass), run eco-wrong-1 (the copy
+       without the clear term fails equiv on ``u_ao.u_regs.data_lost``)
+   * - E8
+     - The change list names base nets and cells by the names that the
+       release 1.1 build gave them (the net ``_01488_``, the cell
+       ``_16743_``, the clock leaf ``clknet_leaf_21_axi_clk``). A base rebuilt
+       with any difference would let the list wire other nets, and the frozen
+       check would compare with a base that was never released.
+     - high
+     - ``eco/base_1.1.digest`` holds the digests of release 1.1's routed DEF
+       and GDS, and make compares the rebuilt base with them before the ECO
+       stage runs and stops on any difference.
+     - ``make base-digest``, a prerequisite of the ECO stage and of
+       ``make signoff``
+   * - E9
+     - Firmware writes DROP_COUNT and then DISCARD_COUNT. A beat dropped
+       between the two writes sets the flag and the second write clears it,
+       so DATA_LOST reads 0 while DROP_COUNT holds 1.
+     - low
+     - None. The change request clears the flag on a write to either counter,
+       and the counter keeps the event, which firmware finds at the next
+       loss. The interface specification states this window, and the one
+       between a counter's read and its write that release 1.1 already had.
+     - data_lost run (a write to the other counter one axi_clk edge after a
+       loss's increment clears the flag, with the counters checked after),
+       DataLostTest

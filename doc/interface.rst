@@ -410,7 +410,7 @@ independently.
      - STATUS
      - RO
      - 0x0000040E
-     - power controller and core state
+     - power controller and core state, and the data loss flag
    * - 0x010 + 4i
      - STEP_COUNT_i (i < T)
      - RW, write clears
@@ -484,6 +484,13 @@ T = 6 they reach 0x024.
        event on its way to a counter. It reads 0 while isolation is on,
        because it passes a clamp.
    * - STATUS
+     - DATA_LOST
+     - 5
+     - 0
+     - a beat was dropped or a partial block discarded since the last write
+       to DROP_COUNT or DISCARD_COUNT (section Data loss flag). Release 1.1
+       and earlier read 0 here.
+   * - STATUS
      - TRUNC_STEPS
      - 15:8
      - T
@@ -509,6 +516,53 @@ block). A block raises its step or raw event when rate control decides, before
 its frame is written. An event raised at core edge e is added to its counter at
 core edge e + 2 or e + 3, whichever is an axi_clk edge, so a counter read
 whose handshake is at core edge e + 4 or later includes it.
+
+Data loss flag
+--------------
+
+DATA_LOST (STATUS bit 5) tells firmware in one read whether any sample data
+was lost since it last cleared the loss counters. It is set at the axi_clk
+edge at which a nonzero increment is added to DROP_COUNT or DISCARD_COUNT,
+which is the edge at which the counter sees its event, and it stays set until
+a write to DROP_COUNT or DISCARD_COUNT clears it. Any write to either word
+clears it, whatever its data and strobes, and a byte address inside the word
+counts as it does for the counters. When a loss increment and a clearing
+write come at the same edge, the increment wins and the flag stays set, just
+as the counter keeps that edge's increment, so no loss goes unseen. Writes to
+CONFIG, STATUS, the step and raw counters and unlisted words leave the flag
+alone, and so do blocks coded at a step or stored raw.
+
+A STATUS read returns the flag from before its handshake edge. A read whose
+handshake is at edge H therefore returns 1 exactly when a loss increment was
+added at an edge I < H that is not earlier than the last clearing write before
+H. For example, a beat dropped at core edge e reaches DROP_COUNT at edge I
+(e + 2 or e + 3, whichever is an axi_clk edge). A STATUS read whose handshake
+is at I returns 0, and one at I + 2 returns 1. A write to DISCARD_COUNT at
+I - 2 changes neither. After a write at I the flag is still set, and after a
+write at I + 2 a read at I + 4 returns 0.
+
+The flag is an always-on register, so it keeps its value through a park and a
+wake. While VDD_CUBE is off the increments are clamped to 0, so nothing sets
+it, and a write to either counter while parked clears it as usual. The partial
+block that a park discards is counted before isolation and sets the flag like
+any other discard. The AXI reset clears the flag, which keeps STATUS's reset
+value at 0x0000040E, and a core reset alone leaves it as it was.
+
+To check for loss, firmware reads STATUS. While DATA_LOST is 0 it need not
+read the loss counters. When it is 1, firmware reads DROP_COUNT and
+DISCARD_COUNT for the amount and writes both, which clears the counters and the
+flag. Two windows remain in that sequence. An event added after a counter is
+read and before it is written is cleared with the counter and with the flag,
+so it is never seen, just as such an event was lost from the counter in
+release 1.1. Each counter should therefore be written right after it is read.
+An event of one class added between the two writes sets the flag, and the
+second write clears it again, so the flag reads 0 while that counter still
+holds the event. Firmware then finds the event in the counter at the next
+loss.
+
+Release 1.1 and earlier have no flag and read 0 in bit 5, so firmware that
+must also run on them cannot take a 0 there as "no loss" and has to compare
+the counters as before.
 
 Power handshake
 ===============
@@ -625,6 +679,13 @@ Other meetings
        the increment (0, 1 or 2). No event is lost.
    * - Counter read against an increment at the same edge
      - The read returns the value from before the edge.
+   * - Write to DROP_COUNT or DISCARD_COUNT against a loss increment of
+       either class at the same edge
+     - DATA_LOST stays set (the increment wins) and the counter holds the
+       increment. No loss goes unseen.
+   * - STATUS read against a loss increment or a clearing write at the same
+       edge
+     - The read returns DATA_LOST from before the edge.
    * - AXI read and write to one register in the same cycle
      - The read returns the value from before the write. The order is fixed,
        not free.
@@ -637,8 +698,8 @@ Other meetings
        completed by then is written, and every read accepted by then is
        answered before isolation. A partial block left at core edge X + 2 is
        discarded and counted in DISCARD_COUNT, and every event raised before
-       the park reaches its counter before isolation. The AXI port is not
-       affected.
+       the park reaches its counter before isolation, so a park discard also
+       sets DATA_LOST. The AXI port is not affected.
    * - Park request during a wake
      - While ``pwr_down_ack`` is high the request returns the controller to
        parked at the next axi_clk edge. In the cycle after the ack falls it
@@ -675,19 +736,19 @@ a clock edge.
      - ``rfft_ready`` and ``dop_req_ready`` low. Blocks and reads in flight
        are lost, so no frame is written for them, no response comes for them
        and their step or raw events are not counted. A frame is either
-       written whole or not at all. The bank contents, the registers, the
-       counters and the power controller are not changed, and the AXI port
-       works throughout.
+       written whole or not at all. The bank contents, the registers
+       (DATA_LOST included), the counters and the power controller are not
+       changed, and the AXI port works throughout.
      - A beat or read request held valid from the first cycle after the reset
        is accepted by core edge s + 4 and handled normally, if the power
        controller is running. A read of a frame written before the reset
        returns it unchanged.
    * - ``axi_rst_n`` (AXI)
      - AXI readies low and ``s_axi_bvalid`` and ``s_axi_rvalid`` 0. CONFIG,
-       STATUS and the counters take their reset values. The power controller
-       goes to parked, so isolation is on from edge t + 3, ``pwr_down_ack``
-       is 1, the core is reset through the controller, and responses and
-       blocks in flight are lost. The bank contents are kept as long as
+       STATUS (DATA_LOST 0) and the counters take their reset values. The
+       power controller goes to parked, so isolation is on from edge t + 3,
+       ``pwr_down_ack`` is 1, the core is reset through the controller, and
+       responses and blocks in flight are lost. The bank contents are kept as long as
        VDD_CUBE stays up.
      - An AXI access held valid from the first cycle after the reset is
        accepted at axi_clk edge s + 4 and sees the reset values. If

@@ -421,6 +421,18 @@ core cycles that ends on an axi_clk edge and sends a 0 to 2 increment, which the
 counter adds at that edge. The core learns the axi_clk phase from a toggle
 register in the always-on domain. No event is lost or counted twice.
 
+From release 1.2 STATUS bit 5 holds a sticky flag, DATA_LOST, so that
+firmware learns from one STATUS read whether any sample data was lost since it
+last cleared the counters, without reading DROP_COUNT and DISCARD_COUNT and
+comparing them with earlier values. The flag is a register in ``rcw_regs`` on
+axi_clk. It is set at the edge at which a nonzero dropped-beat or
+discarded-block increment is added to its counter, and cleared by a write to
+DROP_COUNT or DISCARD_COUNT. When both come at one edge the increment wins, as
+it does in the counter. The flag takes the increments after their clamps, so
+it lies wholly in the always-on domain and keeps its value through a park and
+a wake. Of the two resets only the AXI reset clears it. The interface
+specification gives the rule at the ports (section Data loss flag).
+
 Units and pipeline
 ==================
 
@@ -1172,7 +1184,11 @@ which leaves through its clamp in ``u_iso`` (``gen_scan_out[N]``) to
 ``scan_out[0]`` straight to the last flop of chain 0, and the last flop of each
 PD_CUBE chain to the data input of that chain's clamp in place of the tie. It
 adds no clamp of its own. A chain never ends on the first flop of a
-synchronizer. The spare flops are on no chain (section Spare cells).
+synchronizer. The spare flops are on no chain (section Spare cells) unless an
+ECO stitches one in. Release 1.2 stitches the DATA_LOST flop into chain 0
+between ``event_count[0][1]`` and ``event_count[0][0]``, which makes the chain
+286 flops long, one more than in release 1.1 (scan shift check of the ECO
+netlist).
 
 Spare cells
 ===========
@@ -1373,30 +1389,85 @@ corners. The layout goes to ``build/eco/NAME``, and
   make check-spares SPARE_DEF=build/eco/NAME/final.def SPARE_NETLIST=build/eco/NAME/final.v SPARE_ECO=eco/NAME.txt
   signoff run signoff/gyantse_rcw_eco.toml -D layout=build/eco/NAME
 
-The stage has been tried only with a change list that keeps the function
-(``eco/trial.txt``, run eco-trial-1). A functional fix will also need its RTL
-change as a patch in ``eco/`` that make applies to a copy, and the sign-off
-configuration of the ECO will then compare the new netlist with that copy's
-synthesis. Neither exists yet.
+The stage was first tried with a change list that keeps the function
+(``eco/trial.txt``, run eco-trial-1), and release 1.2 is its first functional
+use (section Change record). A functional ECO changes the RTL too, while the
+frozen design's files must stay as they are so that make rebuilds the base
+exactly. Its RTL, model and test changes are therefore patches in
+``eco/patches``, which make applies to a copy of the design in
+``build/eco_design``. The copy is synthesized with the frozen design's own
+script, and the ECO's sign-off proves the ECO netlist equal to that synthesis
+and to the patched RTL. A change list names base nets that hold only for the
+layout it was written against, so before the stage runs make compares the
+rebuilt base with the digests of the released layout in
+``eco/base_1.1.digest`` and stops on any difference.
 
 Verification figures
 ====================
 
 The testbench runs are named workload, reads, resets, park, malformed, config,
-axi, random and counter_write. The last writes every event counter one axi_clk
-edge before, on and after its increment, at both axi_clk phases. The workload run streams a whole cube at full rate with a read
-request in every free cycle and prints ``FIGURE block_interval_cycles`` (the
-span of accepted beats divided by the blocks, 8.0 when sustained), which also
-gives the activity for the power analysis. Runs with sample traffic print
-``FIGURE write_latency_cycles`` (the largest D, found at the ports through the
-read-after-write rule), and runs without sample traffic print
-``FIGURE read_latency_cycles`` (the largest request-to-response latency). In
-signoff-1 they are 8.0, 26 and 4, against limits of 8, 32 and 6.
+axi, random, counter_write and, from release 1.2, data_lost. The counter_write
+run writes every event counter one axi_clk edge before, on and after its
+increment, at both axi_clk phases. The data_lost run sets DATA_LOST by each
+kind of loss, the park discard included, and clears it by a write to either
+loss counter one edge before, on and after the increment. It also checks that
+writes to other registers, a core reset and a park and wake leave the flag,
+that a write while parked clears it and that the AXI reset clears it. Every
+STATUS read of every run checks the flag against the bench's own record of loss
+increments and clearing writes. The workload run streams a whole cube at full
+rate with a read request in every free cycle and prints
+``FIGURE block_interval_cycles`` (the span of accepted beats divided by the
+blocks, 8.0 when sustained), which also gives the activity for the power analysis. Runs
+with sample traffic print ``FIGURE write_latency_cycles`` (the largest D, found
+at the ports through the read-after-write rule), and runs without sample
+traffic print ``FIGURE read_latency_cycles`` (the largest request-to-response
+latency). In signoff-1 they are 8.0, 26 and 4, against limits of 8, 32 and 6.
 
 Three gate-level checks run on the final netlist (``make netsim``). The power
 check parks the block, forces every instance on VDD_CUBE (taken from the DEF)
 unknown while the supply is off, checks that every clamp holds its value and
 that ``scan_out[15:1]`` read 0, and after the wake compares a compressed frame
-with the reference model bit for bit. The reset check starts every flop
-unknown and requires every control output to be known after reset. The scan
-check shifts through every chain.
+with the reference model bit for bit. From release 1.2 it also leaves a partial
+block for the park to discard, reads STATUS as 0x42E while the supply is off
+and 0x431 after the wake and DISCARD_COUNT as 1, and clears DATA_LOST by a
+write to DISCARD_COUNT. The reset check starts every flop unknown and requires
+every control output to be known after reset. The scan check shifts through
+every chain, and fails on a spare flop whose scan input has left its tie but
+which is on no chain.
+
+Change record
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Release
+     - Change
+     - Made on
+   * - 1.0
+     - first release
+     - all layers
+   * - 1.1
+     - 457 spare cells in 35 clusters, the metal-only ECO stage, hold repair
+       in the scan shift mode as well as the functional one. The RTL is that
+       of release 1.0.
+     - all layers
+   * - 1.2
+     - STATUS bit 5, DATA_LOST
+     - metal layers only, on the release 1.1 layout
+
+Release 1.2 answers one change request. Firmware must learn from one STATUS
+read whether any sample data was lost since it last cleared the counters,
+without reading two counters and comparing them with earlier values. The flag
+is described in section Events and, at the ports, in the interface
+specification. Nothing else changes: the register addresses, the other STATUS
+bits, STATUS's reset value (0x0000040E), the responses and the edge at which a
+counter sees its event are those of release 1.1, and so are the base layers.
+
+The flag and its logic take ten spares of the always-on cluster ao_00, the flop
+and nine gates. Every input of the new logic comes from always-on logic, the
+increments after their clamps, so no spare clamp is needed. The change list is
+``eco/data_lost.txt``, and ``eco/data_lost.rst`` derives each base net and gate
+equation. Equivalence of the ECO layout with the patched RTL and its synthesis
+passed in run signoff-eco-1.
