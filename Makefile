@@ -167,9 +167,9 @@ spare-map: $(SPARE_DEF)
 early: $(BUILD)/pnr/place.def
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place.def
 
-# Layout picture for the README, from the routed design before fill
-picture: $(BUILD)/pnr/final.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(BUILD)/pnr/5_route.def PICTURE_PNG=runs/layout.png \
+# Layout picture for the README, from the released layout
+picture: $(LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
 ci: model-test bench mutants eco-model-test eco-bench eco-mutants eco-line-mutants place equivalence io-paths early check-floorplan

@@ -314,7 +314,7 @@ def anchor_text(cluster):
     return f"{position} {anchor}"
 
 
-def write_map(path, picture, plan, design, sizes, planned, def_path, run):
+def write_map(path, picture, plan, design, sizes, planned, def_path, run, used=frozenset(), change_list=None):
     dbu = design["dbu"]
     boxes = cluster_boxes(design, sizes, planned)
     region_names = {}
@@ -382,6 +382,25 @@ def write_map(path, picture, plan, design, sizes, planned, def_path, run):
         lines += table(["Cluster", "Anchor", "Box", "Lower left", "Upper right",
                         "Gates", "Flops", "Clamps", "Ties low", "Ties high"], rows)
 
+    if used:
+        lines += ["Spares used by the ECO", "----------------------", ""]
+        lines += textwrap.wrap(f"The change list {change_list} wires {len(used)} spares, marked in black in the picture. "
+                               "The table gives each type of spare of every cluster that the list uses, with "
+                               "those left.", 96) + [""]
+        rows = []
+        for cluster in plan.clusters:
+            cells = Counter(planned[inst][1] for inst in planned
+                            if planned[inst][0] == cluster["name"] and not planned[inst][2].startswith("tie"))
+            taken = Counter(planned[inst][1] for inst in used if planned[inst][0] == cluster["name"])
+            if taken:
+                rows += [[cluster["name"], master, taken[master], cells[master] - taken[master]]
+                         for master in sorted(cells)]
+        lines += table(["Cluster", "Cell", "Used", "Left"], rows)
+        spares = [inst for inst in planned if not planned[inst][2].startswith("tie")]
+        lines += textwrap.wrap(f"Of the {len(spares)} spares, {len(used)} are used and {len(spares) - len(used)} "
+                               f"are left, {sum(1 for inst in spares if clusters[planned[inst][0]]['domain'] == 'PD_AO' and inst not in used)} "
+                               "of them in PD_AO.", 96) + [""]
+
     lines += ["Cells by domain", "---------------", ""]
     totals = Counter((clusters[cluster]["domain"], design["components"][inst][0])
                      for inst, (cluster, _, _) in planned.items() if inst in design["components"])
@@ -393,7 +412,7 @@ def write_map(path, picture, plan, design, sizes, planned, def_path, run):
     Path(path).write_text("\n".join(lines).rstrip() + "\n")
 
 
-def draw_map(path, plan, design, sizes, planned):
+def draw_map(path, plan, design, sizes, planned, used=frozenset()):
     """Die, regions, banks and a marker with the number of every cluster, drawn by KLayout."""
     import klayout.db as db
     import klayout.lay as lay
@@ -402,7 +421,7 @@ def draw_map(path, plan, design, sizes, planned):
     layout.dbu = 1.0 / design["dbu"]
     top = layout.create_cell("spares")
     layers = {name: layout.layer(number, 0) for number, name in enumerate(
-        ["die", "PD_AO", "PD_CUBE", "bank", "spare_ao", "spare_cube"], start=1)}
+        ["die", "PD_AO", "PD_CUBE", "bank", "spare_ao", "spare_cube", "used"], start=1)}
 
     def shape(layer, box):
         top.shapes(layers[layer]).insert(db.Box(*box))
@@ -423,6 +442,8 @@ def draw_map(path, plan, design, sizes, planned):
         layer = "spare_ao" if clusters[name]["domain"] == "PD_AO" else "spare_cube"
         shape(layer, (x - half, y - half, x + half, y + half))
         top.shapes(layers[layer]).insert(db.Text(name.split("_")[1], db.Trans(x + half, y + half)))
+        if any(planned[inst][0] == name for inst in used):
+            shape("used", (x - half // 2, y - half // 2, x + half // 2, y + half // 2))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -434,13 +455,14 @@ def draw_map(path, plan, design, sizes, planned):
     view.cellview(index).layout().assign(layout)
     view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
     styles = {"die": (0x404040, None), "PD_AO": (0x2e8b57, 0xcfe8d8), "PD_CUBE": (0x4169e1, 0xdde4f8),
-              "bank": (0x606060, 0xa9a9a9), "spare_ao": (0x006400, 0x00a000), "spare_cube": (0xb00000, 0xe00000)}
-    for number, name in enumerate(["die", "PD_AO", "PD_CUBE", "bank", "spare_ao", "spare_cube"], start=1):
+              "bank": (0x606060, 0xa9a9a9), "spare_ao": (0x006400, 0x00a000), "spare_cube": (0xb00000, 0xe00000),
+              "used": (0x000000, 0x000000)}
+    for number, name in enumerate(["die", "PD_AO", "PD_CUBE", "bank", "spare_ao", "spare_cube", "used"], start=1):
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0@{index + 1}"
         frame, fill = styles[name]
         node.frame_color = frame
-        node.width = 2 if name.startswith("spare") else 1
+        node.width = 2 if name.startswith("spare") or name == "used" else 1
         if fill is None:
             node.dither_pattern = 1
         else:
@@ -525,13 +547,15 @@ def main():
     views = "DEF and netlist" if netlist else "DEF"
     if used:
         print(f"spare_cells: {len(used)} spares wired by {args.eco}: {', '.join(sorted(used))}")
+    wired = f" except the {len(used)} spares that the change list wires" if used else ""
     print(f"PASS spare_cells: {len(planned) - ties} spares and {ties} ties in {len(plan.clusters)} clusters, "
-          f"as planned in the {views}: inputs tied within their cluster, outputs open, FIXED on their own domain's rows and supply")
+          f"as planned in the {views}: inputs tied within their cluster and outputs open{wired}, "
+          "FIXED on their own domain's rows and supply")
 
     if args.map:
         if args.picture:
-            draw_map(args.picture, plan, design, sizes, planned)
-        write_map(args.map, args.picture, plan, design, sizes, planned, args.def_file, args.run)
+            draw_map(args.picture, plan, design, sizes, planned, used)
+        write_map(args.map, args.picture, plan, design, sizes, planned, args.def_file, args.run, used, args.eco)
         print(f"spare_cells: map written to {args.map}" + (f" and {args.picture}" if args.picture else ""))
     return 0
 
