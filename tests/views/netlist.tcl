@@ -20,8 +20,9 @@ read_sdc $views/gyantse_rcw.sdc
 read_spef $views/gyantse_rcw_${corner}.spef
 
 # Parasitics cover every net
-# A driver pin on no net (a spare cell's output) has no parasitics to carry, so
-# only the unannotated drivers that are on a net count.
+# A driver pin on no net (a spare cell's output), or alone on its net (a spare tie
+# whose inputs an ECO took over), has no parasitics to carry, so only the
+# unannotated drivers with a load count.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated} $annotation -> listed]} {
   puts "$label: FAIL, no parasitic annotation summary"
@@ -29,6 +30,7 @@ if {![regexp {Found (\d+) unannotated} $annotation -> listed]} {
 }
 set unannotated 0
 set open_outputs 0
+set loadless 0
 set named 0
 foreach line [lrange [split $annotation "\n"] 1 end] {
   set name [string trim $line]
@@ -36,8 +38,12 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     continue
   }
   incr named
-  if {[[get_pins $name] net] eq "NULL"} {
+  set net [[get_pins $name] net]
+  if {$net eq "NULL"} {
     incr open_outputs
+  } elseif {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+    incr loadless
+    puts "$label: driver without a load $name"
   } else {
     incr unannotated
     puts "$label: unannotated driver $name"
@@ -47,7 +53,7 @@ if {$named < $listed} {
   puts "$label: FAIL, $listed unannotated drivers reported, $named named"
   exit 1
 }
-puts "$label: $listed drivers without parasitics, $open_outputs of them on no net"
+puts "$label: $listed drivers without parasitics, $open_outputs of them on no net and $loadless alone on a net"
 
 # Worst paths
 report_checks -path_delay max -format full_clock_expanded -digits 4
