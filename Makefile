@@ -84,7 +84,8 @@ $(BUILD)/steps%/pass: $(RTL) tb/gyantse_rcw_tb.sv tb/runs.txt
 # model and testbench changes are patches that apply to a copy in $(ECO_DESIGN).
 
 $(ECO_DESIGN)/design.json: design.json $(RTL) $(SDC) tb/gyantse_rcw_tb.sv tb/runs.txt $(wildcard model/*.py) \
-		$(wildcard tests/* tests/cases/* tests/views/*) tools/synth.tcl $(wildcard tools/*.sh) $(ECO_PATCHES)
+		$(wildcard tests/*.py tests/*.sv tests/*.svh tests/cases/* tests/views/*.py tests/views/*.tcl tests/faults/*.py) tools/synth.tcl \
+		$(wildcard tools/*.sh) $(ECO_PATCHES)
 	rm -rf $(ECO_DESIGN) && mkdir -p $(ECO_DESIGN)/tools
 	cp -r rtl tb model constraints tests $(ECO_DESIGN)/
 	cp tools/synth.tcl tools/*.sh $(ECO_DESIGN)/tools/

@@ -11,12 +11,15 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The layout of release 1.1 is signed off (run signoff-6, SIGNOFF PASS). The
-views below were read back as a top would read them in run views-4, from the
-same layout. The UPF generated for the netlist was checked in run views-5
-(section Power intent). The layout holds 457 spare cells for metal-only fixes
-(specification, section Spare cells), which the views carry like any other
-cell. Their outputs are open, so the netlist and the SPEF have no net on them.
+The views are those of release 1.2, the release 1.1 layout with the DATA_LOST
+ECO (run signoff-eco-2, SIGNOFF PASS). They were read back as a top would read
+them in run views-5, the UPF written for the flat netlist among them (section
+Power intent). Timing figures marked views-4 come from the release 1.1 views,
+which views-5 matched to the last digit on every worst slack. The layout holds
+457 spare cells for metal-only fixes (specification, section Spare cells),
+which the views carry like any other cell. The ten that the ECO uses are wired
+like any logic. The outputs of the others are open, so the netlist and the SPEF
+have no net on them.
 
 Hand-off views
 ==============
@@ -37,7 +40,7 @@ Hand-off views
    * - netlist
      - ``final.v``
      - with scan flops and chains, without supply pins
-       (each cell's supply is in ``build/pnr/final.def``)
+       (each cell's supply is in ``build/eco/data_lost/final.def``)
    * - SDC
      - ``gyantse_rcw.sdc``
      - ``SIGNOFF_MODE=func`` (the default) or ``SIGNOFF_MODE=shift``
@@ -64,7 +67,7 @@ Hand-off views
        0.88, as sign-off extracts the corners
 
 The routed DEF, with the power domains as regions and the supply taps as pins,
-stays in ``build/pnr/final.def``.
+stays in ``build/eco/data_lost/final.def``.
 
 The SDC sources the sign-off installation's ``sdc.tcl``, which defines the
 procedure ``at_mean_arrival``. A chip flow without that file must define it.
@@ -105,8 +108,8 @@ the spares that it finds by pattern (run views-5).
 
 ``make views`` writes ``gyantse_rcw_flat.upf`` with ``flow/handoff_upf.py``
 from the routed DEF and the netlist of the layout that is handed off
-(``HANDOFF_DEF`` and ``HANDOFF_NETLIST``, by default ``build/pnr/final.def``
-and ``build/pnr/final.v``), so the views of a metal-only ECO get the domains of
+(``HANDOFF_DEF`` and ``HANDOFF_NETLIST``, by default the released layout's
+``final.def`` and ``final.v``), so the views of a metal-only ECO get the domains of
 the ECO's own layout. An instance is in PD_CUBE when the DEF connects its
 power pin to VDD_CUBE and places it on a row of the PD_CUBE region. The banks
 sit on no row and go by their supply. The script stops with a message when a
@@ -201,7 +204,7 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
-each rail to 1.6% at peak power with ideal supplies at the taps (signoff-6
+each rail to 1.6% at peak power with ideal supplies at the taps (signoff-eco-2
 gives 0.25% on VDD_AO, 0.14% on VDD_CUBE and 0.14% on VSS). The chip's own drop
 up to the taps adds to that, so the chip must budget for it.
 
@@ -349,8 +352,8 @@ wire capacitance scaled as the sign-off scales it (1.12 slow, 0.88 fast).
    :header-rows: 1
 
    * - Worst slack (ns)
-     - Netlist and SPEF (views-4)
-     - Sign-off (signoff-6)
+     - Netlist and SPEF (views-5)
+     - Sign-off (signoff-eco-2)
    * - func setup, slow
      - +0.875
      - +0.883
@@ -469,8 +472,9 @@ The UPF declares no isolation on the inputs of PD_CUBE.
 Scan
 ====
 
-The block has 16 scan chains of muxed scan flops, 5,676 flops in all
-(signoff-1). Chain 0 holds the 285 PD_AO flops on axi_clk, and chains 1 to 15
+The block has 16 scan chains of muxed scan flops, 5,677 flops in all
+(run eco-1). Chain 0 holds the 286 PD_AO flops on axi_clk, the DATA_LOST flop
+that the ECO stitched in among them, and chains 1 to 15
 hold 351 to 360 PD_CUBE flops each on core_clk. To shift, the tester sets
 ``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz, and the
 longest chain loads in 14.4 us. ``scan_mode`` holds isolation off, so VDD_CUBE

@@ -61,9 +61,9 @@ Gate equations
 
 With ``q`` the flop's output:
 
-===================================  ==============================================  ==========================
+===================================  ==============================================  ============================
 Net                                  Equation                                        Spare
-===================================  ==============================================  ==========================
+===================================  ==============================================  ============================
 ``eco_drop_none``                    ``!(_01488_ | _01492_)``                        ``spare_ao_00_nor2_1_0``
 ``eco_discard_none``                 ``!(_01374_ | _01379_)``                        ``spare_ao_00_nor2_1_1``
 ``eco_data_lost_set``                ``!(eco_drop_none & eco_discard_none)``         ``spare_ao_00_nand2_1_0``
@@ -72,9 +72,9 @@ Net                                  Equation                                   
 ``eco_data_lost_hold_or_reset``      ``!((kept_n | _01486_) & reset_n)``             ``spare_ao_00_o21ai_1_0``
 ``eco_data_lost_next_n``             ``!(set & reset_n | hold_or_reset & reset_n)``  ``spare_ao_00_a22oi_1_0``
 ``eco_data_lost_next``               ``!next_n``                                     ``spare_ao_00_inv_1_1``
-``u_ao.u_regs.data_lost`` (``q``)    flop, D = ``eco_data_lost_next``               ``spare_ao_00_sdfrbpq_1_0``
+``u_ao.u_regs.data_lost`` (``q``)    flop, D = ``eco_data_lost_next``                ``spare_ao_00_sdfrbpq_1_0``
 ``eco_read_data_5``                  ``_01087_ ? q : _01159_``                       ``spare_ao_00_mux2_1_0``
-===================================  ==============================================  ==========================
+===================================  ==============================================  ============================
 
 ``hold_or_reset`` is ``q & !clear | reset``, where ``clear`` is either counter write, so
 ``next`` = ``!reset & (set | q & !clear)``. An increment at a clearing edge therefore leaves

@@ -235,12 +235,59 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      - 0 so far
      -
+   * - eco-1
+     - cfef70f
+     - DATA_LOST ECO on spares, own checks PASS
+     - +0.875
+     - 0
+     - +0.098
+     - 0
+     - 0 (router)
+     - 607,369
+   * - eco-wrong-1
+     - cfef70f
+     - change list without the clear term, equiv FAIL as intended
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-eco-1
+     - cfef70f
+     - ECO sign-off, 30 passed, faults and record failed
+     - +0.88
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 607,369
+   * - views-5
+     - a68a10f
+     - views of the ECO layout and the flat UPF, read back PASS
+     - +0.875
+     - 0
+     - +0.098
+     -
+     -
+     -
+   * - signoff-eco-2
+     - c7a7dd0
+     - ECO sign-off, 28 passed, design and bench hit by a rebuilt copy, faults PASS, recorded
+     - +0.88
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 607,369
+
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
 ``signoff-4.rst``, ``views-2.rst``, ``signoff-5.rst``, ``views-3.rst``, ``release-1.0.rst``,
 ``drc-extra-1.rst``, ``spare-1.rst`` (spare-1 and spare-2), ``hold-1.rst``,
 ``signoff-6.rst``, ``views-4.rst``, ``eco-trial-1.rst``, ``release-1.1.rst``,
-``drc-extra-2.rst``. ``spare-map.rst`` maps the spare
-clusters of signoff-6's layout. ``signoff.csv`` holds the figures of signoff-6, which later
-runs are held to, and ``layout.png`` is the placement density of signoff-6's layout before
-fill. Hold is the worst over both modes and all corners.
+``drc-extra-2.rst``, ``eco-1.rst``, ``eco-wrong-1.rst``, ``signoff-eco-1.rst`` (signoff-eco-1
+and signoff-eco-2), ``views-5.rst``. ``spare-map.rst`` maps the spare clusters of the ECO
+layout and the spares it uses. ``signoff.csv`` holds the figures of signoff-6 for
+``gyantse_rcw`` (the base) and of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), which
+later runs are held to, and ``layout.png`` is the placement density of the ECO layout. Hold is the worst over both modes and all corners.

@@ -16,3 +16,20 @@ gyantse_rcw,setup_slack_ns,0.882968
 gyantse_rcw,synth_cells,21530
 gyantse_rcw,timed_endpoints,25156
 gyantse_rcw,wire_length_um,3.2296e+06
+gyantse_rcw-eco,bench_block_interval_cycles,8
+gyantse_rcw-eco,bench_cycles,18634
+gyantse_rcw-eco,bench_read_latency_cycles,4
+gyantse_rcw-eco,bench_write_latency_cycles,26
+gyantse_rcw-eco,cell_area_um2,607369
+gyantse_rcw-eco,core_area_um2,4.50914e+06
+gyantse_rcw-eco,die_area_um2,4.64141e+06
+gyantse_rcw-eco,excepted_endpoints,16
+gyantse_rcw-eco,exceptions,8
+gyantse_rcw-eco,hold_slack_ns,0.092458
+gyantse_rcw-eco,max_delays_ns,8.333
+gyantse_rcw-eco,period_ns,8.333
+gyantse_rcw-eco,power_mw,38.6427
+gyantse_rcw-eco,setup_slack_ns,0.882968
+gyantse_rcw-eco,synth_cells,21490
+gyantse_rcw-eco,timed_endpoints,25160
+gyantse_rcw-eco,wire_length_um,3.2301e+06
