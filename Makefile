@@ -38,7 +38,7 @@ endif
 
 all: release views
 
-release: $(RELEASE)/final.gds
+release: $(RELEASE)/final.gds $(BUILD)/eco/synth/gyantse_rcw.v
 
 include tools/flow.mk
 
