@@ -38,7 +38,7 @@ endif
 
 all: release views
 
-release: $(RELEASE)/final.gds $(BUILD)/eco/synth/gyantse_rcw.v $(PNR)/place.def
+release: $(RELEASE)/final.gds $(BUILD)/eco/synth/gyantse_rcw.v $(BUILD)/pnr/place.def
 
 include tools/flow.mk
 
