@@ -280,6 +280,15 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0
      - 607,369
+   * - release-1.2
+     - be0096f
+     - clean clone, make signoff PASS, --release PASS, views PASS
+     - +0.88
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 607,369
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
@@ -287,7 +296,7 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``drc-extra-1.rst``, ``spare-1.rst`` (spare-1 and spare-2), ``hold-1.rst``,
 ``signoff-6.rst``, ``views-4.rst``, ``eco-trial-1.rst``, ``release-1.1.rst``,
 ``drc-extra-2.rst``, ``eco-1.rst``, ``eco-wrong-1.rst``, ``signoff-eco-1.rst`` (signoff-eco-1
-and signoff-eco-2), ``views-5.rst``. ``spare-map.rst`` maps the spare clusters of the ECO
+and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``. ``spare-map.rst`` maps the spare clusters of the ECO
 layout and the spares it uses. ``signoff.csv`` holds the figures of signoff-6 for
 ``gyantse_rcw`` (the base) and of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), which
 later runs are held to, and ``layout.png`` is the placement density of the ECO layout. Hold is the worst over both modes and all corners.
