@@ -187,13 +187,12 @@ timing-compare: $(PNR)/final.def
 # ECO_START, and the layout goes to a folder named after the list. The start is never
 # rebuilt here, since a change list holds only for the layout it was written against.
 # The router cures antennas with metal bridges alone (-bridge_antennas), so no cell is added.
-ECO_LIST ?= eco/$(ECO_NAME).txt
+ECO_LIST ?= eco/trial.txt
 ECO_START ?= $(PNR)
 ECO_BUILD ?= $(BUILD)/eco
 METAL_ECO := $(ECO_BUILD)/$(basename $(notdir $(ECO_LIST)))
 
-$(METAL_ECO)/inputs.sha: $(ECO_LIST) $(ECO_START)/final.odb flow/spare_eco.tcl flow/wire_rc.tcl flow/modes.tcl $(SDC) \
-		$(PNR)/base.digest
+$(METAL_ECO)/inputs.sha: $(ECO_LIST) $(ECO_START)/final.odb flow/spare_eco.tcl flow/wire_rc.tcl flow/modes.tcl $(SDC)
 	$(stamp)
 
 $(METAL_ECO)/final.def: $(METAL_ECO)/inputs.sha
@@ -212,20 +211,3 @@ $(METAL_ECO)/final.v $(METAL_ECO)/final.odb: $(METAL_ECO)/final.def ;
 metal-eco: $(METAL_ECO)/final.gds
 
 .PHONY: metal-eco
-
-# Release 1.2 ECO: the patched copy synthesized by the frozen design's own script, for the
-# ECO's equivalence check. The ECO layout itself is made from the base by metal-eco.
-ECO_SYNTH := $(BUILD)/eco/synth
-
-$(ECO_SYNTH)/inputs.sha: $(ECO_DESIGN)/design.json
-	@mkdir -p $(dir $@)
-	@cd $(ECO_DESIGN) && sha256sum rtl/*.sv constraints/*.sdc tools/synth.tcl > $(abspath $@).new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SYNTH)/gyantse_rcw.v: $(ECO_SYNTH)/inputs.sha
-	gatesyn $(ECO_DESIGN)/tools/synth.tcl $(ECO_SYNTH) $(THREADS) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
-	grep -E "FLOW-040|FLOW-046" $(ECO_SYNTH)/synth.log
-
-eco-synth: $(ECO_SYNTH)/gyantse_rcw.v
-
-.PHONY: eco-synth
