@@ -12,33 +12,14 @@ SDC := constraints/gyantse_rcw.sdc
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 
-# Release 1.2 is the base layout of release 1.1 with the ECO named here
-ECO_NAME := data_lost
-ECO_PATCHES := $(sort $(wildcard eco/patches/$(ECO_NAME)_*.patch))
-ECO_DESIGN := $(BUILD)/eco_design
-ECO_CONFIG := signoff/gyantse_rcw_eco.toml
-RELEASE := $(BUILD)/eco/$(ECO_NAME)
-
-# The own checks and the hand-off views run on the released layout; LAYOUT=build/pnr takes
-# them to release 1.1's base layout, with the frozen design's own tests
-LAYOUT ?= $(RELEASE)
-ifeq ($(LAYOUT),$(RELEASE))
-CHECK_TESTS := $(ECO_DESIGN)/tests
-CHECK_COPY := $(ECO_DESIGN)/design.json
-SPARE_ECO ?= eco/$(ECO_NAME).txt
-else
-CHECK_TESTS := tests
-CHECK_COPY :=
-endif
-
+# The own checks and the hand-off views run on this layout
+LAYOUT ?= $(BUILD)/pnr
 
 .PHONY: drc-extra netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths
-.PHONY: all release base-digest ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
+.PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
         final early check-floorplan check-final check-upf check-spares spare-map equivalence picture signoff clean
 
-all: release views
-
-release: $(RELEASE)/final.gds $(BUILD)/eco/synth/gyantse_rcw.v $(BUILD)/pnr/place.def
+all: $(BUILD)/pnr/final.gds $(BUILD)/pnr/place.def views
 
 include tools/flow.mk
 
@@ -79,39 +60,6 @@ $(BUILD)/steps%/pass: $(RTL) tb/gyantse_rcw_tb.sv tb/runs.txt
 	done
 	touch $@
 
-# Release 1.2 ECO: the patched copy of the design
-# The frozen design stays as it is, so that the base layout rebuilds exactly; the ECO's RTL,
-# model and testbench changes are patches that apply to a copy in $(ECO_DESIGN).
-
-$(ECO_DESIGN)/design.json: design.json $(RTL) $(SDC) tb/gyantse_rcw_tb.sv tb/runs.txt $(wildcard model/*.py) \
-		$(wildcard tests/*.py tests/*.sv tests/*.svh tests/cases/* tests/views/*.py tests/views/*.tcl tests/faults/*.py) tools/synth.tcl \
-		$(wildcard tools/*.sh) $(ECO_PATCHES)
-	rm -rf $(ECO_DESIGN) && mkdir -p $(ECO_DESIGN)/tools
-	cp -r rtl tb model constraints tests $(ECO_DESIGN)/
-	cp tools/synth.tcl tools/*.sh $(ECO_DESIGN)/tools/
-	cp design.json $(ECO_DESIGN)/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_DESIGN) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	sed -i -e 's|"rtl/|"$(ECO_DESIGN)/rtl/|' -e 's|"tb/|"$(ECO_DESIGN)/tb/|' -e 's|"model/|"$(ECO_DESIGN)/model/|' $@
-
-eco-design: $(ECO_DESIGN)/design.json
-
-eco-model-test: $(ECO_DESIGN)/design.json
-	$(PYTHON) -m unittest discover -s $(ECO_DESIGN)/model
-
-eco-bench: $(ECO_DESIGN)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
-
-eco-mutants: $(ECO_DESIGN)/design.json
-	signoff run $(ECO_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_eco_mutants
-
-# Mutants of every RTL line that the ECO's patch adds, against the patched testbench
-eco-line-mutants: $(ECO_DESIGN)/design.json
-	$(PYTHON) tests/eco_mutants.py -j $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )) --build-jobs 2 --work $(BUILD)/eco_line_mutants
-
-.PHONY: eco-design eco-model-test eco-bench eco-mutants eco-line-mutants
-
 # Gate-level checks of a netlist: scan shift through every chain, control outputs known
 # after reset from an unknown start, and the power-down and wake sequence
 NETSIM_NETLIST ?= $(LAYOUT)/final.v
@@ -119,14 +67,14 @@ NETSIM_DEF ?= $(LAYOUT)/final.def
 
 netsim: netsim-scan netsim-reset netsim-power
 
-netsim-scan: $(NETSIM_NETLIST) $(CHECK_COPY)
-	$(PYTHON) $(CHECK_TESTS)/scan_shift.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/scan
+netsim-scan: $(NETSIM_NETLIST) 
+	$(PYTHON) tests/scan_shift.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/scan
 
-netsim-reset: $(NETSIM_NETLIST) $(CHECK_COPY)
-	$(PYTHON) $(CHECK_TESTS)/reset_x.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/reset_x
+netsim-reset: $(NETSIM_NETLIST) 
+	$(PYTHON) tests/reset_x.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/reset_x
 
-netsim-power: $(NETSIM_NETLIST) $(NETSIM_DEF) $(CHECK_COPY)
-	$(PYTHON) $(CHECK_TESTS)/power_cycle.py $(NETSIM_NETLIST) $(NETSIM_DEF) --work $(BUILD)/netsim/power_cycle
+netsim-power: $(NETSIM_NETLIST) $(NETSIM_DEF) 
+	$(PYTHON) tests/power_cycle.py $(NETSIM_NETLIST) $(NETSIM_DEF) --work $(BUILD)/netsim/power_cycle
 
 # The kit's extra DRC rules, which make signoff leaves out, on a copy of the final layout.
 # They take hours, so the copy keeps later builds from changing the files under them.
@@ -173,20 +121,13 @@ picture: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench mutants eco-model-test eco-bench eco-mutants eco-line-mutants place equivalence io-paths early check-floorplan
+ci: model-test bench mutants place equivalence io-paths early check-floorplan
 
-# Release 1.1's layout, rebuilt from the frozen design, against its recorded digests
-$(PNR)/base.digest: $(PNR)/final.def $(PNR)/final.gds flow/layout_digest.py eco/base_1.1.digest
-	$(PYTHON) flow/layout_digest.py --def $(PNR)/final.def --gds $(PNR)/final.gds --expect eco/base_1.1.digest > $@.new; \
-		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
-
-base-digest: $(PNR)/base.digest
-
-# Release 1.2: the own checks on the ECO layout, then its sign-off
+# The own checks on the layout, then its sign-off
 signoff: all
-	$(MAKE) base-digest netsim check-final check-spares check-upf
+	$(MAKE) netsim check-final check-spares check-upf
 	$(MAKE) io-paths IO_PATHS_DEF=$(LAYOUT)/final.def
-	signoff run $(ECO_CONFIG)
+	signoff run $(CONFIG)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence $(BUILD)/steps* $(BUILD)/signoff*

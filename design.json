@@ -69,7 +69,8 @@
       "+test=axi",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=counter_write"
+      "+test=counter_write",
+      "+test=data_lost"
     ],
     "timescale": "1ns/1ps"
   },

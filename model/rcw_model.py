@@ -265,6 +265,63 @@ def frame_slices(frame):
     return [(frame >> (BANK_WIDTH * s)) & ((1 << BANK_WIDTH) - 1) for s in range(SLICES)]
 
 
+# Registers that the DATA_LOST flag depends on
+
+REG_CONFIG = 0x000
+REG_STATUS = 0x004
+REG_STEP_COUNT = 0x010
+REG_RAW_COUNT = 0x028
+REG_DROP_COUNT = 0x02C
+REG_DISCARD_COUNT = 0x030
+DATA_LOST_BIT = 5
+
+
+def clears_data_lost(address):
+    # Registers are decoded on the word address, so a byte address inside a counter clears it too
+    return (address & 0xFFC) in (REG_DROP_COUNT, REG_DISCARD_COUNT)
+
+
+def status_word(port_enable, isolate, cube_reset, pwr_down_ack, cube_idle, data_lost, steps=4):
+    fields = (port_enable, isolate, cube_reset, pwr_down_ack, cube_idle, data_lost)
+    return (steps << 8) | sum(int(bool(value)) << bit for bit, value in enumerate(fields))
+
+
+# DATA_LOST flag, one step per axi_clk edge
+
+class DataLost:
+    """STATUS bit 5: set by a dropped-beat or discarded-block increment, cleared by a counter write."""
+
+    def __init__(self):
+        self.value = False
+
+    def reset(self):
+        self.value = False
+
+    def edge(self, drop=0, discard=0, write_address=None):
+        for increment in (drop, discard):
+            if not 0 <= increment <= 2:
+                raise ValueError(f"a counter increment is 0 to 2, not {increment}")
+        # An increment at the edge of a clearing write wins, so no loss goes unseen
+        if drop or discard:
+            self.value = True
+        elif write_address is not None and clears_data_lost(write_address):
+            self.value = False
+        return self.value
+
+
+def data_lost_trace(edges):
+    """Flag after each axi_clk edge; an edge is (drop, discard, write address or None, AXI reset)."""
+    flag = DataLost()
+    values = []
+    for drop, discard, write_address, in_reset in edges:
+        if in_reset:
+            flag.reset()
+            values.append(flag.value)
+        else:
+            values.append(flag.edge(drop, discard, write_address))
+    return values
+
+
 # Sample beats
 
 def beat_bin(range_block, beat):

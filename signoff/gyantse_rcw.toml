@@ -1,4 +1,4 @@
-# Sign-off configuration of gyantse_rcw as built from the frozen design (release 1.1's layout)
+# Sign-off configuration of gyantse_rcw at 120 MHz
 include = "signoff/gyantse_rcw_common.toml"
 design = "design.json"
 

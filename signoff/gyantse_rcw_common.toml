@@ -1,4 +1,4 @@
-# Sign-off settings shared by the base layout and the ECO layout: the implementation's part;
+# Sign-off settings shared by the base layout and a metal-only ECO layout: the implementation's part;
 # the limits are the specification's.
 include = "signoff/gyantse_rcw.limits.toml"
 related_clocks = [["core_clk", "axi_clk"]]
@@ -109,8 +109,7 @@ sources.VDD_AO = [["TopMetal2", 511.30, 19.34], ["TopMetal2", 1513.73, 19.34], [
 
 # Faults of the own checks that make signoff runs, each planted in a copy of a built file.
 # The commands mark the layout files old (-o), so that make runs the check alone and never
-# rebuilds what it reads. The checks of the layout run on release 1.1's base (LAYOUT=build/pnr),
-# whose files the faults damage; the ECO layout passes the same checks in make signoff.
+# rebuilds what it reads.
 [[fault]]
 name = "clamp_enable_tied"
 build = "python3 tests/faults/clamp_enable_tied.py"
@@ -177,6 +176,6 @@ needs = ["build/pnr/final.def", "build/pnr/final.v"]
 [[fault]]
 name = "handoff_upf_domain"
 build = "python3 tests/faults/handoff_upf_domain.py"
-command = "make -o build/eco/data_lost/final.def -o build/eco/data_lost/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf views-upf"
+command = "make -o build/pnr/final.def -o build/pnr/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf views-upf"
 says = "is in PD_AO by the UPF and on VDD_CUBE rows of PD_CUBE in the DEF"
-needs = ["build/views/gyantse_rcw_flat.upf", "build/views/final.v", "build/eco/data_lost/final.def"]
+needs = ["build/views/gyantse_rcw_flat.upf", "build/views/final.v", "build/pnr/final.def"]

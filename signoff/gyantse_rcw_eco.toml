@@ -1,16 +1,16 @@
-# Sign-off of release 1.2: the DATA_LOST flag of STATUS, made in metal only on spare cells of the
-# release 1.1 layout. The design is the patched copy that make writes from eco/patches.
+# Sign-off of a metal-only ECO on the base layout: a change list (eco/NAME.txt) that rewires
+# spare cells of build/pnr, applied by make metal-eco into build/eco/NAME. The design is the
+# project's own; a functional ECO points design at its changed copy.
 include = "signoff/gyantse_rcw_common.toml"
 name = "gyantse_rcw-eco"
-design = "build/eco_design/design.json"
+design = "design.json"
 
 [vars]
 base = "build/pnr"
-layout = "build/eco/data_lost"
+layout = "build/eco/trial"
 
-# The patched RTL synthesized with the frozen design's script
 [files]
-synth = "build/eco/synth/gyantse_rcw.v"
+synth = "build/synth/gyantse_rcw.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

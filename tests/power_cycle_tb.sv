@@ -14,6 +14,10 @@ module power_cycle_tb;
   localparam logic [10:0] BEFORE [4] = '{11'h000, 11'h285, 11'h4C3, 11'h7FF};
   localparam logic [10:0] AFTER [2] = '{11'h5A7, 11'h285};
 
+  // Partial block that the park discards, which sets DATA_LOST (STATUS bit 5)
+  localparam logic [10:0] PARTIAL = 11'h13C;
+  localparam int PARTIAL_BEATS = 3;
+
   logic [63:0] samples [16384];
   logic [191:0] frames [2048];
   int steps;
@@ -118,6 +122,7 @@ module power_cycle_tb;
     core_cycles(4);
     axi_read(STATUS, data);
     steps = data[15:8];
+    if (data[5] !== 1'b0) fail($sformatf("DATA_LOST is %b after reset", data[5]));
     $readmemh({CASES, "/cube_samples.hex"}, samples);
     $readmemh($sformatf("%s/cube_frames_t%0d.hex", CASES, steps), frames);
     if ($isunknown(frames[11'h7FF]) || $isunknown(samples[16383])) begin
@@ -129,7 +134,12 @@ module power_cycle_tb;
     for (int index = 0; index < 3; index++) send_block(BEFORE[index]);
     core_cycles(32);
     for (int index = 0; index < 3; index++) check_frame(BEFORE[index], "before the park");
+    axi_read(STATUS, data);
+    if (data[5] !== 1'b0) fail($sformatf("DATA_LOST is %b with no beat lost", data[5]));
     send_block(BEFORE[3]);
+    for (int beat = 0; beat < PARTIAL_BEATS; beat++) begin
+      send_beat(samples[PARTIAL * 8 + beat], PARTIAL[10:9], {PARTIAL[8:6], 3'(beat), 1'b0}, PARTIAL[5:0]);
+    end
     send_read(BEFORE[0]);
     fork
       begin
@@ -156,7 +166,7 @@ module power_cycle_tb;
     if ((cube_state ^ cube_state) !== {$bits(cube_state){1'bx}}) fail("forces did not reach every PD_CUBE register output");
     axi_cycles(OFF_CYCLES / 2);
     axi_read(STATUS, data);
-    if (data !== {16'h0, 8'(steps), 8'h0E}) fail($sformatf("STATUS 0x%08h while off", data));
+    if (data !== {16'h0, 8'(steps), 8'h2E}) fail($sformatf("STATUS 0x%08h while off", data));
     axi_cycles(OFF_CYCLES / 2);
 
     // Supply back: the forces go, the registers and banks stay unknown as after power-up
@@ -177,6 +187,8 @@ module power_cycle_tb;
     wait_ack(1'b0, 40);
     watch_clamps = 1'b0;
     core_cycles(4);
+    axi_read(STATUS, data);
+    if (data !== {16'h0, 8'(steps), 8'h31}) fail($sformatf("STATUS 0x%08h after the wake", data));
     for (int index = 0; index < 2; index++) send_block(AFTER[index]);
     core_cycles(32);
     for (int index = 0; index < 2; index++) check_frame(AFTER[index], "after the wake");
@@ -196,7 +208,14 @@ module power_cycle_tb;
     axi_read(DROP_COUNT, data);
     if (data !== 0) fail($sformatf("DROP_COUNT %0d", data));
     axi_read(DISCARD_COUNT, data);
-    if (data !== 0) fail($sformatf("DISCARD_COUNT %0d", data));
+    if (data !== 1) fail($sformatf("DISCARD_COUNT %0d, expected 1", data));
+
+    // A write to the counter of the loss clears DATA_LOST
+    axi_write(DISCARD_COUNT, 32'h0);
+    axi_read(STATUS, data);
+    if (data !== {16'h0, 8'(steps), 8'h11}) fail($sformatf("STATUS 0x%08h after DISCARD_COUNT was written", data));
+    axi_read(DISCARD_COUNT, data);
+    if (data !== 0) fail($sformatf("DISCARD_COUNT %0d after its write", data));
     core_cycles(16);
 
     $display("POWER %0d clamps watched, %0d always-on registers watched, %0d clamp faults, %0d register faults",

@@ -15,6 +15,7 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLAMP = re.compile(r"sg13g2_(and2|or2)_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_(slgcp|lgcp)_\d+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 
 def trace_back(netlist, drivers, net, through):
@@ -51,14 +52,28 @@ def trace_chains(netlist, library):
     drivers = Drivers(netlist, library)
     chain_clock = ["axi_clk"] + ["clk"] * (chain_count(netlist) - 1)
 
-    # Spare flops stand off the chains, with their scan inputs tied
-    flops = sorted(name for name, (cell, pins) in netlist.instances.items()
-                   if "SCD" in pins and not SPARE.match(name))
+    # A spare flop stands off the chains while its scan input is on its tie net. Once a
+    # metal-only ECO stitches it in, it must be on a chain like any other flop.
+    flops = []
+    stitched = set()
+    for name, (cell, pins) in netlist.instances.items():
+        if "SCD" not in pins:
+            continue
+        if SPARE.match(name):
+            scan_input = pins["SCD"][0] if pins["SCD"] else None
+            kind, source, _ = drivers.driver.get(scan_input, (None, None, None))
+            if kind == "cell" and TIE.match(netlist.instances[source][0]):
+                continue
+            stitched.add(name)
+        flops.append(name)
+    flops.sort()
     gates = {cell: "CLK" for cell, _ in netlist.instances.values() if CLOCK_GATE.match(cell)}
 
     # Successor of every scan source
     following = {}
     for flop in flops:
+        if not netlist.instances[flop][1]["SCD"]:
+            continue
         kind, source, inverted = trace_back(netlist, drivers, netlist.instances[flop][1]["SCD"][0], {})
         if kind == "cell" and "SCD" not in netlist.instances[source][1]:
             continue
@@ -99,9 +114,11 @@ def trace_chains(netlist, library):
             errors.append(f"chain {chain}: clocked by {sorted(clocks)}, expected {chain_clock[chain]}")
         chains.append((members, inverted ^ out_inverted))
 
-    unchained = [flop for flop in flops if flop not in chained]
+    unchained = [flop for flop in flops if flop not in chained and flop not in stitched]
     if unchained:
         errors.append(f"{len(unchained)} scan flops are on no chain (first {unchained[0]})")
+    for flop in sorted(stitched - chained):
+        errors.append(f"spare flop {flop} has its scan input off its tie net but is on no chain")
     return chains, errors
 
 
