@@ -48,13 +48,13 @@ $(PNR)/3_place.def: $(PNR)/place.sha
 $(PNR)/place.def: $(PNR)/3_place.def
 	cp $< $@
 
-$(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/domains.tcl $(SDC) flow/wire_rc.tcl
+$(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/bank_clock.tcl flow/domains.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/3_resize.def: $(PNR)/resize.sha
 	$(PNR_ENV) laypnr -exit flow/resize.tcl > $(PNR)/resize.log 2>&1 || (tail -20 $(PNR)/resize.log; exit 1)
 
-$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
+$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/bank_clock.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/4_cts.def: $(PNR)/cts.sha
@@ -211,3 +211,16 @@ $(METAL_ECO)/final.v $(METAL_ECO)/final.odb: $(METAL_ECO)/final.def ;
 metal-eco: $(METAL_ECO)/final.gds
 
 .PHONY: metal-eco
+
+# Setup endpoints by class of the 150 MHz budget table: after placement repair, with the
+# banks' advance as ideal latency (CLASSES_STAGE=resize), or on the propagated tree (cts)
+CLASSES_STAGE ?= cts
+CLASSES_ODB := $(PNR)/$(if $(filter cts,$(CLASSES_STAGE)),4_cts,3_resize).odb
+
+timing-classes: $(PNR)/$(if $(filter cts,$(CLASSES_STAGE)),4_cts,3_resize).def flow/timing_classes.tcl flow/timing_classes.py
+	$(PNR_ENV) CLASSES_ODB=$(abspath $(CLASSES_ODB)) CLASSES_CLOCKS=$(if $(filter cts,$(CLASSES_STAGE)),propagated,ideal) \
+		CLASSES_MARGIN=1.0 CLASSES_OUT=$(abspath $(PNR))/classes_$(CLASSES_STAGE).tsv \
+		laypnr -exit flow/timing_classes.tcl > $(PNR)/classes_$(CLASSES_STAGE).log 2>&1 || (tail -20 $(PNR)/classes_$(CLASSES_STAGE).log; exit 1)
+	$(PYTHON) flow/timing_classes.py $(PNR)/classes_$(CLASSES_STAGE).tsv --stage $(CLASSES_STAGE) | tee $(PNR)/classes_$(CLASSES_STAGE).txt
+
+.PHONY: timing-classes

@@ -8,4 +8,4 @@ exec poppy sim +define+FUNCTIONAL --threads "${THREADS:-4}" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  -f "$list" --top gyantse_rcw_tb "$@" +period_ns=8.333
+  -f "$list" --top gyantse_rcw_tb "$@" +period_ns=6.667
