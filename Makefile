@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
-CONFIG := signoff/gyantse_rcw.toml
+CONFIG := signoff/gyantse_rcw_150.toml
 PYTHON ?= python3
 
 RTL := rtl/rcw_pkg.sv $(filter-out rtl/rcw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -53,7 +53,7 @@ $(BUILD)/steps%/pass: $(RTL) tb/gyantse_rcw_tb.sv tb/runs.txt
 		$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 		--Mdir $(BUILD)/steps$*/obj -o bench > $(BUILD)/steps$*/build.log 2>&1
 	for run in $(BENCH_RUNS); do \
-		$(BUILD)/steps$*/obj/bench $${run//@/ } +period_ns=8.333 > $(BUILD)/steps$*/run.log 2>&1; \
+		$(BUILD)/steps$*/obj/bench $${run//@/ } +period_ns=6.667 > $(BUILD)/steps$*/run.log 2>&1; \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BUILD)/steps$*/run.log | tail -1); \
 		echo "TRUNC_STEPS=$* $${run//@/ }: $${verdict:-no verdict}"; \
 		[ "$$verdict" = "BENCH PASS" ] || exit 1; \
@@ -90,10 +90,10 @@ drc-extra: $(PNR)/final.gds
 
 # Placed-design rules: floorplan, domains, pins, layers and chains
 check-floorplan: $(BUILD)/pnr/place.def
-	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/place.def --limits signoff/gyantse_rcw.limits.toml
+	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/place.def --limits signoff/gyantse_rcw_150.limits.toml
 
 check-final: $(LAYOUT)/final.def
-	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT)/final.def --limits signoff/gyantse_rcw.limits.toml
+	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT)/final.def --limits signoff/gyantse_rcw_150.limits.toml
 
 # Power intent against the final netlist and its supplies
 check-upf: $(LAYOUT)/final.def

@@ -28,13 +28,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "axi_clk",
-      "period_ns": 16.666,
-      "target_ns": 16.666
+      "period_ns": 13.334,
+      "target_ns": 13.334
     }
   ],
   "reset": {

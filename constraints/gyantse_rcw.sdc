@@ -13,8 +13,8 @@ if {$mode eq "shift"} {
     set core_period 40.0
     set axi_period 40.0
 } else {
-    set core_period 8.333
-    set axi_period 16.666
+    set core_period 6.667
+    set axi_period 13.334
 }
 create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]

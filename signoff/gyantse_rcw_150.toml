@@ -1,4 +1,4 @@
-# Sign-off configuration of gyantse_rcw at 120 MHz
+# Sign-off configuration of gyantse_rcw, 150 MHz grade (core_clk 6.667 ns, axi_clk 13.334 ns in func)
 include = "signoff/gyantse_rcw_common.toml"
 design = "design.json"
 

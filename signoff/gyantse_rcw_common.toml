@@ -1,6 +1,6 @@
-# Sign-off settings shared by the base layout and a metal-only ECO layout: the implementation's part;
-# the limits are the specification's.
-include = "signoff/gyantse_rcw.limits.toml"
+# Sign-off settings of the 150 MHz grade, shared by the base layout and a metal-only ECO layout:
+# the implementation's part; the limits are the specification's.
+include = "signoff/gyantse_rcw_150.limits.toml"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 

@@ -97,8 +97,8 @@ read_verilog $probe_file
 link_design views_probe
 
 # Clocks, drivers, loads and OCV as the block's own SDC has them in func
-create_clock -name core_clk -period 8.333 [get_ports clk]
-create_clock -name axi_clk -period 16.666 [get_ports axi_clk]
+create_clock -name core_clk -period 6.667 [get_ports clk]
+create_clock -name axi_clk -period 13.334 [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 set clock_of_pin {clk core_clk axi_clk axi_clk}
 set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
