@@ -54,6 +54,8 @@ module rcw_regs
   logic write_config;
   logic [EVENT_CLASSES-1:0] write_counter;
   logic [31:0] event_count [EVENT_CLASSES];
+  logic [31:0] event_count_plus_one [EVENT_CLASSES];
+  logic [31:0] event_count_plus_two [EVENT_CLASSES];
   logic data_lost;
 
   assign write_word = write_address[11:2];
@@ -99,15 +101,30 @@ module rcw_regs
   end
 
   // Event counters
+  // The increment comes from a core_clk register and has one core period to land.
+  // At 150 MHz the carry from an increment into bit 31 took longer than that, so
+  // both sums are formed from the count alone and the increment, at most 2, only
+  // selects one.
   always_ff @(posedge clk) begin
     for (int event_class = 0; event_class < EVENT_CLASSES; event_class++) begin
+      logic [1:0] increment;
+      increment = event_increment[2*event_class +: 2];
       if (reset) begin
         event_count[event_class] <= '0;
       end else if (write_counter[event_class]) begin
-        event_count[event_class] <= 32'(event_increment[2*event_class +: 2]);
-      end else begin
-        event_count[event_class] <= event_count[event_class] + 32'(event_increment[2*event_class +: 2]);
+        event_count[event_class] <= 32'(increment);
+      end else if (increment == 2'd1) begin
+        event_count[event_class] <= event_count_plus_one[event_class];
+      end else if (increment != 2'd0) begin
+        event_count[event_class] <= event_count_plus_two[event_class];
       end
+    end
+  end
+
+  always_comb begin
+    for (int event_class = 0; event_class < EVENT_CLASSES; event_class++) begin
+      event_count_plus_one[event_class] = event_count[event_class] + 32'd1;
+      event_count_plus_two[event_class] = event_count[event_class] + 32'd2;
     end
   end
 

@@ -55,6 +55,10 @@ module rcw_stage
   logic                 fill_partial;
   logic [2:0]           fill_expected;
   logic                 fill_buffer;
+  logic                 fill_partial_next;
+  logic [2:0]           fill_expected_next;
+  logic                 fill_buffer_next;
+  logic [BUFFERS*BLOCK_BEATS-1:0] slice_armed;
   logic [ADDR_BITS-1:0] fill_addr;
   logic [14:0]          fill_magnitude;
   logic [3:0]           fill_keep_base;
@@ -94,23 +98,70 @@ module rcw_stage
   end
 
   // Fill state
+  always_comb begin
+    fill_partial_next = fill_partial;
+    fill_expected_next = fill_expected;
+    fill_buffer_next = fill_buffer;
+    if (beat_last) begin
+      fill_partial_next = 1'b0;
+      fill_expected_next = 3'd0;
+      fill_buffer_next = ~fill_buffer;
+    end else if (beat_keep) begin
+      fill_partial_next = 1'b1;
+      fill_expected_next = beat_index + 3'd1;
+    end else if (park_discard) begin
+      fill_partial_next = 1'b0;
+      fill_expected_next = 3'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_partial <= 1'b0;
       fill_expected <= 3'd0;
       fill_buffer <= 1'b0;
-    end else if (beat_last) begin
-      fill_partial <= 1'b0;
-      fill_expected <= 3'd0;
-      fill_buffer <= ~fill_buffer;
-    end else if (beat_keep) begin
-      fill_partial <= 1'b1;
-      fill_expected <= beat_index + 3'd1;
-    end else if (park_discard) begin
-      fill_partial <= 1'b0;
-      fill_expected <= 3'd0;
+    end else begin
+      fill_partial <= fill_partial_next;
+      fill_expected <= fill_expected_next;
+      fill_buffer <= fill_buffer_next;
     end
   end
+
+  // Slice arming
+  // At 150 MHz the slice clock-gate enables missed their setup when they waited for the
+  // expected-beat compare and the buffer select behind the port inputs. The part of each
+  // enable that depends only on the fill state is therefore registered here, one bit per
+  // slice, from the same next state as the fill registers, so it always equals
+  // slice_armed_of(fill_buffer, fill_partial, fill_expected).
+  function automatic logic [BUFFERS*BLOCK_BEATS-1:0] slice_armed_of(logic buffer, logic partial, logic [2:0] expected);
+    slice_armed_of = '0;
+    for (int beat = 0; beat < BLOCK_BEATS; beat++) begin
+      slice_armed_of[buffer*BLOCK_BEATS + beat] = (beat == 0) || (partial && expected == 3'(beat));
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slice_armed <= slice_armed_of(1'b0, 1'b0, 3'd0);
+    end else begin
+      slice_armed <= slice_armed_of(fill_buffer_next, fill_partial_next, fill_expected_next);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Checked from one edge after the first edge in reset, since a random start state
+  // need not agree
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  slice_armed_state: assert property (@(posedge clk) disable iff (reset)
+    reset_seen |-> slice_armed == slice_armed_of(fill_buffer, fill_partial, fill_expected));
+`endif
 
   // Block tags and running magnitude
   always_ff @(posedge clk) begin
@@ -141,7 +192,13 @@ module rcw_stage
       logic slice_write;
       logic slice_clock;
 
-      assign slice_write = beat_keep & (fill_buffer == 1'(buffer)) & (beat_index == 3'(beat));
+      // Beat 0 starts a block; a later beat must also carry the block's tags
+      if (beat == 0) begin : gen_start
+        assign slice_write = accept & ~beat_odd & (beat_index == 3'd0) & slice_armed[buffer*BLOCK_BEATS];
+      end else begin : gen_continue
+        assign slice_write = accept & ~beat_odd & (beat_index == 3'(beat)) & (beat_addr == fill_addr)
+                           & slice_armed[buffer*BLOCK_BEATS + beat];
+      end
 
       rcw_clock_gate u_gate (
         .clk         (clk),
