@@ -20,13 +20,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
-# The banks' clock pins are planned 1.0 ns ahead of the registers' mean at the
-# slow corner, which gives the read path its setup and the bank inputs their
-# hold without padding (derived in the specification, section Bank clock). The
-# tree builds that latency as skew where the tool allows it (CTS_ARGS).
-set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] \
-  -filter "name == A_CLK"]
-set_clock_latency -1.0 $bank_clocks
+# The banks' clock pins are planned ahead of the registers' mean at the slow
+# corner by the advance derived in the specification, section Bank clock, which
+# gives the read path its setup and the bank inputs their hold without padding.
+# The tree builds that latency as skew where the tool allows it (CTS_ARGS).
+source $flow_dir/bank_clock.tcl
+set_clock_latency -$bank_advance [bank_clock_pins]
 estimate_parasitics -placement
 lift_regions
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]

@@ -53,6 +53,67 @@ puts "Scan: $swapped flops swapped"
 # Spare cells
 source $flow_dir/spares.tcl
 
+# Registers placed by query
+# The isolation enable must reach the read port's clamps within the port's output
+# budget, which a 2.4 mm wire from the west region missed at 150 MHz, while the
+# other clamps have an axi_clk period or the scan budget. A read request selects a
+# group and loads that group's row and enable registers in the same cycle, and those
+# registers have over 4 ns on to the banks. So the isolation register goes beside
+# the read port pins in the south pocket, and each group's bank control registers
+# into the centre gap just above it, on their own banks' side. They stay fixed
+# through global placement, so that the logic around them follows.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set read_pins_x 0
+set read_pins 0
+foreach port [$block getBTerms] {
+  if {[string match dop_* [$port getName]]} {
+    incr read_pins_x [[$port getBBox] xCenter]
+    incr read_pins
+  }
+}
+set read_port_x [expr {$read_pins_x / $read_pins}]
+
+set gap_west [$core xMin]
+set gap_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMax] < $read_port_x && [$box xMax] > $gap_west} {
+      set gap_west [$box xMax]
+    }
+    if {[$box xMin] > $read_port_x && [$box xMin] < $gap_east} {
+      set gap_east [$box xMin]
+    }
+  }
+}
+
+set placed_by_query {}
+set isolate [$block findInst {u_ao.u_power.isolate_state$_DFF_P_}]
+if {$isolate eq "NULL"} {
+  error "Placement: no isolation register"
+}
+$isolate setLocation $read_port_x [expr {[$core yMin] + round(20 * $dbu)}]
+lappend placed_by_query $isolate
+
+set controls 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_cube\.u_banks\.bank_(row|enable|write|read)\\?\[(\d+)\\?\]} [$inst getName] -> kind index]} {
+    set group [expr {$kind eq "row" ? $index / 9 : $index}]
+    set x [expr {$group % 2 == 0 ? $gap_west + round(40 * $dbu) : $gap_east - round(40 * $dbu)}]
+    $inst setLocation $x [expr {[$core yMin] + round(80 * $dbu)}]
+    lappend placed_by_query $inst
+    incr controls
+  }
+}
+if {$controls != 48} {
+  error "Placement: $controls bank control registers found, 48 expected"
+}
+foreach inst $placed_by_query {
+  $inst setPlacementStatus FIRM
+}
+puts "Placement: isolation register and $controls bank control registers placed by query"
+
 # Global placement
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -71,6 +132,9 @@ foreach box [[$block findRegion PD_AO] getBoundaries] {
 # Timing-driven placement adds buffers outside every region, which the
 # placer can't hold, so it runs on wire length and routability alone.
 global_placement -density 0.5 -routability_driven
+foreach inst $placed_by_query {
+  $inst setPlacementStatus PLACED
+}
 
 # Group registers at the banks' outputs
 # The banks' output pins allow 64 fF and their data arrives late, so each

@@ -15,6 +15,11 @@ set_thread_count $::env(NUM_CORES)
 # Cells that repair may not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# The banks' clock advance, as the tree will build it (flow/cts.tcl), stands here as
+# ideal latency, so that repair leaves the bank read paths that the advance covers
+source $flow_dir/bank_clock.tcl
+set_clock_latency -$bank_advance [bank_clock_pins]
+
 # Port buffers, then setup repair
 # Every switching port gets a buffer of its own. Those of always-on ports and
 # of the clamped outputs join PD_AO through the domain rule.
