@@ -10,14 +10,16 @@ moved the 15 scan-output clamps from the layout flow into the RTL and the power
 intent, done before the change was committed by someone who had no part in it.
 Rows P1 to P6 come from the same kind of reading of the spare-cell plan, on the
 layout of run spare-1, before the plan was committed in its present form.
-Rows E1 to E8 are the risks of release 1.2's DATA_LOST flag, made as a
-metal-only ECO on the release 1.1 layout, and row E9 a weakness of its clearing
-rule found by working through the firmware sequence. The last column names the
-testbench runs (listed in ``tb/runs.txt``), the reference model's test classes
-in ``model/test_model.py``, the gate-level checks in ``tests/``
-(``make netsim``), the floorplan check and the sign-off command's checks that
-cover each row. For rows E1 to E9 these are the runs, tests and checks of the
-patched copy of the design that make builds from the ECO's patches.
+Rows E1 to E8 are the risks of the DATA_LOST flag as release 1.2 (commit
+``be0096f``) made it, a metal-only ECO on the release 1.1 layout, and row E9 a
+weakness of its clearing rule found by working through the firmware sequence.
+The last column names the testbench runs (listed in ``tb/runs.txt``), the
+reference model's test classes in ``model/test_model.py``, the gate-level
+checks in ``tests/`` (``make netsim``), the floorplan check and the sign-off
+command's checks that cover each row. For rows E1 to E9 that evidence was made
+in release 1.2, on the patched copy of the design that its make built. The flag
+is now part of the RTL, the model and the testbench, and each of these rows
+also says which check covers it at the head, or that it is not rerun there.
 
 .. list-table::
    :header-rows: 1
@@ -278,12 +280,18 @@ patched copy of the design that make builds from the ECO's patches.
      - high
      - The set term takes priority over the clear in the flag's next state,
        as the counter keeps the increment of its clearing edge.
-     - data_lost run (each kind of loss against a write to either counter
-       one axi_clk edge before, at and after its increment, at both axi_clk
-       phases, two events in one increment, the park discard), the monitor's check of DATA_LOST in every
-       STATUS read, DataLostTest, ``make eco-line-mutants`` (34 mutants of the
-       new RTL lines killed, and a deliberately inert mutant survives and
-       fails the tool)
+     - In release 1.2: data_lost run (each kind of loss against a write to
+       either counter one axi_clk edge before, at and after its increment, at
+       both axi_clk phases, two events in one increment, the park discard),
+       the monitor's check of DATA_LOST in every STATUS read, DataLostTest,
+       ``make eco-line-mutants`` of commit ``be0096f`` (34 mutants of the RTL
+       lines that the patch added killed, and a deliberately inert mutant
+       survives and fails the tool, run eco-1). At the head: the same run and
+       monitor check of the locked testbench (``make bench``) and
+       DataLostTest (``make model-test``). The line mutants are not rerun at
+       the head. ``make mutants`` runs the sign-off command's own sample of
+       mutants, which is drawn over all modules and not aimed at the flag's
+       lines.
    * - E2
      - Firmware that writes RAW_COUNT or a step counter after every cube, or
        rewrites CONFIG, would hide a dropped beat if the flag cleared on any
@@ -295,21 +303,26 @@ patched copy of the design that make builds from the ECO's patches.
      - data_lost run (writes to CONFIG, STATUS, every step counter, RAW_COUNT,
        its byte address 0x02B and the unmapped word 0x034 leave the flag, and
        writes to 0x02D with strobes 0001 and 0x032 with strobes 0000 clear
-       it), DataLostTest
+       it), DataLostTest, in release 1.2 on the patched copy and at the head
+       through ``make bench`` and ``make model-test``
    * - E3
      - A flag fed from the increments ahead of their clamps, or built on
        PD_CUBE spares, would take unknown values while VDD_CUBE is off and
        could read set, or lose a loss, after the wake.
      - high
-     - The flop and its gates are spares of the always-on cluster ao_00, and
-       every input comes from always-on logic, the increments after their
-       clamps, which hold them at 0 while parked. AXI writes still reach the
-       flag while parked.
-     - data_lost run (kept through a park and a wake, cleared by a write
-       while parked, set by a park discard), power test of the ECO netlist (a
-       park discards a partial block, STATUS 0x42E while VDD_CUBE is off and
-       0x431 after the wake, DISCARD_COUNT 1, STATUS 0x411 after a write to
-       DISCARD_COUNT), which fails on the release 1.1 netlist
+     - In release 1.2 the flop and its gates were spares of the always-on
+       cluster ao_00. Every input comes from always-on logic, the increments
+       after their clamps, which hold them at 0 while parked. AXI writes still
+       reach the flag while parked. At the head the flag is a register of
+       ``rcw_regs`` in PD_AO with the same inputs.
+     - In release 1.2: data_lost run (kept through a park and a wake, cleared
+       by a write while parked, set by a park discard), power test of the ECO
+       netlist (a park discards a partial block, STATUS 0x42E while VDD_CUBE
+       is off and 0x431 after the wake, DISCARD_COUNT 1, STATUS 0x411 after a
+       write to DISCARD_COUNT), which fails on the release 1.1 netlist (run
+       eco-1). At the head: the same data_lost run (``make bench``) and the
+       same power test (``make netsim``, part of ``make signoff``), which has
+       no recorded run on a layout of the head yet.
    * - E4
      - The spare flop's ``RESET_B`` is tied high, so its reset must come
        through its data input. Without that term the flag would keep a loss
@@ -318,44 +331,64 @@ patched copy of the design that make builds from the ECO's patches.
      - medium
      - The synchronized AXI reset clears the flag through its data input, as
        every register of the design resets, and the core reset does not reach
-       it.
-     - data_lost run (kept through ``rst_n``, cleared by ``axi_rst_n``, 0 in
-       the first AXI cycle after it and after the wake that follows), power
-       test (DATA_LOST 0 after reset), run signoff-eco-1 (equiv and rtl)
+       it. At the head the flag is synthesized with that reset like every
+       other register.
+     - In release 1.2: data_lost run (kept through ``rst_n``, cleared by
+       ``axi_rst_n``, 0 in the first AXI cycle after it and after the wake
+       that follows), power test (DATA_LOST 0 after reset), run signoff-eco-1
+       (equiv and rtl). At the head: the same run (``make bench``), the same
+       power test (``make netsim``), the placed netlist proved equal to the
+       RTL (``make equivalence``) and the sign-off command's equiv and rtl
+       checks of the final netlist.
    * - E5
      - Bit 5 of the read data also carries bit 5 of every counter, and the
        other STATUS bits share the read-data register. A wrong select would
        put the flag into counter reads, or the counters' bit 5 into STATUS.
      - medium
-     - A spare mux ahead of bit 5 of the read-data register selects the flag
-       when STATUS is read and the base logic's bit 5 otherwise. No other bit
-       is rewired.
-     - run signoff-eco-1 (equiv and rtl, which prove the read-data register's
-       next state), the patched bench (bit 5 of every STATUS read against its
-       record, the other bits wherever a run expects a value, and counter
-       reads against its counts), power test (whole STATUS words on the ECO
-       netlist)
+     - In release 1.2 a spare mux ahead of bit 5 of the read-data register
+       selected the flag when STATUS is read and the base logic's bit 5
+       otherwise, and no other bit was rewired. At the head the read mux of
+       ``rcw_regs`` puts the flag into bit 5 of STATUS alone.
+     - In release 1.2: run signoff-eco-1 (equiv and rtl, which prove the
+       read-data register's next state), the patched bench (bit 5 of every
+       STATUS read against its record, the other bits wherever a run expects
+       a value, and counter reads against its counts), power test (whole
+       STATUS words on the ECO netlist). At the head: the locked testbench,
+       which is that bench (``make bench``), the same power test
+       (``make netsim``), the placed netlist proved equal to the RTL
+       (``make equivalence``) and the sign-off command's equiv and rtl checks
+       of the final netlist.
    * - E6
      - A used spare flop left off the chains is not scanned, and the scan
        check of release 1.1 skipped every spare flop. Stitched in, chain 0
        becomes one flop longer, so patterns made for release 1.1 shift one bit
        short.
      - medium
-     - The change list stitches the flop into chain 0 between
+     - The change list stitched the flop into chain 0 between
        ``event_count[0][1]`` and ``event_count[0][0]``. The scan check fails
        on a spare flop whose scan input has left its tie but which is on no
-       chain. Patterns must be made for release 1.2's chain 0.
-     - scan shift check of the ECO netlist (chain 0 at 286 flops, 285 in
-       release 1.1)
+       chain. Patterns must be made for release 1.2's chain 0. At the head the
+       flag is an ordinary register, which layout stitches into chain 0 with
+       the other PD_AO flops.
+     - In release 1.2: scan shift check of the ECO netlist (chain 0 at 286
+       flops, 285 in release 1.1, run eco-1). At the head: the scan shift
+       check (``make netsim``), which fails on any scan flop that is on no
+       chain, unused spares apart. Chain 0's length at the head is not recorded yet.
    * - E7
      - A change list that wires a wrong gate or pin still routes clean, meets
        timing and passes the spare check. A copy of the list with the clear
        term left out is one.
      - high
-     - The ECO's sign-off proves the ECO netlist equal to the patched RTL's
-       synthesis (equiv) and to the patched RTL (rtl), register by register.
-     - run signoff-eco-1 (equiv and rtl pass), run eco-wrong-1 (the copy
-       without the clear term fails equiv on ``u_ao.u_regs.data_lost``)
+     - In release 1.2 the ECO's sign-off proved the ECO netlist equal to the
+       patched RTL's synthesis (equiv) and to the patched RTL (rtl), register
+       by register.
+     - In release 1.2: run signoff-eco-1 (equiv and rtl pass), run
+       eco-wrong-1 (the copy without the clear term fails equiv on
+       ``u_ao.u_regs.data_lost``). At the head no change list wires the flag,
+       so the case does not arise. The flag is synthesized from the RTL, the
+       placed netlist is proved equal to the RTL by ``make equivalence``, and
+       the sign-off command's equiv and rtl checks compare the final netlist
+       with the synthesized one and with the RTL.
    * - E8
      - The change list names base nets and cells by the names that the
        release 1.1 build gave them (the net ``_01488_``, the cell
@@ -363,11 +396,16 @@ patched copy of the design that make builds from the ECO's patches.
        with any difference would let the list wire other nets, and the frozen
        check would compare with a base that was never released.
      - high
-     - ``eco/base_1.1.digest`` holds the digests of release 1.1's routed DEF
-       and GDS, and make compares the rebuilt base with them before the ECO
-       stage runs and stops on any difference.
-     - ``make base-digest``, a prerequisite of the ECO stage and of
-       ``make signoff``
+     - In release 1.2 (commit ``be0096f``), ``eco/base_1.1.digest`` held the
+       digests of release 1.1's routed DEF and GDS, and make compared the
+       rebuilt base with them before the ECO stage ran and stopped on any
+       difference.
+     - In release 1.2: ``make base-digest``, a prerequisite of the ECO stage
+       and of ``make signoff`` (commit ``be0096f``). Not rerun at the head,
+       where the digest and its target are gone and no change list is applied
+       to the layout. Nothing at the head ties a change list to the layout it
+       was written against, apart from the ECO sign-off's equiv and rtl
+       checks.
    * - E9
      - Firmware writes DROP_COUNT and then DISCARD_COUNT. A beat dropped
        between the two writes sets the flag and the second write clears it,
@@ -379,4 +417,5 @@ patched copy of the design that make builds from the ECO's patches.
        between a counter's read and its write that release 1.1 already had.
      - data_lost run (a write to the other counter one axi_clk edge after a
        loss's increment clears the flag, with the counters checked after),
-       DataLostTest
+       DataLostTest, in release 1.2 on the patched copy and at the head
+       through ``make bench`` and ``make model-test``

@@ -488,8 +488,7 @@ T = 6 they reach 0x024.
      - 5
      - 0
      - a beat was dropped or a partial block discarded since the last write
-       to DROP_COUNT or DISCARD_COUNT (section Data loss flag). Release 1.1
-       and earlier read 0 here.
+       to DROP_COUNT or DISCARD_COUNT (section Data loss flag)
    * - STATUS
      - TRUNC_STEPS
      - 15:8
@@ -553,16 +552,14 @@ read the loss counters. When it is 1, firmware reads DROP_COUNT and
 DISCARD_COUNT for the amount and writes both, which clears the counters and the
 flag. Two windows remain in that sequence. An event added after a counter is
 read and before it is written is cleared with the counter and with the flag,
-so it is never seen, just as such an event was lost from the counter in
-release 1.1. Each counter should therefore be written right after it is read.
-An event of one class added between the two writes sets the flag, and the
-second write clears it again, so the flag reads 0 while that counter still
-holds the event. Firmware then finds the event in the counter at the next
-loss.
+so it is never seen, and the counter alone has the same window. Each counter
+should therefore be written right after it is read. An event of one class
+added between the two writes sets the flag, and the second write clears it
+again, so the flag reads 0 while that counter still holds the event. Firmware
+then finds the event in the counter at the next loss.
 
-Release 1.1 and earlier have no flag and read 0 in bit 5, so firmware that
-must also run on them cannot take a 0 there as "no loss" and has to compare
-the counters as before.
+The releases that have the flag are listed in the specification, section
+Change record.
 
 Power handshake
 ===============

@@ -421,10 +421,10 @@ core cycles that ends on an axi_clk edge and sends a 0 to 2 increment, which the
 counter adds at that edge. The core learns the axi_clk phase from a toggle
 register in the always-on domain. No event is lost or counted twice.
 
-From release 1.2 STATUS bit 5 holds a sticky flag, DATA_LOST, so that
-firmware learns from one STATUS read whether any sample data was lost since it
-last cleared the counters, without reading DROP_COUNT and DISCARD_COUNT and
-comparing them with earlier values. The flag is a register in ``rcw_regs`` on
+STATUS bit 5 holds a sticky flag, DATA_LOST, so that firmware learns from one
+STATUS read whether any sample data was lost since it last cleared the
+counters, without reading DROP_COUNT and DISCARD_COUNT and comparing them
+with earlier values. The flag is a register in ``rcw_regs`` on
 axi_clk. It is set at the edge at which a nonzero dropped-beat or
 discarded-block increment is added to its counter, and cleared by a write to
 DROP_COUNT or DISCARD_COUNT. When both come at one edge the increment wins, as
@@ -1184,11 +1184,11 @@ which leaves through its clamp in ``u_iso`` (``gen_scan_out[N]``) to
 ``scan_out[0]`` straight to the last flop of chain 0, and the last flop of each
 PD_CUBE chain to the data input of that chain's clamp in place of the tie. It
 adds no clamp of its own. A chain never ends on the first flop of a
-synchronizer. The spare flops are on no chain (section Spare cells) unless an
-ECO stitches one in. Release 1.2 stitches the DATA_LOST flop into chain 0
-between ``event_count[0][1]`` and ``event_count[0][0]``, which makes the chain
-286 flops long, one more than in release 1.1 (scan shift check of the ECO
-netlist).
+synchronizer. The spare flops are on no chain (section Spare cells) unless a
+metal-only ECO stitches one in. The DATA_LOST flop is a register of
+``rcw_regs`` like any other, so layout stitches it into chain 0 with the rest
+of PD_AO. Signoff-1 came before the flag, so the table's count for chain 0
+leaves it out.
 
 Spare cells
 ===========
@@ -1390,27 +1390,22 @@ corners. The layout goes to ``build/eco/NAME``, and
   signoff run signoff/gyantse_rcw_eco.toml -D layout=build/eco/NAME
 
 The stage was first tried with a change list that keeps the function
-(``eco/trial.txt``, run eco-trial-1), and release 1.2 is its first functional
-use (section Change record). A functional ECO changes the RTL too, while the
-frozen design's files must stay as they are so that make rebuilds the base
-exactly. Its RTL, model and test changes are therefore patches in
-``eco/patches``, which make applies to a copy of the design in
-``build/eco_design``. The copy is synthesized with the frozen design's own
-script, and the ECO's sign-off proves the ECO netlist equal to that synthesis
-and to the patched RTL. A change list names base nets that hold only for the
-layout it was written against, so before the stage runs make compares the
-rebuilt base with the digests of the released layout in
-``eco/base_1.1.digest`` and stops on any difference.
+(``eco/trial.txt``, run eco-trial-1), and release 1.2 was its first functional
+use (section Change record). A functional ECO changes the RTL too, and its
+sign-off then reads a changed copy of the design, so that the design's own
+files still rebuild the base. A change list names the nets and cells of the
+layout it was written against and holds for that layout alone, so a list
+must be written again for every new base.
 
 Verification figures
 ====================
 
 The testbench runs are named workload, reads, resets, park, malformed, config,
-axi, random, counter_write and, from release 1.2, data_lost. The counter_write
-run writes every event counter one axi_clk edge before, on and after its
-increment, at both axi_clk phases. The data_lost run sets DATA_LOST by each
-kind of loss, the park discard included, and clears it by a write to either
-loss counter one edge before, on and after the increment. It also checks that
+axi, random, counter_write and data_lost. The counter_write run writes every
+event counter one axi_clk edge before, on and after its increment, at both
+axi_clk phases. The data_lost run sets DATA_LOST by each kind of loss, the
+park discard included, and clears it by a write to either loss counter one
+edge before, on and after the increment. It also checks that
 writes to other registers, a core reset and a park and wake leave the flag,
 that a write while parked clears it and that the AXI reset clears it. Every
 STATUS read of every run checks the flag against the bench's own record of loss
@@ -1427,10 +1422,10 @@ Three gate-level checks run on the final netlist (``make netsim``). The power
 check parks the block, forces every instance on VDD_CUBE (taken from the DEF)
 unknown while the supply is off, checks that every clamp holds its value and
 that ``scan_out[15:1]`` read 0, and after the wake compares a compressed frame
-with the reference model bit for bit. From release 1.2 it also leaves a partial
-block for the park to discard, reads STATUS as 0x42E while the supply is off
-and 0x431 after the wake and DISCARD_COUNT as 1, and clears DATA_LOST by a
-write to DISCARD_COUNT. The reset check starts every flop unknown and requires
+with the reference model bit for bit. It also leaves a partial block for the
+park to discard, reads STATUS as 0x42E while the supply is off and 0x431 after
+the wake and DISCARD_COUNT as 1, and clears DATA_LOST by a write to
+DISCARD_COUNT. The reset check starts every flop unknown and requires
 every control output to be known after reset. The scan check shifts through
 every chain, and fails on a spare flop whose scan input has left its tie but
 which is on no chain.
@@ -1456,18 +1451,27 @@ Change record
    * - 1.2
      - STATUS bit 5, DATA_LOST
      - metal layers only, on the release 1.1 layout
+   * - 2.0
+     - DATA_LOST in the RTL, the reference model and the testbench
+     - all layers, a new base layout
 
-Release 1.2 answers one change request. Firmware must learn from one STATUS
-read whether any sample data was lost since it last cleared the counters,
-without reading two counters and comparing them with earlier values. The flag
-is described in section Events and, at the ports, in the interface
-specification. Nothing else changes: the register addresses, the other STATUS
-bits, STATUS's reset value (0x0000040E), the responses and the edge at which a
-counter sees its event are those of release 1.1, and so are the base layers.
+Release 1.2 (commit ``be0096f``) answered one change request. Firmware must
+learn from one STATUS read whether any sample data was lost since it last
+cleared the counters, without reading two counters and comparing them with
+earlier values. The flag is described in section Events and, at the ports, in
+the interface specification. Nothing else changed: the register addresses,
+the other STATUS bits, STATUS's reset value (0x0000040E), the responses and
+the edge at which a counter sees its event are those of release 1.1.
 
-The flag and its logic take ten spares of the always-on cluster ao_00, the flop
-and nine gates. Every input of the new logic comes from always-on logic, the
-increments after their clamps, so no spare clamp is needed. The change list is
-``eco/data_lost.txt``, and ``eco/data_lost.rst`` derives each base net and gate
-equation. Equivalence of the ECO layout with the patched RTL and its synthesis
-passed in run signoff-eco-1.
+Release 1.2 made the flag as a metal-only ECO on release 1.1's layout. Its
+flop and nine gates were spares of the always-on cluster ao_00, the flop was
+stitched into chain 0 between ``event_count[0][1]`` and
+``event_count[0][0]`` (286 flops, run eco-1), and the RTL, model and test
+changes were kept as patches on a copy of the design. That build stays in
+release 1.2's commit. From release 2.0 the flag is part of the RTL, the model
+and the testbench, with release 1.2's function and cycles at the ports, and
+the base layout is built with it.
+
+Release 1.1 and earlier have no flag and read 0 in STATUS bit 5. Firmware
+that must also run on them cannot take a 0 there as "no loss" and has to
+compare the counters as before.
