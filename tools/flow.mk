@@ -224,3 +224,13 @@ timing-classes: $(PNR)/$(if $(filter cts,$(CLASSES_STAGE)),4_cts,3_resize).def f
 	$(PYTHON) flow/timing_classes.py $(PNR)/classes_$(CLASSES_STAGE).tsv --stage $(CLASSES_STAGE) | tee $(PNR)/classes_$(CLASSES_STAGE).txt
 
 .PHONY: timing-classes
+
+# Bank clock arrival against the registers' mean, and the banks' worst read and input paths
+# at each corner, on the router's own extraction of the routed block
+bank-report: $(PNR)/final.def flow/bank_report.tcl
+	for corner in slow fast; do \
+		$(PNR_ENV) BANK_CORNER=$$corner laypnr -exit flow/bank_report.tcl > $(PNR)/bank_report_$$corner.log 2>&1 || exit 1; \
+		grep "^bank_report" $(PNR)/bank_report_$$corner.log; \
+	done
+
+.PHONY: bank-report
