@@ -52,6 +52,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set arrival [get_property $clock_pin arrival_max_rise]
   lappend arrivals $arrival
   set read_setup [get_property [lindex [find_timing_paths -from $clock_pin -path_delay max] 0] slack]
+  set read_hold [get_property [lindex [find_timing_paths -from $clock_pin -path_delay min] 0] slack]
   set input_hold [get_property [lindex [find_timing_paths -to [get_pins $name/A_*] -path_delay min] 0] slack]
   set input_setup [get_property [lindex [find_timing_paths -to [get_pins $name/A_*] -path_delay max] 0] slack]
   set hold_cells 0
@@ -60,8 +61,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       incr hold_cells [hold_cells_before $iterm]
     }
   }
-  puts [format "bank_report %s: %-36s arrival %.3f  ahead %.3f  read setup %.3f  input setup %.3f  input hold %.3f  hold cells %d" \
-    $corner $name $arrival [expr {$flops - $arrival}] $read_setup $input_setup $input_hold $hold_cells]
+  puts [format "bank_report %s: %-36s arrival %.3f  ahead %.3f  read setup %.3f  read hold %.3f  input setup %.3f  input hold %.3f  hold cells %d" \
+    $corner $name $arrival [expr {$flops - $arrival}] $read_setup $read_hold $input_setup $input_hold $hold_cells]
 }
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 set hold_total [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
