@@ -20,6 +20,11 @@ command's checks that cover each row. For rows E1 to E9 that evidence was made
 in release 1.2, on the patched copy of the design that its make built. The flag
 is now part of the RTL, the model and the testbench, and each of these rows
 also says which check covers it at the head, or that it is not rerun there.
+Rows 150-S1 to 150-S3 are the findings S1 to S3 of the design review of the
+150 MHz grade (release 2.0). Rows 150-G1 to 150-G4 are the grade's own risks,
+and 150-G4 is a timing class that the plan did not list. Where a row rests on the release sign-off, that run is
+named as the covering run and has not been made yet, so the row gives no
+figure for it. Figures of run bank-150-1 are the router's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +424,119 @@ also says which check covers it at the head, or that it is not rerun there.
        loss's increment clears the flag, with the counters checked after),
        DataLostTest, in release 1.2 on the patched copy and at the head
        through ``make bench`` and ``make model-test``
+   * - 150-S1
+     - The plan took every slack at 150 MHz as the 120 MHz slack less
+       1.666 ns. That holds on core_clk and between the clocks, which are
+       timed over one core period, but the axi_clk period falls by 3.332 ns.
+       The AXI inputs' share inside the block drops from 8.116 to 4.784 ns,
+       so they fall from +3.72 to about +0.39 ns, and an axi_clk-to-axi_clk
+       path with +3.0 ns at 8.333 ns lands at -0.33 ns, where the old rule
+       gave +1.33 ns and left it out of the plan.
+     - medium
+     - The specification states both losses and gives the internal share of
+       every port at both periods. The class report has rows for AXI in, AXI
+       out, the power handshake and axi_clk to axi_clk.
+     - class report of runs place-150-1 and place-150-2 (AXI in +0.943 and
+       +1.148 ns, no endpoint whose worst path lies inside axi_clk), the
+       release sign-off (slack, clocks, port slack per interface), which is
+       the covering run and has not run yet
+   * - 150-S2
+     - Against a register clock latency of about 0.85 ns + E, the read port
+       outputs, with 2.217 ns inside the block, fail by 0.3 to 0.6 ns.
+     - low
+     - None in the block. The budgets count from the mean clock arrival at
+       the registers, so a tree that is later as a whole leaves the port
+       slack where it was. The insertion delay that the chip balances to
+       moves with E, so the integration notes give it for each corner from
+       run bank-150-1 and point to the Liberty models, which carry it.
+     - run bank-150-1 (mean register arrival 1.986 ns slow and 0.883 ns
+       fast, router's extraction), the release sign-off (slack, clocks with
+       the skew at the port registers, port slack per interface), which is
+       the covering run and has not run yet. The read-back of the hand-off
+       views (``make views-check``) has not run on the 150 MHz layout.
+   * - 150-S3
+     - An asynchronous ``rst_n`` assertion inside the banks' setup and hold
+       window (about 0.85 ns before to 1.05 ns after a bank edge) could write
+       a stray row and lose a frame that a core reset must keep.
+     - low
+     - None needed. Both resets pass their synchronizers and act as
+       synchronous resets, so the registers that drive the bank pins change
+       only at clock edges and are timed against the advanced bank clock.
+       The grade keeps that rule: the bank enable, write and read registers
+       reset synchronously, and the row and write data registers load only
+       with an access.
+     - resets run of the locked testbench (``make bench``, core reset alone
+       in mid-traffic, every frame checked after it), run bank-150-1 (bank
+       input setup +1.222 ns slow and hold +0.224 ns fast at E = 1.2 ns,
+       router's extraction), run place-150-2 (bank inputs +1.202 ns at the
+       tree), the release sign-off (setup and hold at both corners), which
+       is the covering run and has not run yet
+   * - 150-G1
+     - The bank clock advance E has a window on both sides at 6.667 ns. Too
+       small, and the read path from the bank clock to the group register
+       fails setup (+0.049 ns at E = 1.0 ns in place-150-1). Too large, and
+       the bank inputs lose setup at the slow corner while the register tree
+       grows later and takes more hold buffers. At the fast corner the bank
+       inputs' hold rests on the advance.
+     - medium
+     - E = 1.2 ns, chosen from builds at 1.0, 1.2 and 1.4 ns (specification,
+       section Bank clock). It leaves the read path +0.243 ns of setup and
+       +1.736 ns of hold and the bank inputs +1.222 ns and +0.224 ns, with no
+       hold buffer in front of a bank, about 0.25 ns of E to spare below and
+       at least 0.2 ns above.
+     - run bank-150-1 (the three builds at both corners, router's
+       extraction), run place-150-2 (bank read +0.247 ns and bank inputs
+       +1.202 ns at the tree), the release sign-off (slack, clocks), which is
+       the covering run and has not run yet
+   * - 150-G2
+     - The axi_clk paths lose 3.332 ns where both ends are on axi_clk, and
+       the AXI inputs keep 4.784 ns inside the block. The core_clk increments
+       into the axi_clk event counters have one core period, and in an
+       intermediate layout of place-150-2 they missed by 0.090 ns through the
+       counters' 32-bit carry.
+     - medium
+     - Each counter forms count + 1 and count + 2 from its own value and the
+       increment only selects one. The AXI inputs and the paths inside
+       axi_clk needed no change.
+     - class report of runs place-150-1 and place-150-2 (AXI in +0.943 and
+       +1.148 ns, AXI out +3.863 and +3.595 ns, power handshake +5.733 and
+       +3.265 ns, between the clocks +0.297 and +0.536 ns, no endpoint whose
+       worst path lies inside axi_clk), counter_write, malformed and
+       data_lost runs of the locked testbench (``make bench``, counts at both
+       axi_clk phases), ``make mutants``, the release sign-off (slack, clocks,
+       port slack per interface), which is the covering run and has not run
+       yet
+   * - 150-G3
+     - A timing fix that adds a stage on a path that a port sees, or a
+       registered copy of state that falls out of step with the state it
+       stands for, moves a port's behaviour by a cycle against release 1.2,
+       for which the grade must be a drop-in.
+     - high
+     - The fixes place registers, advance the bank clock or move logic across
+       existing register boundaries, and add no stage. ``slice_armed`` is
+       loaded from the same next state as the fill registers, and the
+       assertion ``slice_armed_state`` checks that it equals their function.
+       ``WRITE_LATENCY`` and every cycle that the testbench states are
+       unchanged.
+     - the locked testbench of release 1.2 at 6.667 ns (``make bench``,
+       passed on the RTL of ``6e1489f``, bench check 15 of 15), with
+       ``slice_armed_state`` in every run, ``make mutants`` on ``e822ee3``
+       (29 of 30 and 19 of 20). Two mutants survive, one of them
+       ``beat_last`` stuck at 0 in the cone of the fill state's next value.
+       The testbench is locked, so no test was added, and its notes list both
+       with what is known of them (section Surviving mutants).
+   * - 150-G4
+     - The plan listed no class for the isolation enable. In place-150-1 the
+       isolation register stood in the west region, and its enable ran 2.4 mm
+       through 16 inverters to the read port's clamps in the south pocket,
+       1.74 ns against the read port's 2.217 ns output share. 210 endpoints
+       at the clamped outputs failed, the worst by 0.452 ns.
+     - high
+     - The isolation register is placed by query beside the read port pins
+       in the south pocket and held there through global placement, so that
+       its logic follows.
+     - run place-150-2 (+0.294 ns at the tree, the outputs of the sample
+       stream and the read port included), the release sign-off (port slack
+       per interface), which is the covering run and has not run yet. The
+       power-down check of the final netlist (``make netsim``) covers the
+       clamps' function and has no recorded run on a 150 MHz layout.

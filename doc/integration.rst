@@ -11,15 +11,18 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The views are those of release 1.2, the release 1.1 layout with the DATA_LOST
-ECO (run signoff-eco-2, SIGNOFF PASS). They were read back as a top would read
-them in run views-5, the UPF written for the flat netlist among them (section
-Power intent). Timing figures marked views-4 come from the release 1.1 views,
-which views-5 matched to the last digit on every worst slack. The layout holds
-457 spare cells for metal-only fixes (specification, section Spare cells),
-which the views carry like any other cell. The ten that the ECO uses are wired
-like any logic. The outputs of the others are open, so the netlist and the SPEF
-have no net on them.
+The views are those of release 2.0, the 150 MHz grade, taken from the base
+layout that ``make`` builds in ``build/pnr`` with DATA_LOST in the RTL. It keeps
+the outline, pins, supply taps, domains and grid of release 1.2, and its ports
+behave on the same cycles. Release 2.0's views have not been read back yet.
+Figures marked views-5 or signoff-eco-2 come from release 1.2 (the release 1.1
+layout with the DATA_LOST ECO, at 8.333 and 16.666 ns), whose views were read
+back as a top would read them, and figures marked views-4 from release 1.1's
+views, which views-5 matched to the last digit on every worst slack. They show
+what the checks below measure. Figures of the 150 MHz layout name their run. The layout holds spare
+cells for metal-only fixes (specification, section Spare cells), which the
+views carry like any other cell. Their outputs are open, so the netlist and the
+SPEF have no net on them.
 
 Hand-off views
 ==============
@@ -40,7 +43,7 @@ Hand-off views
    * - netlist
      - ``final.v``
      - with scan flops and chains, without supply pins
-       (each cell's supply is in ``build/eco/data_lost/final.def``)
+       (each cell's supply is in ``build/pnr/final.def``)
    * - SDC
      - ``gyantse_rcw.sdc``
      - ``SIGNOFF_MODE=func`` (the default) or ``SIGNOFF_MODE=shift``
@@ -67,7 +70,7 @@ Hand-off views
        0.88, as sign-off extracts the corners
 
 The routed DEF, with the power domains as regions and the supply taps as pins,
-stays in ``build/eco/data_lost/final.def``.
+stays in ``build/pnr/final.def``.
 
 The SDC sources the sign-off installation's ``sdc.tcl``, which defines the
 procedure ``at_mean_arrival``. A chip flow without that file must define it.
@@ -98,19 +101,19 @@ each goes with its own netlist.
        top scope
 
 The hand-off netlist is flat. Synthesis and layout leave most cells of
-``u_cube`` without a hierarchical name (20,058 logic cells such as
-``_16450_``, ``rebuffer6211`` or ``clkbuf_leaf_52_clk``, and the fill cells),
-and the named ones are single escaped names such as
+``u_cube`` without a hierarchical name (in release 1.2's netlist, 20,058 logic
+cells such as ``_16450_``, ``rebuffer6211`` or ``clkbuf_leaf_52_clk``, and the
+fill cells), and the named ones are single escaped names such as
 ``\u_cube.u_read.dop_rsp_data[0]$_DFF_P_``. The RTL's UPF therefore does not
-fit ``final.v``. Read against it by exact name, as the flat check below reads
-a UPF, it leaves 531,259 of the 531,727 instances of PD_CUBE in PD_AO, all but
-the spares that it finds by pattern (run views-5).
+fit ``final.v``. Read against release 1.2's netlist by exact name, as the flat
+check below reads a UPF, it left 531,259 of the 531,727 instances of PD_CUBE in
+PD_AO, all but the spares that it finds by pattern (run views-5).
 
 ``make views`` writes ``gyantse_rcw_flat.upf`` with ``flow/handoff_upf.py``
 from the routed DEF and the netlist of the layout that is handed off
-(``HANDOFF_DEF`` and ``HANDOFF_NETLIST``, by default the released layout's
-``final.def`` and ``final.v``), so the views of a metal-only ECO get the domains of
-the ECO's own layout. An instance is in PD_CUBE when the DEF connects its
+(``HANDOFF_DEF`` and ``HANDOFF_NETLIST``, by default ``final.def`` and
+``final.v`` of ``build/pnr``), so the views of a metal-only ECO get the domains
+of the ECO's own layout. An instance is in PD_CUBE when the DEF connects its
 power pin to VDD_CUBE and places it on a row of the PD_CUBE region. The banks
 sit on no row and go by their supply. The script stops with a message when a
 cell's supply, row and group disagree, when the netlist has an instance that
@@ -153,7 +156,9 @@ nets, row from the rows and regions), compares the count of each domain and
 then every instance, and prints the first five that disagree. It also traces
 every clamp enable to the isolation signal with the stated sense, checks each
 clamp's port, and compares all other statements with ``upf/gyantse_rcw.upf``.
-Both runs passed in run views-5.
+Both runs passed on release 1.2's views in run views-5, with the figures
+below. Names such as ``_16450_`` and ``_00828_`` are those of that netlist, and
+every layout gives its own.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +209,11 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
-each rail to 1.6% at peak power with ideal supplies at the taps (signoff-eco-2
-gives 0.25% on VDD_AO, 0.14% on VDD_CUBE and 0.14% on VSS). The chip's own drop
-up to the taps adds to that, so the chip must budget for it.
+each rail to 1.6% at peak power with ideal supplies at the taps. Release 1.2
+had 0.25% on VDD_AO, 0.14% on VDD_CUBE and 0.14% on VSS (signoff-eco-2), and
+the figures at 150 MHz come from the release sign-off, which has not run yet.
+The chip's own drop up to the taps adds to the block's, so the chip must budget
+for it.
 
 Pins
 ====
@@ -251,24 +258,49 @@ Clocks
      - shift
    * - core_clk
      - ``clk``
-     - 8.333 ns (120 MHz)
+     - 6.667 ns (150 MHz)
      - 40 ns (25 MHz)
    * - axi_clk
      - ``axi_clk``
-     - 16.666 ns (60 MHz)
+     - 13.334 ns (75 MHz)
      - 40 ns (25 MHz)
 
 The two clocks are synchronous and are timed together, with no synchronizer
 between them. In func, ``axi_clk`` must rise on every other rising edge of
 ``clk``, and both must reach the block's pins aligned, since the SDC starts
 both waveforms at 0. Inside the block the axi_clk tree is delayed at its port
-to match the core_clk tree, so both arrive at their registers about 1.9 ns
-after their pins at the slow corner (mean arrival 1.76 ns for core_clk and
-1.77 ns for axi_clk, and 0.79 ns and 0.75 ns at the fast corner, views-4). The banks'
-clock pins are planned 1.0 ns ahead of the registers at the slow corner. The
-port budgets count from each tree's mean arrival, so the chip's clock tree must
-balance the neighbors' registers with the block's registers, as it would for
-any sink. Both clocks must run whenever VDD_CUBE is up and during every reset.
+until its mean arrival at the slow corner is within 0.1 ns of the core_clk
+tree's.
+
+The port budgets count from each tree's mean arrival at the registers, so the
+chip's clock tree must balance the neighbors' registers with the block's
+registers, as it would for any sink. That insertion delay depends on the bank
+clock plan. The banks' clock pins run 1.2 ns ahead of the registers' mean
+arrival at the slow corner, and because a branch from the root reaches the
+banks in about 0.8 ns, the register tree is later by the rest. Run bank-150-1
+measured the 150 MHz layout with the router's extraction, scaled per corner as
+sign-off scales it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean clock arrival at the registers
+     - Bank clock pins ahead of that mean
+   * - slow (1.08 V, 125 C)
+     - 1.986 ns
+     - 1.13 to 1.20 ns
+   * - fast (1.32 V, -40 C)
+     - 0.883 ns
+     - 0.47 to 0.50 ns
+
+The hand-off Liberty models carry the insertion delay of each corner, the
+typical one included, inside their arcs, and a chip flow should balance to
+those rather than to the table. The 8.333 ns layout of releases 1.1 and 1.2,
+with the banks 1.0 ns ahead, had 1.76 ns at the slow corner and 0.79 ns at the
+fast one (core_clk, views-4).
+
+Both clocks must run whenever VDD_CUBE is up and during every reset.
 ``axi_clk`` must also run while VDD_CUBE is off, because the power controller
 needs it to wake the core. Stopping ``clk`` while parked was not simulated.
 
@@ -312,7 +344,7 @@ in the SDC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV.
      - 16 ns
    * - ``rst_n``, ``axi_rst_n`` in func
      - asynchronous
-     - 8.333 ns to the synchronizer, no hold check
+     - 6.667 ns to the synchronizer, no hold check
      -
 
 Timing the block at the top
@@ -324,10 +356,12 @@ with the clock tree inside the arcs. Their setup and hold arcs already contain
 the block's 5% OCV, and their clock-to-output arcs do not. A top that derates
 cell delays by 5%, as the block's SDC does, and gives the timing checks no
 derate therefore reads the block as the block reads itself. Read so in
-views-4, every port figure at every corner agreed with the routed block's
-within 3% plus 25 ps, and the port budgets above were met with at least 1.19 ns
-for setup at the slow corner and 0.102 ns for hold at the fast one. Each scan
-input has a buffer at its pin, so every input port drives less than 10 fF.
+views-4, on release 1.1's views at 8.333 ns, every port figure at every corner
+agreed with the routed block's within 3% plus 25 ps, and the port budgets above
+were met with at least 1.19 ns for setup at the slow corner and 0.102 ns for
+hold at the fast one. The same read-back of release 2.0's views
+(``make views-check``) has not run yet. Each scan input has a buffer at its
+pin, so every input port drives less than 10 fF.
 
 A few ports need care:
 
@@ -344,14 +378,16 @@ To time the netlist alone, read ``final.v`` with the SPEF of the corner, then
 set the Tcl variable ``::clock_tree_built`` to 1 before reading the SDC, and
 read the SPEF again after it. The SDC then propagates both clocks and counts the
 budgets from the mean arrival at the registers on the extracted wires, as the
-sign-off does. Without the variable the clocks stay ideal and func hold reads
--0.21 ns at the slow corner. Each SPEF is the kit's nominal extraction with the
-wire capacitance scaled as the sign-off scales it (1.12 slow, 0.88 fast).
+sign-off does. Without the variable the clocks stay ideal, and release 1.2's
+func hold read -0.21 ns at the slow corner. Each SPEF is the kit's nominal
+extraction with the wire capacitance scaled as the sign-off scales it (1.12
+slow, 0.88 fast). The table gives release 1.2's figures. Those of release 2.0
+will come from the release sign-off and the read-back of its views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst slack (ns)
+   * - Worst slack, release 1.2 (ns)
      - Netlist and SPEF (views-5)
      - Sign-off (signoff-eco-2)
    * - func setup, slow
@@ -472,12 +508,13 @@ The UPF declares no isolation on the inputs of PD_CUBE.
 Scan
 ====
 
-The block has 16 scan chains of muxed scan flops, 5,677 flops in all
-(run eco-1). Chain 0 holds the 286 PD_AO flops on axi_clk, the DATA_LOST flop
-that the ECO stitched in among them, and chains 1 to 15
-hold 351 to 360 PD_CUBE flops each on core_clk. To shift, the tester sets
-``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz, and the
-longest chain loads in 14.4 us. ``scan_mode`` holds isolation off, so VDD_CUBE
-must be up. Only shift is constrained, and no capture mode was timed. In
-functional operation ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out``
+The block has 16 scan chains of muxed scan flops. Chain 0 holds the PD_AO
+flops on axi_clk, DATA_LOST among them, and chains 1 to 15 hold the PD_CUBE
+flops on core_clk, cut by location into chains of nearly equal length. The
+chain lengths of the 150 MHz layout are not recorded yet. In release 1.2 there
+were 5,677 flops, 286 in chain 0 and 351 to 360 in each of the others (run
+eco-1), so the longest chain loaded in 14.4 us. To shift, the tester sets
+``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz.
+``scan_mode`` holds isolation off, so VDD_CUBE must be up. Only shift is
+constrained, and no capture mode was timed. In functional operation ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out``
 follows the last flop of each chain, so it must be ignored there.

@@ -7,7 +7,7 @@ range FFT's output for one cube (4 receive channels, 128 range bins, 64 chirps),
 cuts it into blocks of 16 complex samples of one channel and chirp, and
 compresses every block into a frame of exactly 192 bits. The 2,048 frames of a
 cube are stored in twelve 512x64 SRAM banks, from which the Doppler engine reads
-them back by address. A block arrives every 8 cycles at 120 MHz and a frame
+them back by address. A block arrives every 8 cycles at 150 MHz and a frame
 leaves for the banks every 8 cycles, so nothing after the input stage ever
 stalls. The design is one flat level in IHP SG13G2 with two power domains. The
 switched domain (banks and datapath) is powered down between bursts, and the
@@ -28,8 +28,11 @@ section "Block Scaling").
 Targets
 =======
 
-These are the specification's limits, which ``signoff/gyantse_rcw.limits.toml``
-also holds.
+These are the specification's limits for release 2.0, the 150 MHz grade, which
+``signoff/gyantse_rcw_150.limits.toml`` also holds. Release 1.2 is the 120 MHz
+grade of the same function and keeps its own limits in its commit
+(``be0096f``). Every limit below other than the two functional clock periods is
+the same for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ also holds.
    * - Item
      - Limit
    * - Core clock, AXI clock
-     - 120 MHz (8.333 ns), 60 MHz (16.666 ns), synchronous
+     - 150 MHz (6.667 ns), 75 MHz (13.334 ns), synchronous
    * - Scan shift clock
      - 25 MHz (40 ns) on both clocks
    * - Throughput
@@ -419,7 +422,11 @@ raised by the input stage, and may come in consecutive cycles. The counters are
 in the always-on domain on axi_clk. The core counts each class over each pair of
 core cycles that ends on an axi_clk edge and sends a 0 to 2 increment, which the
 counter adds at that edge. The core learns the axi_clk phase from a toggle
-register in the always-on domain. No event is lost or counted twice.
+register in the always-on domain. No event is lost or counted twice. The
+increment leaves a core_clk register and must land within one core period. A
+carry through 32 bits did not fit that at 6.667 ns, so each counter forms
+count + 1 and count + 2 from its own value, and the increment only selects one
+of them.
 
 STATUS bit 5 holds a sticky flag, DATA_LOST, so that firmware learns from one
 STATUS read whether any sample data was lost since it last cleared the
@@ -638,6 +645,15 @@ The assertion ``slot_reuse`` is stricter. It fires when a slot's first write
 (edge 26) comes before the eighth read of the block that the slot holds
 (edge 20), which leaves room for 5 added stages.
 
+The input stage writes each beat into its slice of a block buffer through a
+clock gate of its own, and the gate's enable must settle behind the port inputs
+within the cycle. The part of every enable that depends only on the fill state
+(which buffer, whether a block is open and which beat comes next) is therefore
+a one-hot register ``slice_armed``, loaded from the same next state as the fill
+registers, and the assertion ``slice_armed_state`` checks in every bench run
+that it equals the function of those registers. Only the beat decode and the
+block-tag compare are left behind the inputs.
+
 The packer keeps its bit pointer update p' = p + (l0 + l1 + l2 + l3) to one
 cycle, with the sum of the four lengths formed a stage earlier. The move of a
 beat's codes into the 192 bit slices is spread over registered stages, a coarse
@@ -690,9 +706,10 @@ response timing and the outcome of a read against the write of its own frame
 are specified in the interface specification.
 
 The banks' clock-to-output is about 6.5 ns at the slow corner (estimate), so the
-group registers sit at each bank's output pins. Their address and data hold of
-about 1 ns is met by hold repair (about 900 cells, estimate), and the banks'
-clock pins may be advanced by useful skew, which helps both.
+group registers sit at each bank's output pins. The banks' clock pins are
+advanced from the registers by useful skew, which gives the read path its setup
+and the bank inputs their address and data hold of about 1 ns without hold
+buffers (section Bank clock).
 
 Clocks, resets and modes
 ========================
@@ -706,11 +723,11 @@ Clocks, resets and modes
      - shift
    * - core_clk
      - ``clk``
-     - 8.333 ns
+     - 6.667 ns
      - 40 ns
    * - axi_clk
      - ``axi_clk``
-     - 16.666 ns, rising edges on every other core_clk rising edge
+     - 13.334 ns, rising edges on every other core_clk rising edge
      - 40 ns
 
 The two clocks are synchronous and timed together, and no synchronizer sits
@@ -765,33 +782,299 @@ Every clock gate's test enable is ``scan_en``.
 Bank clock
 ----------
 
-The banks' clock pins are planned to arrive 1.0 ns ahead of the mean arrival at
-the registers at the slow corner, which is about 0.4 ns at the fast corner, and
-all twelve within 0.1 ns of each other. The clock tree step asks for it with a
-latency on the banks' ``A_CLK`` pins, which the tree builds as skew.
+The banks' clock pins arrive 1.2 ns ahead of the mean clock arrival at the
+registers at the slow corner, which is about 0.5 ns at the fast corner. The
+value is set once in ``flow/bank_clock.tcl``. Placement repair takes it as an
+ideal latency on the banks' ``A_CLK`` pins, so that it leaves alone the read
+paths that the advance will cover, and the clock tree step asks for the same
+latency, which the tree builds as skew.
 
-We derived that figure from three paths around a bank. Let E be how far the bank
-clock runs ahead of the registers at the slow corner. The read path starts at
-the bank clock and ends at a register, so its setup slack grows with E. The
-paths into the bank's address, data and enable pins end at the bank clock, so
-their setup slack shrinks with E and their hold slack grows with it. On the
-layout that the tree builder clocked on its own (banks 0.08 ns behind to 0.73 ns
-ahead, run bank-1), the worst bank gives, at the slow corner:
+Let E be how far the bank clock runs ahead of the registers at the slow corner.
+The read path starts at the bank clock and ends at a group register, so its
+setup slack grows with E and its hold slack shrinks. The paths into the banks'
+address, data and enable pins end at the bank clock, so their setup slack
+shrinks with E and their hold slack grows. E also costs latency. A branch from
+the clock root reaches the banks in about 0.8 ns at the slow corner, so any E
+beyond that delays the whole register tree instead.
 
-* read path setup slack = 0.79 ns + E,
-* bank input setup slack = 3.05 ns - E.
+The layouts at 8.333 ns used E = 1.0 ns, derived in run bank-1. At 6.667 ns
+that left the read path +0.049 ns in run place-150-1, so we built E = 1.0, 1.2 and
+1.4 ns on the same netlist and floorplan, with the timing fixes of run
+place-150-2, through the routed ECO step (run bank-150-1). Its figures are the
+router's extraction, scaled per corner as sign-off scales it.
 
-Both are met for any E from 0 to 3 ns, and they are equal at E = 1.13 ns. Hold
-at the bank inputs decides the lower end. With the banks at most 0.29 ns ahead at
-the fast corner, repair put 299 hold buffers in front of them. At 0.31 ns ahead
-it still needed 76, and from 0.40 ns ahead (E = 1.0 ns) 6 or fewer. The upper end
-comes from the tree. A branch from the root reaches the banks in about 0.85 ns at
-the slow corner, so an E beyond about 0.8 ns delays every register instead. The
-mean register arrival went from 1.71 ns at E = 0.8 ns to 1.91 ns at 1.0 and
-2.02 ns at 1.2, and the hold buffers of the whole block from 158 to 191 and 462,
-now on paths between registers. E = 1.0 ns gives the read path 1.7 ns of setup
-slack and the bank inputs 3.1 ns, with no hold buffers of their own, so we keep
-it. The read path is then no longer the worst setup path of the block.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ns)
+     - E = 1.0
+     - E = 1.2
+     - E = 1.4
+   * - banks ahead of the registers, slow corner
+     - 0.94 to 0.99
+     - 1.13 to 1.20
+     - 1.33 to 1.36
+   * - banks ahead of the registers, fast corner
+     - 0.38 to 0.42
+     - 0.47 to 0.50
+     - 0.52 to 0.56
+   * - mean register arrival, slow corner
+     - 1.822
+     - 1.986
+     - 2.263
+   * - mean register arrival, fast corner
+     - 0.797
+     - 0.883
+     - 0.973
+   * - read path setup, slow corner
+     - +0.048
+     - +0.243
+     - +0.407
+   * - read path hold, fast corner
+     - +1.797
+     - +1.736
+     - +1.643
+   * - bank input setup, slow corner
+     - +1.188
+     - +1.222
+     - +0.460
+   * - bank input hold, fast corner
+     - +0.120
+     - +0.224
+     - +0.257
+   * - hold buffers at the bank inputs
+     - 0
+     - 0
+     - 0
+   * - hold buffers in the block
+     - 112
+     - 104
+     - 137
+   * - worst setup of the block
+     - +0.048
+     - +0.243
+     - +0.136
+
+The read path follows E closely and keeps more than 1.6 ns of hold at the fast
+corner. The bank inputs' setup does not follow E alone, because each build
+placed and repaired the input paths anew. Their own path is short, since the
+registers launch straight onto the pins, so their setup is set by where the
+registers land. Their hold at the fast corner grows with E, and no build put a
+hold buffer in front of a bank.
+
+We chose E = 1.2 ns. At the slow corner the read path then has +0.243 ns of
+setup and the bank inputs +1.222 ns, and at the fast corner the read path has
++1.736 ns of hold and the bank inputs +0.224 ns. The window has room on both
+sides. Interpolated between the 1.0 and 1.2 ns builds, the read path would reach
+zero setup slack near E = 0.95 ns, about 0.25 ns below the choice, and the
+1.4 ns build still met the bank inputs with +0.460 ns of setup and +0.257 ns of
+hold. We did not go to 1.4 ns, because it gives the read path slack that it
+doesn't need, delays the register tree by another 0.28 ns and adds 33 hold
+buffers, and the block's worst setup then falls to +0.136 ns on another path.
+At 1.2 ns the read path is still the block's worst setup path in the router's
+timing. The sign-off figures of the release layout are in the run record of the
+release sign-off.
+
+Timing at 150 MHz
+=================
+
+Release 2.0 runs both functional clocks at periods a fifth shorter than
+release 1.2's, while the uncertainty, the OCV, the corners and every port
+budget in ns stay as they were. The whole loss therefore falls inside the
+block. Every port and every
+register must behave on exactly the same cycle as in release 1.2, so timing is
+closed by placement, by the clock plan and by moving logic across existing
+register boundaries, and never by a register stage that a port can see.
+
+Port budgets
+------------
+
+The internal share of a port path is the period less the setup uncertainty and
+the external delay, and the 5% OCV comes out of what is left. It shrinks by
+1.666 ns on a core_clk port and by 3.332 ns on an axi_clk port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - Ports
+     - Clock
+     - External delay (ns)
+     - Internal share at 8.333 and 16.666 ns
+     - Internal share at 6.667 and 13.334 ns
+   * - sample stream, in and out
+     - core_clk
+     - 3.3
+     - 4.783
+     - 3.117
+   * - Doppler read port, in
+     - core_clk
+     - 3.75
+     - 4.333
+     - 2.667
+   * - Doppler read port, out
+     - core_clk
+     - 4.2
+     - 3.883
+     - 2.217
+   * - AXI4-Lite, in and out
+     - axi_clk
+     - 8.3
+     - 8.116
+     - 4.784
+   * - power handshake, in and out
+     - axi_clk
+     - 4.6
+     - 11.816
+     - 8.484
+
+The SDC counts every external delay from the mean clock arrival at the block's
+registers (``at_mean_arrival``), so a register tree that is later as a whole
+does not eat into the budgets. The chip balances its own tree to the block's
+insertion delay instead, which moves with the bank clock advance, and the
+integration notes give it for each corner.
+
+Timing classes
+--------------
+
+``make timing-classes`` takes the worst path of every setup endpoint and sorts
+it into a class by its start point, end point and clocks. The table gives the
+worst slack of each class in ns, in func at the slow corner, on the database
+after the clock tree and its repair, with propagated clocks and placement
+estimates. Run place-150-1 is the flow of release 1.2 at the new periods, with
+E = 1.0 ns, and run place-150-2 has the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - Class
+     - place-150-1
+     - place-150-2
+     - Fix
+   * - isolation enable
+     - -0.452
+     - +0.294
+     - isolation register placed by query beside the read port pins
+   * - group mux
+     - +0.786
+     - +0.876
+     -
+   * - bank read
+     - +0.049
+     - +0.247
+     - bank clock advance from 1.0 to 1.2 ns (section Bank clock)
+   * - bank inputs
+     - +1.653
+     - +1.202
+     -
+   * - clock-gate enables
+     - -0.021
+     - +0.212
+     - staging slice enables from the registered ``slice_armed`` state
+   * - sample stream in
+     - +0.109
+     - +0.097
+     -
+   * - read port in
+     - -0.088
+     - +0.423
+     - bank control registers placed by query in the center gap
+   * - AXI in
+     - +0.943
+     - +1.148
+     -
+   * - AXI out
+     - +3.863
+     - +3.595
+     -
+   * - power handshake
+     - +5.733
+     - +3.265
+     -
+   * - scan ports
+     - +0.500
+     - +0.589
+     -
+   * - resets
+     - +4.927
+     - +3.865
+     -
+   * - between the clocks
+     - +0.297
+     - +0.536
+     - event counters select a precomputed sum
+   * - datapath
+     - +0.067
+     - +0.297
+     -
+
+The outputs of the sample stream and the read port have no row of their own,
+because their worst path starts at the isolation register. No axi_clk endpoint
+has its worst path inside axi_clk. Each starts at an AXI input or in core_clk.
+
+The isolation enable was not among the classes that we expected to fail from
+the 8.333 ns figures. In place-150-1 the power controller's isolation register stood in the west region, and its
+enable ran 2.4 mm through 16 inverters to the read port's clamps in the south
+pocket, 1.74 ns from the register to the clamp against 2.217 ns of the read
+port's output share. The read request, for its part, loaded the row and enable
+registers of its group, which stood beside their banks up to 2.4 mm from the
+read port pins, although they have more than 4 ns on to the banks. Both sets are
+now placed by query (``flow/place.tcl``, section "Registers placed by query").
+The isolation register stands beside the read port pins in the south pocket,
+and the 48 bank control registers stand in the center gap just above it, each
+group on its own banks' side. They are held there through global placement, so
+that the logic around them follows, and legalized with the rest. Moving them
+only after global placement left their fan-in behind and made both classes
+worse (-0.716 and -0.426 ns).
+
+The staging clock-gate enables waited for the expected-beat compare and the
+restart or continue decision behind ``rfft_bin``. They now take the fill state
+from the ``slice_armed`` register (section Cycle budget). With those fixes in,
+an intermediate layout of place-150-2 showed the event increment from core_clk
+into the axi_clk counters 0.090 ns short through the counters' 32-bit carry,
+which the precomputed sums remove (section Events).
+
+After placement repair, with ideal clocks and the advance as latency, the worst
+setup of place-150-2 was +0.26 ns with every class passing, and after the tree
+and its repair +0.09 ns, with +0.10 ns of hold in both modes. The router's
+timing after the routed ECO step was +0.243 ns setup and +0.094 ns hold at the
+fast corner. The layout of place-150-1, routed on, had reached +0.079 ns only
+because the global-route repair rebuffered the isolation enable, so its classes
+were fixed at their causes instead.
+
+No fix adds a cycle that a port can see. The placements and the clock advance
+move no logic between registers. ``slice_armed`` is loaded from the same next
+state as the fill registers and holds the value that the fill registers would
+give, and the counters reach the same count at the same edge as before. The
+latency constants that the testbench takes from ``rcw_pkg``
+(``WRITE_LATENCY`` 26) and the cycles that it states itself are unchanged. The
+locked testbench of release 1.2 passed at 6.667 ns on the RTL of commit
+``6e1489f`` (the sign-off command's bench check, 15 of 15), and the layouts of
+place-150-2 and bank-150-1 were built from that RTL. The sign-off command's
+mutant sample of the same RTL (commit ``e822ee3``) caught 29 of 30 and 19 of
+20, and the testbench notes list the two survivors (section Surviving
+mutants).
+
+Constraints
+-----------
+
+``constraints/gyantse_rcw.sdc`` sets core_clk to 6.667 ns and axi_clk to
+13.334 ns in func and leaves both at 40 ns in shift. Every exception was read
+again at the new periods and keeps its reason:
+
+* The reset ports keep their bound of one core period to the synchronizer's
+  first stage, without clock latency, which follows the core period (6.667 ns),
+  and their hold false path, because they enter only through two-flop
+  synchronizers.
+* The scan ports in func keep 40% of their own clock's period each way
+  (2.667 ns on core_clk, 5.334 ns on chain 0's axi_clk), so the budgets follow
+  the clocks and keep the scan wires short.
+* The banks' ``A_DOUT`` pins keep their capacitance limit of 0.064 pF in place
+  of the Liberty's unit slip, which has nothing to do with the period.
+* The case analysis of each mode is unchanged (``scan_mode`` and ``scan_en`` 0
+  in func and 1 in shift).
 
 Power domains
 =============
@@ -1063,8 +1346,10 @@ share. The isolation enable, the axi_clk tree and every buffer on an always-on
 net are placed in PD_AO rows only. The south pocket holds the read port's 194
 clamps, their output buffers and the isolation enable buffers, about 410 cells
 or 3,750 um2 (estimate), so it is about 35% full in its 15 rows of 190 um
-(10,773 um2). The north pocket holds the ``rfft_ready`` output buffer and the
-antenna diodes of the sample stream pins. The ``rfft_ready`` clamp itself was
+(10,773 um2). In release 2.0 it also holds the power controller's isolation
+register, and the bank control registers stand in the PD_CUBE rows of the gap
+just above it (section Timing at 150 MHz). The north pocket holds the
+``rfft_ready`` output buffer and the antenna diodes of the sample stream pins. The ``rfft_ready`` clamp itself was
 placed in the south pocket with the other clamps, from where its always-on
 wire crosses the center band. The rest of the core is PD_CUBE, drawn as a region with its own rows'
 rails.
@@ -1343,7 +1628,7 @@ current through a half-open input.
 
 The spare flops are tied off, with the clock held low. On the tree, 29 flops
 would add about 3 fF of clock pin each plus their leaf wires and a few leaf
-buffers, about 0.04 mW at 120 MHz for pins and wires alone, and the tree would
+buffers, about 0.05 mW at 150 MHz for pins and wires alone, and the tree would
 have to balance them. Tied off they cost nothing, and an ECO that uses one
 must connect its ``CLK`` to a leaf net of its clock near the cluster and its
 data input to the new logic, reset term included. That moves the leaf's
@@ -1452,8 +1737,14 @@ Change record
      - STATUS bit 5, DATA_LOST
      - metal layers only, on the release 1.1 layout
    * - 2.0
-     - DATA_LOST in the RTL, the reference model and the testbench
-     - all layers, a new base layout
+     - the 150 MHz grade (core_clk 6.667 ns, axi_clk 13.334 ns), cycle-exact
+       with release 1.2 at every port. DATA_LOST in the RTL, the reference
+       model and the testbench. The ``slice_armed`` register in staging,
+       counters that select a precomputed sum, the isolation register and
+       bank control registers placed by query, and a bank clock advance of
+       1.2 ns.
+     - all layers, a new base layout in the outline, pins, domains, grid and
+       bank placement of release 1.2
 
 Release 1.2 (commit ``be0096f``) answered one change request. Firmware must
 learn from one STATUS read whether any sample data was lost since it last
@@ -1475,3 +1766,9 @@ the base layout is built with it.
 Release 1.1 and earlier have no flag and read 0 in STATUS bit 5. Firmware
 that must also run on them cannot take a 0 there as "no loss" and has to
 compare the counters as before.
+
+Release 2.0 is a faster grade of release 1.2's function and a drop-in for it.
+The interface specification is unchanged, and every port and register behaves
+on the same cycle as in release 1.2, which the locked testbench of release 1.2
+checks. Its timing is described in section Timing at 150 MHz. Release 1.2
+stays the part for the slower clock and is rebuilt from its commit.
