@@ -55,8 +55,9 @@ source $flow_dir/spares.tcl
 
 # Registers placed by query
 # The isolation enable must reach the read port's clamps within the port's output
-# budget, which a 2.4 mm wire from the west region missed at 150 MHz, while the
-# other clamps have an axi_clk period or the scan budget. A read request selects a
+# budget, which a 2.4 mm wire from the west region missed at 150 MHz. The other
+# clamps have more: an axi_clk period, the scan budget, or the sample port's wider
+# output budget 0.9 mm north for rfft_ready. A read request selects a
 # group and loads that group's row and enable registers in the same cycle, and those
 # registers have over 4 ns on to the banks. So the isolation register goes beside
 # the read port pins in the south pocket, and each group's bank control registers
@@ -109,10 +110,25 @@ foreach inst [$block getInsts] {
 if {$controls != 48} {
   error "Placement: $controls bank control registers found, 48 expected"
 }
+# The status and event clamps stay in the west region with the counters and the
+# power controller that they feed, or the isolation register would draw them to
+# the south pocket, away from their loads.
+set west_clamps 0
+foreach inst [$block getInsts] {
+  if {[regexp {^\\?u_iso[./](gen_event_increment|u_clamp_cube_idle)} [$inst getName]]} {
+    $inst setLocation [expr {[$core xMin] + round(40 * $dbu)}] [expr {([$core yMin] + [$core yMax]) / 2}]
+    lappend placed_by_query $inst
+    incr west_clamps
+  }
+}
+if {$west_clamps == 0} {
+  error "Placement: no status or event clamps found"
+}
+
 foreach inst $placed_by_query {
   $inst setPlacementStatus FIRM
 }
-puts "Placement: isolation register and $controls bank control registers placed by query"
+puts "Placement: isolation register, $controls bank control registers and $west_clamps clamps placed by query"
 
 # Global placement
 set_routing_layers -signal Metal2-Metal5
@@ -350,8 +366,21 @@ $buffer setLocation [$pin xMin] [$pin yMin]
 $buffer setPlacementStatus PLACED
 
 # Repair and legalization
+# Clamps stay and2_1 and or2_1, which is how the domain rule knows them, so they are
+# held through this repair. They are let go again for the port buffers of the next
+# step, which skip a held driver, and held once those are in.
+set clamps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^\\?u_iso[./]} [$inst getName]] && [regexp {^sg13g2_(and|or)2_1$} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend clamps $inst
+  }
+}
 estimate_parasitics -placement
 repair_design
+foreach inst $clamps {
+  $inst setDoNotTouch 0
+}
 assign_domains
 detailed_placement
 check_placement -verbose
