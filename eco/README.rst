@@ -44,6 +44,7 @@ may drive a net. The stage adds, moves, resizes and removes no cell, and it stop
 first line that would need one.
 
 ``trial.txt`` puts two spare inverters in series on a write-data net of the banks, which
-keeps the function and tries the stage and its sign-off (run eco-trial-1, on release 1.1's
-layout). It names a load buffer of that layout (``load_slew2916``), so it must be written
-again against each new base before it is run there. It is no part of a release.
+keeps the function and tries the stage and its sign-off. It names the load buffer of that
+net in the layout that it was written against (now release 2.0's base, ``load_slew3068``;
+run eco-trial-1 tried it on release 1.1's layout with ``load_slew2916``), so it must be
+written again against each new base before it is run there. It is no part of a release.

@@ -4,9 +4,9 @@
 net trial_write_data_129_inverted
 net trial_write_data_129_restored
 
-disconnect load_slew2916 A
+disconnect load_slew3068 A
 connect spare_cube_23_inv_1_0 A u_cube.u_banks.write_data\[129\]
 connect spare_cube_23_inv_1_0 Y trial_write_data_129_inverted
 connect spare_cube_23_inv_1_1 A trial_write_data_129_inverted
 connect spare_cube_23_inv_1_1 Y trial_write_data_129_restored
-connect load_slew2916 A trial_write_data_129_restored
+connect load_slew3068 A trial_write_data_129_restored
