@@ -290,13 +290,80 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 607,369
 
+   * - fold-1
+     - a628409
+     - release 1.2 folded in, at 120 MHz: bench, mutants, coverage PASS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - place-150-1
+     - a628409
+     - 150 MHz, through the tree (classes); routed, slack PASS at sign-off
+     - -0.45
+     - -81.85
+     - +0.10
+     -
+     -
+     -
+   * - place-150-2
+     - e822ee3
+     - 150 MHz class fixes, through the tree
+     - +0.09
+     - 0
+     - +0.10
+     -
+     -
+     -
+   * - bank-150-1
+     - e822ee3
+     - advance 1.0, 1.2, 1.4 ns built to the routed ECO step
+     - +0.243
+     - 0
+     - +0.094
+     - 0
+     - 0
+     -
+   * - signoff-150-1
+     - 0bb3217
+     - sign-off PASS at 150 MHz, recorded
+     - +0.204
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 626,532
+   * - views-6
+     - 0bb3217
+     - views of the 150 MHz layout read back PASS
+     - +0.212
+     - 0
+     - +0.067
+     -
+     -
+     -
+   * - eco-trial-2
+     - 0bb3217
+     - trial change list on the 150 MHz base, frozen PASS
+     - +0.211
+     - 0
+     - +0.077
+     -
+     - 0
+     -
+
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
 ``signoff-4.rst``, ``views-2.rst``, ``signoff-5.rst``, ``views-3.rst``, ``release-1.0.rst``,
 ``drc-extra-1.rst``, ``spare-1.rst`` (spare-1 and spare-2), ``hold-1.rst``,
 ``signoff-6.rst``, ``views-4.rst``, ``eco-trial-1.rst``, ``release-1.1.rst``,
 ``drc-extra-2.rst``, ``eco-1.rst``, ``eco-wrong-1.rst``, ``signoff-eco-1.rst`` (signoff-eco-1
-and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``. ``spare-map.rst`` maps the spare clusters of the ECO
-layout and the spares it uses. ``signoff.csv`` holds the figures of signoff-6 for
-``gyantse_rcw`` (the base) and of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), which
-later runs are held to, and ``layout.png`` is the placement density of the ECO layout. Hold is the worst over both modes and all corners.
+and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
+``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
+``eco-trial-2.rst``. ``spare-map.rst`` maps the spare clusters of signoff-150-1's layout.
+``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw`` (release 1.1's base), of
+signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2) and of signoff-150-1 for
+``gyantse_rcw_150`` (the 150 MHz grade), which later runs of each configuration are held
+to, and ``layout.png`` is the placement density of signoff-150-1's layout. Hold is the worst over both modes and all corners.
