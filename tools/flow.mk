@@ -157,7 +157,7 @@ views: $(LAYOUT)/final.gds $(VIEWS)/gyantse_rcw.lef
 
 # Flow against sign-off slack, endpoint by endpoint: the router's timer on its own extraction, and
 # OpenROAD's, as in sign-off, on the layout and parasitics of the sign-off run in SIGNOFF_RUN
-SIGNOFF_RUN ?= $(BUILD)/signoff/gyantse_rcw
+SIGNOFF_RUN ?= $(BUILD)/signoff/gyantse_rcw_150
 COMPARE := $(BUILD)/timing_compare
 
 timing-compare: $(PNR)/final.def
