@@ -22,9 +22,9 @@ is now part of the RTL, the model and the testbench, and each of these rows
 also says which check covers it at the head, or that it is not rerun there.
 Rows 150-S1 to 150-S3 are the findings S1 to S3 of the design review of the
 150 MHz grade (release 2.0). Rows 150-G1 to 150-G4 are the grade's own risks,
-and 150-G4 is a timing class that the plan did not list. Where a row rests on the release sign-off, that run is
-named as the covering run and has not been made yet, so the row gives no
-figure for it. Figures of run bank-150-1 are the router's extraction.
+and 150-G4 is a timing class that the plan did not list. Figures of run
+bank-150-1 are the router's extraction, and those of run views-6 come from the
+hand-off views of the layout of run signoff-150-1.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +326,8 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
        is off and 0x431 after the wake, DISCARD_COUNT 1, STATUS 0x411 after a
        write to DISCARD_COUNT), which fails on the release 1.1 netlist (run
        eco-1). At the head: the same data_lost run (``make bench``) and the
-       same power test (``make netsim``, part of ``make signoff``), which has
-       no recorded run on a layout of the head yet.
+       same power test (``make netsim``, part of ``make signoff``), which
+       passed on the layout of run signoff-150-1.
    * - E4
      - The spare flop's ``RESET_B`` is tied high, so its reset must come
        through its data input. Without that term the flag would keep a loss
@@ -437,9 +437,11 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
        every port at both periods. The class report has rows for AXI in, AXI
        out, the power handshake and axi_clk to axi_clk.
      - class report of runs place-150-1 and place-150-2 (AXI in +0.943 and
-       +1.148 ns, no endpoint whose worst path lies inside axi_clk), the
-       release sign-off (slack, clocks, port slack per interface), which is
-       the covering run and has not run yet
+       +1.148 ns, no endpoint whose worst path lies inside axi_clk), run
+       signoff-150-1 (worst setup of the block +0.2035 ns at the slow corner,
+       on a bank read), run views-6 (AXI ports through the Liberty models with
+       the interface specification's delays, setup +0.960 ns at the slow
+       corner and hold +0.095 ns at the fast corner)
    * - 150-S2
      - Against a register clock latency of about 0.85 ns + E, the read port
        outputs, with 2.217 ns inside the block, fail by 0.3 to 0.6 ns.
@@ -448,12 +450,16 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
        the registers, so a tree that is later as a whole leaves the port
        slack where it was. The insertion delay that the chip balances to
        moves with E, so the integration notes give it for each corner from
-       run bank-150-1 and point to the Liberty models, which carry it.
-     - run bank-150-1 (mean register arrival 1.986 ns slow and 0.883 ns
-       fast, router's extraction), the release sign-off (slack, clocks with
-       the skew at the port registers, port slack per interface), which is
-       the covering run and has not run yet. The read-back of the hand-off
-       views (``make views-check``) has not run on the 150 MHz layout.
+       run signoff-150-1 and point to the Liberty models, which carry it.
+     - run signoff-150-1 (mean clock arrival at the port registers 2.158 ns
+       for core_clk and 2.194 ns for axi_clk at the slow corner, 1.375 and
+       1.409 ns at the typical corner, 0.932 and 0.984 ns at the fast corner,
+       skew at the port registers at most 0.131 ns, read port outputs
+       +0.943 ns at the slow corner from the isolation enable), run views-6
+       (every hand-off view read back, read port late output +0.922 ns at the
+       slow corner through the Liberty models), run bank-150-1 (mean register
+       arrival 1.986 ns slow and 0.883 ns fast, router's extraction, the
+       estimate before sign-off)
    * - 150-S3
      - An asynchronous ``rst_n`` assertion inside the banks' setup and hold
        window (about 0.85 ns before to 1.05 ns after a bank edge) could write
@@ -469,8 +475,9 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
        in mid-traffic, every frame checked after it), run bank-150-1 (bank
        input setup +1.222 ns slow and hold +0.224 ns fast at E = 1.2 ns,
        router's extraction), run place-150-2 (bank inputs +1.202 ns at the
-       tree), the release sign-off (setup and hold at both corners), which
-       is the covering run and has not run yet
+       tree), run signoff-150-1 (the slack check covers the bank inputs at
+       both corners, with the block's worst setup +0.2035 ns at the slow
+       corner and worst hold +0.0670 ns at the fast corner)
    * - 150-G1
      - The bank clock advance E has a window on both sides at 6.667 ns. Too
        small, and the read path from the bank clock to the group register
@@ -486,8 +493,11 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
        at least 0.2 ns above.
      - run bank-150-1 (the three builds at both corners, router's
        extraction), run place-150-2 (bank read +0.247 ns and bank inputs
-       +1.202 ns at the tree), the release sign-off (slack, clocks), which is
-       the covering run and has not run yet
+       +1.202 ns at the tree), run signoff-150-1 (worst setup of the block
+       +0.2035 ns at the slow corner on a bank read, ``u_bank_g3_s0`` to its
+       group register, with the bank read and the bank inputs covered at both
+       corners by the slack check, worst hold +0.0670 ns at the fast corner
+       on a scan input)
    * - 150-G2
      - The axi_clk paths lose 3.332 ns where both ends are on axi_clk, and
        the AXI inputs keep 4.784 ns inside the block. The core_clk increments
@@ -503,9 +513,10 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
        +3.265 ns, between the clocks +0.297 and +0.536 ns, no endpoint whose
        worst path lies inside axi_clk), counter_write, malformed and
        data_lost runs of the locked testbench (``make bench``, counts at both
-       axi_clk phases), ``make mutants``, the release sign-off (slack, clocks,
-       port slack per interface), which is the covering run and has not run
-       yet
+       axi_clk phases), ``make mutants``, run signoff-150-1 (worst setup of
+       the block +0.2035 ns at the slow corner, on a bank read), run views-6
+       (setup at the slow corner through the Liberty models +0.960 ns on the
+       AXI ports and +3.229 ns on the power handshake)
    * - 150-G3
      - A timing fix that adds a stage on a path that a port sees, or a
        registered copy of state that falls out of step with the state it
@@ -524,7 +535,9 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
        (29 of 30 and 19 of 20). Two mutants survive, one of them
        ``beat_last`` stuck at 0 in the cone of the fill state's next value.
        The testbench is locked, so no test was added, and its notes list both
-       with what is known of them (section Surviving mutants).
+       with what is known of them (section Surviving mutants). The mutant
+       sample of run signoff-150-1 left one survivor, the same ``beat_last``
+       mutant.
    * - 150-G4
      - The plan listed no class for the isolation enable. In place-150-1 the
        isolation register stood in the west region, and its enable ran 2.4 mm
@@ -534,9 +547,14 @@ figure for it. Figures of run bank-150-1 are the router's extraction.
      - high
      - The isolation register is placed by query beside the read port pins
        in the south pocket and held there through global placement, so that
-       its logic follows.
+       its logic follows. It drew the 15 status and event clamps out of the
+       west region, and they are now held there through global placement as
+       well (run signoff-150-1).
      - run place-150-2 (+0.294 ns at the tree, the outputs of the sample
-       stream and the read port included), the release sign-off (port slack
-       per interface), which is the covering run and has not run yet. The
-       power-down check of the final netlist (``make netsim``) covers the
-       clamps' function and has no recorded run on a 150 MHz layout.
+       stream and the read port included), run signoff-150-1 (isolation
+       output path to ``dop_rsp_data[35]`` +0.943 ns at the slow corner, the
+       block's worst output path), run views-6 (read port late output
+       +0.922 ns and sample stream +1.196 ns at the slow corner through the
+       Liberty models). The power-down check of the final netlist
+       (``make netsim``) covers the clamps' function and passed on the layout
+       of signoff-150-1.

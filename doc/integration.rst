@@ -14,15 +14,16 @@ specification, and the floorplan and grid in the specification.
 The views are those of release 2.0, the 150 MHz grade, taken from the base
 layout that ``make`` builds in ``build/pnr`` with DATA_LOST in the RTL. It keeps
 the outline, pins, supply taps, domains and grid of release 1.2, and its ports
-behave on the same cycles. Release 2.0's views have not been read back yet.
+behave on the same cycles. Release 2.0's views, from the layout of run
+signoff-150-1, were read back in run views-6, and every read passed.
 Figures marked views-5 or signoff-eco-2 come from release 1.2 (the release 1.1
 layout with the DATA_LOST ECO, at 8.333 and 16.666 ns), whose views were read
 back as a top would read them, and figures marked views-4 from release 1.1's
 views, which views-5 matched to the last digit on every worst slack. They show
-what the checks below measure. Figures of the 150 MHz layout name their run. The layout holds spare
-cells for metal-only fixes (specification, section Spare cells), which the
-views carry like any other cell. Their outputs are open, so the netlist and the
-SPEF have no net on them.
+what the checks below measure. Figures of the 150 MHz layout name their run.
+The layout holds spare cells for metal-only fixes (specification, section
+Spare cells), which the views carry like any other cell. Their outputs are
+open, so the netlist and the SPEF have no net on them.
 
 Hand-off views
 ==============
@@ -157,7 +158,8 @@ then every instance, and prints the first five that disagree. It also traces
 every clamp enable to the isolation signal with the stated sense, checks each
 clamp's port, and compares all other statements with ``upf/gyantse_rcw.upf``.
 Both runs passed on release 1.2's views in run views-5, with the figures
-below. Names such as ``_16450_`` and ``_00828_`` are those of that netlist, and
+below, and again on release 2.0's views in run views-6, which records no
+counts. Names such as ``_16450_`` and ``_00828_`` are those of that netlist, and
 every layout gives its own.
 
 .. list-table::
@@ -209,11 +211,12 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
-each rail to 1.6% at peak power with ideal supplies at the taps. Release 1.2
-had 0.25% on VDD_AO, 0.14% on VDD_CUBE and 0.14% on VSS (signoff-eco-2), and
-the figures at 150 MHz come from the release sign-off, which has not run yet.
-The chip's own drop up to the taps adds to the block's, so the chip must budget
-for it.
+each rail to 1.6% at peak power with ideal supplies at the taps. At 150 MHz
+the static drop is 0.378% on VDD_AO, 0.190% on VDD_CUBE and 0.231% on VSS, and
+the block draws 50.21 mW at the typical corner in the workload run, whose
+clocks were 6.668 and 13.336 ns (signoff-150-1). Release 1.2 had 0.25%, 0.14%
+and 0.14% (signoff-eco-2). The chip's own drop up to the taps adds to the
+block's, so the chip must budget for it.
 
 Pins
 ====
@@ -277,28 +280,33 @@ chip's clock tree must balance the neighbors' registers with the block's
 registers, as it would for any sink. That insertion delay depends on the bank
 clock plan. The banks' clock pins run 1.2 ns ahead of the registers' mean
 arrival at the slow corner, and because a branch from the root reaches the
-banks in about 0.8 ns, the register tree is later by the rest. Run bank-150-1
-measured the 150 MHz layout with the router's extraction, scaled per corner as
-sign-off scales it:
+banks in about 0.8 ns, the register tree is later by the rest. The sign-off run
+of the 150 MHz layout (signoff-150-1) gave the mean clock arrival at the port
+registers below, with at most 0.131 ns of skew among those registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean clock arrival at the registers
-     - Bank clock pins ahead of that mean
+     - core_clk
+     - axi_clk
    * - slow (1.08 V, 125 C)
-     - 1.986 ns
-     - 1.13 to 1.20 ns
+     - 2.158 ns
+     - 2.194 ns
+   * - typical (1.20 V, 25 C)
+     - 1.375 ns
+     - 1.409 ns
    * - fast (1.32 V, -40 C)
-     - 0.883 ns
-     - 0.47 to 0.50 ns
+     - 0.932 ns
+     - 0.984 ns
 
-The hand-off Liberty models carry the insertion delay of each corner, the
-typical one included, inside their arcs, and a chip flow should balance to
-those rather than to the table. The 8.333 ns layout of releases 1.1 and 1.2,
-with the banks 1.0 ns ahead, had 1.76 ns at the slow corner and 0.79 ns at the
-fast one (core_clk, views-4).
+The bank clock pins run 1.13 to 1.20 ns ahead of the registers' mean arrival
+at the slow corner and 0.47 to 0.50 ns at the fast corner, as measured with
+the router's extraction in run bank-150-1. The hand-off Liberty models carry
+the insertion delay of each corner, the typical one included, inside their
+arcs, and a chip flow should balance to those rather than to the table. The
+8.333 ns layout of releases 1.1 and 1.2, with the banks 1.0 ns ahead, had
+1.76 ns at the slow corner and 0.79 ns at the fast one (core_clk, views-4).
 
 Both clocks must run whenever VDD_CUBE is up and during every reset.
 ``axi_clk`` must also run while VDD_CUBE is off, because the power controller
@@ -359,9 +367,12 @@ derate therefore reads the block as the block reads itself. Read so in
 views-4, on release 1.1's views at 8.333 ns, every port figure at every corner
 agreed with the routed block's within 3% plus 25 ps, and the port budgets above
 were met with at least 1.19 ns for setup at the slow corner and 0.102 ns for
-hold at the fast one. The same read-back of release 2.0's views
-(``make views-check``) has not run yet. Each scan input has a buffer at its
-pin, so every input port drives less than 10 fF.
+hold at the fast one. Release 2.0's views, read the same way in views-6, agreed
+with the block's own figures within 22 ps, and met the port budgets with at
+least +0.273 ns for setup at the slow corner (sample stream inputs) and
++0.067 ns for hold at the fast one (scan inputs). The specification gives the
+least slack of every port group (section Timing at 150 MHz). Each scan input
+has a buffer at its pin, so every input port drives less than 10 fF.
 
 A few ports need care:
 
@@ -381,25 +392,35 @@ budgets from the mean arrival at the registers on the extracted wires, as the
 sign-off does. Without the variable the clocks stay ideal, and release 1.2's
 func hold read -0.21 ns at the slow corner. Each SPEF is the kit's nominal
 extraction with the wire capacitance scaled as the sign-off scales it (1.12
-slow, 0.88 fast). The table gives release 1.2's figures. Those of release 2.0
-will come from the release sign-off and the read-back of its views.
+slow, 0.88 fast). The table gives the worst slack of both releases. Run
+views-6 recorded no shift hold figure from the netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst slack, release 1.2 (ns)
-     - Netlist and SPEF (views-5)
-     - Sign-off (signoff-eco-2)
+   * - Worst slack (ns)
+     - 2.0, netlist and SPEF (views-6)
+     - 2.0, sign-off (signoff-150-1)
+     - 1.2, netlist and SPEF (views-5)
+     - 1.2, sign-off (signoff-eco-2)
    * - func setup, slow
+     - +0.2116
+     - +0.2035
      - +0.875
      - +0.883
    * - func hold, fast
+     - +0.0673
+     - +0.0670
      - +0.098
      - +0.092
    * - shift setup, slow
+     - +13.849
+     - +13.856
      - +17.15
      - +17.18
    * - shift hold, fast
+     - not recorded
+     - +0.0670
      - +0.098
      - +0.092
 
@@ -511,10 +532,12 @@ Scan
 The block has 16 scan chains of muxed scan flops. Chain 0 holds the PD_AO
 flops on axi_clk, DATA_LOST among them, and chains 1 to 15 hold the PD_CUBE
 flops on core_clk, cut by location into chains of nearly equal length. The
-chain lengths of the 150 MHz layout are not recorded yet. In release 1.2 there
-were 5,677 flops, 286 in chain 0 and 351 to 360 in each of the others (run
-eco-1), so the longest chain loaded in 14.4 us. To shift, the tester sets
-``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz.
+scan check of the 150 MHz layout shifted through all 16 chains, with 5,693
+flops in total (signoff-150-1). The length of each chain was not recorded. In
+release 1.2 there were 5,677 flops, 286 in chain 0 and 351 to 360 in each of
+the others (run eco-1), so the longest chain loaded in 14.4 us. To shift, the
+tester sets ``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz.
 ``scan_mode`` holds isolation off, so VDD_CUBE must be up. Only shift is
-constrained, and no capture mode was timed. In functional operation ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out``
-follows the last flop of each chain, so it must be ignored there.
+constrained, and no capture mode was timed. In functional operation
+``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` follows the last flop
+of each chain, so it must be ignored there.

@@ -450,7 +450,9 @@ beside the cells of each unit synthesized alone at T = 4
 synthesis, ``make synth``). Layout then adds buffers, the clock trees and
 repair cells. In signoff-1, 30,898 cells are placed and routed, with
 595,733 um2 of area, so layout added 9,378 cells against the 2,500 estimated for
-the clock tree and repair.
+the clock tree and repair. At 150 MHz, in signoff-150-1, 33,740 cells are
+placed besides fill, 22,691 of them from synthesis, with 626,532 um2 of cell
+area.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +738,8 @@ cross between them as ordinary timed paths, so the two trees must arrive
 together. The axi_clk tree is much smaller, and the clock tree step delays it
 with buffers at the ``axi_clk`` port until its mean latency is within 0.1 ns of
 the core_clk tree's (1.73 ns against 1.81 ns at the slow corner in the
-signoff-1 database). Every output and every AXI response comes from a register
+signoff-1 database, and 2.194 ns against 2.158 ns at the port registers in
+signoff-150-1). Every output and every AXI response comes from a register
 (through its clamp and output buffer), and no path runs combinationally from an
 input to an output.
 
@@ -873,8 +876,12 @@ hold. We did not go to 1.4 ns, because it gives the read path slack that it
 doesn't need, delays the register tree by another 0.28 ns and adds 33 hold
 buffers, and the block's worst setup then falls to +0.136 ns on another path.
 At 1.2 ns the read path is still the block's worst setup path in the router's
-timing. The sign-off figures of the release layout are in the run record of the
-release sign-off.
+timing, and it stays so at sign-off. In run signoff-150-1 the block's worst
+setup is +0.2035 ns at the slow corner, on the read path from ``u_bank_g3_s0``
+to its group register, about 0.04 ns below the router's figure. The worst hold
+is +0.0670 ns at the fast corner, on a scan input. The slack check passed at
+every corner, so the read path and the bank inputs have at least these
+margins, but the run gives no figure of their own for the bank inputs.
 
 Timing at 150 MHz
 =================
@@ -1055,7 +1062,92 @@ locked testbench of release 1.2 passed at 6.667 ns on the RTL of commit
 place-150-2 and bank-150-1 were built from that RTL. The sign-off command's
 mutant sample of the same RTL (commit ``e822ee3``) caught 29 of 30 and 19 of
 20, and the testbench notes list the two survivors (section Surviving
-mutants).
+mutants). The sample of run signoff-150-1 left one survivor, the same
+``beat_last`` mutant.
+
+Sign-off
+--------
+
+Run signoff-150-1 signed off the layout of commit ``0bb3217``, built with the
+fixes above. The worst slack of each mode and corner, in ns, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Output setup
+     - Hold
+   * - func
+     - slow
+     - +0.2035
+     - +0.943
+     - +0.224
+   * - func
+     - typical
+     - +1.356
+     - +1.424
+     - +0.122
+   * - func
+     - fast
+     - +1.808
+     - +1.670
+     - +0.0670
+   * - shift
+     - slow
+     - +13.856
+     - +21.107
+     - +0.224
+   * - shift
+     - fast
+     - +20.225
+     - +22.61
+     - +0.0670
+
+The worst setup path is a bank read (section Bank clock), the worst output
+path runs from the isolation enable to ``dop_rsp_data[35]``, and the worst hold
+is a scan input in both modes. The skew at the port registers is at most
+0.131 ns.
+
+Run views-6 read the hand-off views of that layout back and timed the ports
+through the Liberty models with the interface specification's delays. Every
+model figure is within 22 ps of the block's own. The least slack of each port
+group, in ns, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Late output, slow
+     - Hold, fast
+     - Early output, fast
+   * - sample stream
+     - +0.273
+     - +1.196
+     - +0.134
+     - +0.373
+   * - Doppler read port
+     - +0.567
+     - +0.922
+     - +0.144
+     - +0.195
+   * - AXI4-Lite
+     - +0.960
+     - +3.434
+     - +0.095
+     - +0.243
+   * - power handshake
+     - +3.229
+     - +7.501
+     - +0.265
+     - +0.285
+   * - scan
+     - +0.619
+     - +1.123
+     - +0.067
+     - +0.310
 
 Constraints
 -----------
@@ -1278,6 +1370,9 @@ they are marked as die coordinates.
        ((595,733 + 1,801,229) / 4,509,139.6)
      - 53.2%
      - signoff-1
+   * - utilization placed and routed at 150 MHz, 33,740 cells
+     - 54%
+     - signoff-150-1
    * - die (core plus 10.08 um east and west, 11.34 um north and south)
      - 5,032.32 x 922.32 um
      -
@@ -1427,9 +1522,11 @@ VDD_AO has straps only over the corridors (die y = 19.34 and 902.98), which are
 equally far from the middle, and the grid script takes the south one. The taps
 are the sources of the IR analysis. The limit of 2% at 1.25 times peak power
 becomes 1.6% on every rail at the peak workload (full-rate writes with a read
-in every free cycle, 7 reads per 8 cycles). In signoff-1 the static drop is
-0.22% on VDD_AO, 0.15% on VDD_CUBE and 0.17% on VSS. The design is one flat
-level, so it does not share this budget with a level below.
+in every free cycle, 7 reads per 8 cycles). In signoff-150-1 the static drop
+is 0.378% on VDD_AO, 0.190% on VDD_CUBE and 0.231% on VSS, with 50.21 mW at
+the typical corner in the workload run. Signoff-1, at 120 MHz, had 0.22%,
+0.15% and 0.17%. The design is one flat level, so it does not share this
+budget with a level below.
 
 Scan
 ====
@@ -1473,7 +1570,9 @@ synchronizer. The spare flops are on no chain (section Spare cells) unless a
 metal-only ECO stitches one in. The DATA_LOST flop is a register of
 ``rcw_regs`` like any other, so layout stitches it into chain 0 with the rest
 of PD_AO. Signoff-1 came before the flag, so the table's count for chain 0
-leaves it out.
+leaves it out. At 150 MHz the scan check of signoff-150-1 shifted through the
+16 chains with 5,693 flops in total, and the length of each chain was not
+recorded.
 
 Spare cells
 ===========
@@ -1606,6 +1705,8 @@ low ties and 29 high ties (165). In run signoff-6 the layout has 31,837 placed
 cells, of which the spares are 1.4% (2.0% with their ties), with 6,359 um2 of
 spare and 1,198 um2 of tie area. The routed utilization is 53.4%, as without
 spares, and the layout keeps the specification's outline and cell count limits.
+At 150 MHz, in signoff-150-1, the same 457 spares and 165 ties are 1.4% and
+1.8% of the 33,740 placed cells, and the utilization is 54%.
 The map of the clusters is in ``runs/spare-map.rst``.
 
 Each cluster stands in two rows of about equal width on rows of its own

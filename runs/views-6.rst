@@ -8,9 +8,11 @@ against the netlist and the DEF.
 
 The netlist sessions read the block as a top would (func setup +0.2116 ns slow, +1.3473
 typical, +1.6628 fast; hold +0.2238, +0.1348 and +0.0673 ns; shift setup +13.849 and
-+20.232 ns), each within 9 ps of the sign-off run. The port budgets, with the interface
-specification's delays, through the models (least slack in ns, every model figure within
-22 ps of the block's own):
++20.232 ns). Setup and the fast corner's hold lie within 9 ps of the sign-off run, and
+the typical corner's hold 12.8 ps above it (+0.1348 against +0.1218 ns).
+
+The port budgets, with the interface specification's delays, through the models (least
+slack in ns, every model figure within 22 ps of the block's own):
 
 ==========  ===============  ===============  ==============  ==============
 Group       setup, slow      late out, slow   hold, fast      early out, fast
