@@ -136,6 +136,8 @@ Not run
 The kit's extra DRC rules are left out of sign-off, as at a release of over 10,000 cells
 (``[decks] extra_rules = false``), and density rules were not checked; the banks are
 checked as the kit's black boxes. The whole ECO sign-off was not run on release 2.0's base
-(eco-trial-2 ran its frozen check and cell goals). The four-state simulator was not run on
-the 150 MHz RTL (``make bench-fourstate``), nor the testbench at TRUNC_STEPS 2 and 6
-(``make bench-steps``).
+(eco-trial-2 ran its frozen check and cell goals).
+
+After the release runs, on the same RTL and testbench: the testbench in the four-state
+simulator at 6.667 ns (``make bench-fourstate``) passed all 11 runs, and at TRUNC_STEPS 2
+and 6 (``make bench-steps``) every run passed at both sizes.
