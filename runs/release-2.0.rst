@@ -135,8 +135,8 @@ Not run
 
 The kit's extra DRC rules are left out of sign-off, as at a release of over 10,000 cells
 (``[decks] extra_rules = false``), and density rules were not checked; the banks are
-checked as the kit's black boxes. The whole ECO sign-off was not run on release 2.0's base
-(eco-trial-2 ran its frozen check and cell goals).
+checked as the kit's black boxes. The ECO sign-off ran on a trial list only, after the
+release, and failed record alone (eco-trial-2).
 
 After the release runs, on the same RTL and testbench: the testbench in the four-state
 simulator at 6.667 ns (``make bench-fourstate``) passed all 11 runs, and at TRUNC_STEPS 2
