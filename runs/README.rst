@@ -346,7 +346,7 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
    * - eco-trial-2
      - 0bb3217
-     - trial change list on the 150 MHz base, frozen PASS
+     - trial change list on the 150 MHz base: frozen PASS, ECO sign-off 31 passed, record failed
      - +0.211
      - 0
      - +0.077
