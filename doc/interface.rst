@@ -39,7 +39,7 @@ outputs, while isolation is on.
      - in
      - (core_clk)
      - north
-     - 8.333 ns period
+     - 6.667 ns period (8.333 ns in release 1.2)
      - 
    * - ``rst_n``
      - 1
@@ -130,7 +130,7 @@ outputs, while isolation is on.
      - in
      - (axi_clk)
      - west
-     - 16.666 ns period
+     - 13.334 ns period (16.666 ns in release 1.2)
      - 
    * - ``axi_rst_n``
      - 1
