@@ -373,6 +373,16 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 626,532
 
+   * - drc-extra-3
+     - 147bb21
+     - kit's extra DRC rules on release 2.0's layout: 7 of 9 parts clean, 2 not ended
+     -
+     -
+     -
+     -
+     - 0
+     -
+
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
 ``signoff-4.rst``, ``views-2.rst``, ``signoff-5.rst``, ``views-3.rst``, ``release-1.0.rst``,
@@ -381,7 +391,7 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``drc-extra-2.rst``, ``eco-1.rst``, ``eco-wrong-1.rst``, ``signoff-eco-1.rst`` (signoff-eco-1
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
-``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``. ``spare-map.rst`` maps the spare clusters of signoff-150-1's layout.
+``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``. ``spare-map.rst`` maps the spare clusters of signoff-150-1's layout.
 ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw`` (release 1.1's base), of
 signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2) and of signoff-150-1 for
 ``gyantse_rcw_150`` (the 150 MHz grade), which later runs of each configuration are held

@@ -134,8 +134,9 @@ Not run
 -------
 
 The kit's extra DRC rules are left out of sign-off, as at a release of over 10,000 cells
-(``[decks] extra_rules = false``), and density rules were not checked; the banks are
-checked as the kit's black boxes. The ECO sign-off ran on a trial list only, after the
+(``[decks] extra_rules = false``). They ran apart after the release (drc-extra-3): seven
+of nine parts found no marker, and the front-end extras and the latch-up rules had not
+ended. Density rules were not checked, and the banks are checked as the kit's black boxes. The ECO sign-off ran on a trial list only, after the
 release, and failed record alone (eco-trial-2).
 
 After the release runs, on the same RTL and testbench: the testbench in the four-state
