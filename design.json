@@ -13,6 +13,7 @@
     "rtl/rcw_encode.sv",
     "rtl/rcw_events.sv",
     "rtl/rcw_iso.sv",
+    "rtl/rcw_mbist.sv",
     "rtl/rcw_pack.sv",
     "rtl/rcw_power.sv",
     "rtl/rcw_rate.sv",

@@ -7,8 +7,8 @@ north edge, the Doppler read port on the south edge, and on the west edge the
 AXI4-Lite configuration port and the handshake with the chip's power manager.
 This document gives everything that is seen at the ports and registers, and
 the outcome wherever two requests meet on one address or resource. The
-compression rule, the frame format and the power sequence are in the
-specification.
+compression rule, the frame format, the power sequence and the memory
+self-test's algorithm are in the specification.
 
 Edges are rising clock edges. "Accepted at edge A" means that valid and ready
 are both high at edge A. Core edges are counted on core_clk. Every axi_clk
@@ -431,6 +431,21 @@ independently.
      - RW, write clears
      - 0
      - discarded partial blocks
+   * - 0x044
+     - MBIST_CTRL
+     - RW, keyed
+     - 0
+     - memory self-test start and diagnostic inversion
+   * - 0x048
+     - MBIST_STATUS
+     - RO
+     - 0
+     - state and result of the last self-test run
+   * - 0x04C
+     - MBIST_FAIL
+     - RO
+     - 0
+     - first failure of the last self-test run
 
 With T = 4 the step counters are at 0x010, 0x014, 0x018 and 0x01C, and with
 T = 6 they reach 0x024.
@@ -499,9 +514,101 @@ T = 6 they reach 0x024.
      - 31:0
      - 0
      - events, wrapping from 0xFFFFFFFF to 0
+   * - MBIST_CTRL
+     - START
+     - 0
+     - 0
+     - 1 in a keyed write requests a run. Reads 0.
+   * - MBIST_CTRL
+     - DIAG_EN
+     - 1
+     - 0
+     - the run expects the inverted word at DIAG_BANK and DIAG_ROW
+   * - MBIST_CTRL
+     - DIAG_BANK
+     - 5:2
+     - 0
+     - bank 0 to 11 of the inversion (bank = 3 x group + slice). 12 to 15
+       match no bank.
+   * - MBIST_CTRL
+     - DIAG_ROW
+     - 14:6
+     - 0
+     - word address 0 to 511 in the bank of the inversion
+   * - MBIST_CTRL
+     - KEY
+     - 31:16
+     - 0
+     - a write acts only when it holds 0x4D42. Reads 0.
+   * - MBIST_STATUS
+     - BUSY
+     - 0
+     - 0
+     - a start was accepted and its run has not ended
+   * - MBIST_STATUS
+     - DONE
+     - 1
+     - 0
+     - the last run completed all 40,960 operations
+   * - MBIST_STATUS
+     - PASS
+     - 2
+     - 0
+     - DONE and no compare failed
+   * - MBIST_STATUS
+     - FAIL
+     - 3
+     - 0
+     - DONE and at least one compare failed
+   * - MBIST_STATUS
+     - ABORTED
+     - 4
+     - 0
+     - the last run stopped early (park request, core reset) or never
+       started
+   * - MBIST_STATUS
+     - REFUSED
+     - 5
+     - 0
+     - a start request was refused since the last accepted start
+   * - MBIST_STATUS
+     - FAIL_COUNT
+     - 31:16
+     - 0
+     - failing compares of the last run, one for each bank and read,
+       saturating at 65,535 (a run has at most 61,440)
+   * - MBIST_FAIL
+     - FIRST_ROW
+     - 8:0
+     - 0
+     - word address of the first failure
+   * - MBIST_FAIL
+     - FIRST_BANK
+     - 12:9
+     - 0
+     - bank of the first failure, the lowest one when several fail in one
+       cycle
+   * - MBIST_FAIL
+     - FIRST_ELEMENT
+     - 15:13
+     - 0
+     - March element of the first failure, 1 to 5 (element 0 only writes)
+   * - MBIST_FAIL
+     - FIRST_BACKGROUND
+     - 16
+     - 0
+     - background of the first failure, 0 solid and 1 checkerboard
+   * - MBIST_FAIL
+     - FIRST_VALID
+     - 17
+     - 0
+     - a failure was recorded in the last run. The other MBIST_FAIL fields
+       are 0 while it is 0.
 
 Bits not listed read 0 and ignore writes. A write to a counter clears it,
-whatever its data and strobes. Writes to STATUS are ignored and answered OKAY.
+whatever its data and strobes. Writes to STATUS, MBIST_STATUS and MBIST_FAIL
+are ignored and answered OKAY. A write to MBIST_CTRL acts on the whole word
+whatever its strobes, and only with the key (section Memory self-test).
 Registers are decoded on the word address, bits 11:2. Bits 1:0 are not
 decoded, so a byte address inside a register (0x001 or 0x006, say) reaches that
 register and is answered OKAY. A word that the table does not list, including
@@ -576,6 +683,155 @@ isolation and raises the port enable at Y + 9. The first transfer can then be
 accepted at the second core edge after Y + 9. ``pwr_down_ack`` is high after an
 AXI reset, and isolation is on whenever it is high. The states behind these
 figures are in the specification.
+
+Memory self-test
+================
+
+The memory self-test (MBIST) writes and reads every bank with March C-, first
+with a solid and then with a checkerboard background, and reports the result in
+MBIST_STATUS and MBIST_FAIL. A run takes about 0.27 ms, and the sample stream
+and the read port accept nothing while it is busy. In this section W is the
+core edge at which the write to MBIST_CTRL completes its handshake, which is
+always an axi_clk edge, and other edges are core edges counted from it.
+
+Start and refusal
+-----------------
+
+A write to MBIST_CTRL acts only when bits 31:16 hold the key 0x4D42, whatever
+its strobes. Any other write changes nothing and is answered OKAY, so a write
+of all ones starts nothing and records nothing. A keyed write with START = 0
+does nothing either. A keyed write with START = 1 is a start request, and it is
+accepted when all of the following hold before edge W, that is in the values
+that a read with its handshake at W would return:
+
+* STATUS port_enable is 1, so the core is running and no park has begun,
+* STATUS cube_idle is 1,
+* MBIST_STATUS BUSY is 0,
+* the core has left reset. After a core reset, with s the first edge at which
+  ``rst_n`` is sampled high again (section Resets), a start whose handshake is
+  at s + 3 or earlier is refused and one at s + 4 or later can be accepted.
+
+An accepted start loads DIAG_EN, DIAG_BANK and DIAG_ROW, clears DONE, PASS,
+FAIL, ABORTED, REFUSED, FAIL_COUNT and MBIST_FAIL, and sets BUSY. A refused
+start sets REFUSED and changes nothing else, so the diagnostic fields and the
+results of the last run stay. REFUSED stays set until the next accepted start,
+also through the end of a run that was busy when the start was refused.
+
+STATUS cube_idle follows the core two edges late, so beats and read requests
+accepted at W - 1, W and W + 1 do not refuse the start. They are taken as
+usual. A transfer accepted at W - 2 or earlier and still in the core at W - 2
+makes cube_idle read 0 at W, and the start is refused.
+
+A run at the ports
+------------------
+
+Let d be 0 when no read request was accepted at W - 1, W or W + 1, and
+otherwise A + 2 - W for the last one, accepted at edge A (so d is 1, 2 or 3).
+Such a read is answered as usual, with its response sampled at A + 4. The run
+then goes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Edge
+     - Seen at the ports and registers
+   * - W
+     - A read of MBIST_STATUS or MBIST_CTRL whose handshake is at W still
+       returns the old value. From W + 2 on, reads return BUSY = 1 with the
+       other MBIST_STATUS fields 0 until a refused start sets REFUSED, and
+       the new diagnostic fields.
+   * - W + 1
+     - The ready registers load 0 at this edge, so W + 1 is the last edge at
+       which a beat or a read request is accepted, and ``rfft_ready`` and
+       ``dop_req_ready`` are low at every edge from W + 2 until the run ends.
+       A STATUS read from W + 2 on returns cube_idle = 0.
+   * - B = W + 40,966 + d
+     - The run has ended. Nothing is seen at this edge.
+   * - B + 1
+     - The ready registers load 1 at this edge, so ``rfft_ready`` and
+       ``dop_req_ready`` are high again at B + 2, the first edge at which a
+       transfer is accepted. STATUS cube_idle reads 1 from B + 2 on if no
+       partial block is held.
+   * - C, the first axi_clk edge after B
+     - MBIST_STATUS takes the result. A read whose handshake is at C returns
+       BUSY = 1, and one at C + 2 or later returns BUSY = 0, DONE = 1, PASS or
+       FAIL, FAIL_COUNT and the first failure in MBIST_FAIL.
+
+Without a read at the start (d = 0), the readies are low at the edges
+W + 2 to W + 40,967 and high again at W + 40,968, the first edge at which a
+transfer is accepted. A read of MBIST_STATUS whose handshake is at W + 40,968
+still returns BUSY = 1, and one at W + 40,970 returns DONE = 1. In general C
+is W + 40,968 + d for an even d and W + 40,967 + d for an odd one.
+
+While a run is busy, ``dop_rsp_valid`` stays 0 except for the reads accepted
+at W - 1 to W + 1, the counters and DATA_LOST do not change, and STATUS reads
+port_enable 1 and cube_idle 0. Beats of a block accepted at W - 1 to W + 1 stay
+in staging and are neither dropped nor discarded. The block completes when its
+remaining beats are accepted after the run, and its frame is written as usual.
+
+A run overwrites the whole cube. Afterwards a read of frame address
+{group, row} returns {word, word, word} with
+word = {32 x not (row[0] xor row[2]), 32 x (row[0] xor row[2])}, the
+checkerboard that the run leaves in every bank. Row 0 gives
+0xFFFF_FFFF_0000_0000 in each 64-bit slice and row 1 gives
+0x0000_0000_FFFF_FFFF. Frames written before the run are lost.
+
+With DIAG_EN set, the run expects the inverted word at bank DIAG_BANK and row
+DIAG_ROW. On good memories it ends with DONE = 1, FAIL = 1, FAIL_COUNT = 10 and
+MBIST_FAIL holding FIRST_VALID = 1, FIRST_BACKGROUND = 0, FIRST_ELEMENT = 1,
+FIRST_BANK = DIAG_BANK and FIRST_ROW = DIAG_ROW. For example, DIAG_BANK 7 and
+DIAG_ROW 300 (MBIST_CTRL written with 0x4D42_4B1F) end with MBIST_STATUS
+0x000A_000A and MBIST_FAIL 0x0002_2F2C. A DIAG_BANK of 12 to 15 matches no bank,
+and a good run then passes.
+
+Aborts
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event during a run
+     - Outcome
+   * - Park request, first seen at axi_clk edge X
+     - The run stops at core edge X + 1. MBIST_STATUS takes the result at
+       X + 2, so a read at X + 4 or later returns ABORTED = 1 and DONE = 0,
+       with the failures counted before the stop in FAIL_COUNT and MBIST_FAIL.
+       The park goes on as from idle, so ``pwr_down_ack`` rises at X + 10
+       (axi_clk edge X + 5) if nothing else is in flight. A partial block held
+       in staging is discarded at X + 1 and counted in DISCARD_COUNT, which
+       also sets DATA_LOST.
+   * - Park request first seen at W, the start's own edge
+     - The run never starts. A read at W + 6 or later returns ABORTED = 1.
+   * - Core reset, ``rst_n`` first sampled low at edge t
+     - The run stops at t + 3, when the core takes its reset values, and
+       MBIST_STATUS reads ABORTED = 1 from the second axi_clk edge after
+       t + 3 on.
+   * - AXI reset
+     - MBIST_CTRL, MBIST_STATUS and MBIST_FAIL take their reset values (0).
+       The port enable falls, which stops the run at the next core edge, and
+       the power controller parks and wakes the core as after every AXI reset.
+
+After an abort, the banks hold whatever the run had written so far.
+
+Firmware sequence
+-----------------
+
+1. Stop the sample stream at a block boundary and the read requests, and read
+   STATUS until port_enable and cube_idle are both 1. A partial block holds
+   cube_idle at 0 until it is completed or a park discards it.
+2. Write MBIST_CTRL with 0x4D42_0001, or with DIAG_EN, DIAG_BANK and DIAG_ROW
+   set to check the failure path.
+3. Read MBIST_STATUS. If REFUSED is 1, the start was refused, and firmware
+   goes back to step 1.
+4. Read MBIST_STATUS until BUSY is 0, which takes about 0.27 ms. The readies
+   are high again by then.
+5. DONE and PASS mean that all twelve banks passed. DONE and FAIL give the
+   number of failing compares in FAIL_COUNT and the first one in MBIST_FAIL.
+   ABORTED means that a park or a core reset cut the run short, and nothing
+   can be said about the banks.
+6. The cube holds the checkerboard. The next burst writes every frame anew.
 
 Where requests meet
 ===================
@@ -705,6 +961,19 @@ Other meetings
    * - Traffic while parked or waking
      - ``rfft_ready`` and ``dop_req_ready`` are low (clamped), no transfer is
        accepted, and ``dop_rsp_valid`` is 0.
+   * - Self-test start against traffic on both ports
+     - Transfers accepted up to W + 1 are taken, and none from W + 2 until the
+       run ends. A read accepted at W - 1 to W + 1 is answered before the run
+       and delays it by up to three edges. Beats accepted then stay in staging
+       until after the run (section A run at the ports).
+   * - Self-test start while a run is busy, while parked or waking, or during
+       a core reset
+     - Refused. REFUSED is set, and a busy run goes on unchanged.
+   * - Park request during a self-test run
+     - The run is aborted at the next core edge and the park proceeds
+       (section Aborts).
+   * - MBIST_STATUS or MBIST_FAIL read while the core is parked
+     - The results of the last run, which the always-on side keeps.
 
 Resets
 ======
@@ -735,14 +1004,17 @@ a clock edge.
        and their step or raw events are not counted. A frame is either
        written whole or not at all. The bank contents, the registers
        (DATA_LOST included), the counters and the power controller are not
-       changed, and the AXI port works throughout.
+       changed, and the AXI port works throughout. A self-test run is aborted
+       (section Aborts), and the self-test words keep their values.
      - A beat or read request held valid from the first cycle after the reset
        is accepted by core edge s + 4 and handled normally, if the power
        controller is running. A read of a frame written before the reset
-       returns it unchanged.
+       returns it unchanged. A self-test start is refused up to edge s + 3
+       and can be accepted from s + 4.
    * - ``axi_rst_n`` (AXI)
      - AXI readies low and ``s_axi_bvalid`` and ``s_axi_rvalid`` 0. CONFIG,
-       STATUS (DATA_LOST 0) and the counters take their reset values. The
+       STATUS (DATA_LOST 0), the counters and the three self-test words take
+       their reset values, and a self-test run is aborted. The
        power controller goes to parked, so isolation is on from edge t + 3,
        ``pwr_down_ack`` is 1, the core is reset through the controller, and
        responses and blocks in flight are lost. The bank contents are kept as long as

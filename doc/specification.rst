@@ -28,8 +28,8 @@ section "Block Scaling").
 Targets
 =======
 
-These are the specification's limits for release 2.0, the 150 MHz grade, which
-``signoff/gyantse_rcw_150.limits.toml`` also holds. Release 1.2 is the 120 MHz
+These are the specification's limits for the 150 MHz grade (releases 2.0 and
+2.1), which ``signoff/gyantse_rcw_150.limits.toml`` also holds. Release 1.2 is the 120 MHz
 grade of the same function and keeps its own limits in its commit
 (``be0096f``). Every limit below other than the two functional clock periods is
 the same for both grades.
@@ -526,15 +526,29 @@ area.
      - one ``rcw_clamp`` per signal leaving VDD_CUBE
      - 250
      - 260
+   * - memory self-test (release 2.1)
+     - ``rcw_mbist``, with parts in ``rcw_banks``, ``rcw_ao`` and ``rcw_iso``
+     - controller, source select, twelve compares, always-on words and 37
+       clamps
+     - 2,500
+     - 1,913 (414 in ``rcw_mbist``)
    * - sum of the units
      -
      -
-     - 30,850
-     - 21,108
+     - 33,350
+     - 23,021
+
+The memory self-test row is the difference that release 2.1 makes to the
+units synthesized alone, measured against release 2.0's RTL in the same run
+(section Memory built-in self-test), and the other rows are those of the first
+synthesis. Layout adds to it as it does to the rest, so release 2.1 should
+place about 36,000 cells (estimate), well under the specification's ceiling of
+62,000.
 
 The hierarchy is ``gyantse_rcw`` with ``u_ao`` (``rcw_ao``), ``u_iso``
 (``rcw_iso``) and ``u_cube`` (``rcw_cube``), and ``u_cube`` holds every
-datapath unit and the banks. SRAMs, clock gates, synchronizers and clamps sit
+datapath unit, the banks and the MBIST controller ``u_mbist``
+(``rcw_mbist``). SRAMs, clock gates, synchronizers and clamps sit
 behind the wrappers ``rcw_sram`` (RM_IHPSG13_1P_512x64_c2_bm_bist with A_BM all
 ones, the BIST inputs low and A_DLY high), ``rcw_clock_gate`` (sg13g2_slgcp_1,
 test enable from ``scan_en``), ``rcw_sync`` (two flops without reset) and
@@ -713,6 +727,329 @@ advanced from the registers by useful skew, which gives the read path its setup
 and the bank inputs their address and data hold of about 1 ns without hold
 buffers (section Bank clock).
 
+Memory built-in self-test
+=========================
+
+Release 2.1 adds a memory built-in self-test (MBIST) that tests the twelve banks
+at speed through their functional pins, on the tester and at power-on. Firmware
+starts it with a keyed write to MBIST_CTRL. The controller ``rcw_mbist`` in
+``u_cube`` then runs March C- over the four groups with two backgrounds, one
+operation per core cycle on the three banks of one group, and the result is
+kept in always-on registers until the next start. The register words, the
+refusal rules and the cycles at the ports are in the interface specification.
+While no run is busy, every port and register behaves on the same cycle as in
+release 2.0. The macros' own BIST port stays unused (``A_BIST_EN`` low), so
+``A_BIST_CLK`` and its select never enter timing.
+
+Algorithm
+---------
+
+A run goes through the groups 0 to 3. For each group it runs March C- once
+with the solid background and then once with the checkerboard, so the order is
+group, then background, then element. "0" and "1" below are the polarity P
+that is applied to the background, and A is the word address (row) in the
+bank. Each element reads and writes row by row, so in elements 1 to 4 a row is
+read in one cycle and written in the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Element
+     - Rows
+     - Operations on each row
+     - Operations per group and background
+   * - 0
+     - 0 to 511
+     - write 0
+     - 512
+   * - 1
+     - 0 to 511
+     - read 0, write 1
+     - 1,024
+   * - 2
+     - 0 to 511
+     - read 1, write 0
+     - 1,024
+   * - 3
+     - 511 to 0
+     - read 0, write 1
+     - 1,024
+   * - 4
+     - 511 to 0
+     - read 1, write 0
+     - 1,024
+   * - 5
+     - 0 to 511
+     - read 0
+     - 512
+
+That is 5,120 operations per group and background, and 4 x 2 x 5,120 = 40,960
+in a run, of which 20,480 are reads. All three banks of the group get the same
+operation and the same data, so no more than three banks are active in a cycle,
+as in functional use. Every read is compared in each of the three banks.
+
+Backgrounds
+-----------
+
+The solid background is all bits equal to P. The checkerboard puts opposite
+values in every two neighbouring bit cells of the array, along the word line
+and along the bit line. Its word at row A is
+
+* bits 31:0 = P xor (A[0] xor A[2])
+* bits 63:32 = P xor not (A[0] xor A[2])
+
+and the same 64-bit word goes to the three banks of the group.
+
+The word follows the address and data scrambling in the
+RM_IHPSG13_1P_512x64_c2_bm_bist datasheet, section Physical Layout. The macro
+has a column mux of four. Its 7 row address bits are ya = A[8:2] with
+ya[j] = not y[j], and its column address is x = A[1:0]. Each data bit d owns
+four adjacent columns. In the left sub-array they are mirrored
+(x_topo = 4d + 3 - x), and in the right one they are not (x_topo = 4d + x). The
+bank's LEF puts DIN and DOUT 31:0 to the left of the address pins (x from
+about 3 to 360 um) and 63:32 to the right (x from about 425 to 781 um), so the
+left sub-array holds bits 31:0. The split that the datasheet prints (d < 12,
+and a factor of 32) does not fit a 64-bit macro with four columns per bit,
+which we take to be copied from another size, so we take the split from the pin
+positions. A cell at column x_topo and row y_topo gets x_topo[0] xor y_topo[0]
+xor P. With y_topo[0] = not A[2], x_topo[0] = not A[0] on the left and A[0] on
+the right, this is the word above. A[1] does not enter, because the four
+columns of a bit are an even number.
+
+For example, with P = 0 rows 0 to 7 hold bits 31:0 = 0, 1, 0, 1, 1, 0, 1, 0,
+and bits 63:32 the opposite. Rows 0 to 3 share one physical row and alternate
+along it, and rows 4 to 7 are the physical row next to it, which starts with the
+opposite value. A background keyed to the address parity A[0] alone would
+repeat along the bit lines, because consecutive physical rows hold the same
+column pattern, and would give stripes rather than a checkerboard.
+
+Pipeline
+--------
+
+The controller drives the requests of ``rcw_banks`` through a source select
+ahead of the bank control registers, the row registers and the write data
+register, so a run tests the same register-to-pin paths and the same bank clock
+window as frame writes and reads. The select is a register that changes only at
+an edge at which the bank control registers hold no access and no frame or
+MBIST operation is being loaded into them. The controller asks for it only once
+the read port is empty and its ready is held low, so no read can be loaded
+then either. While it is set, the bank control registers take the MBIST's access,
+the row registers take its row and the write data register takes its
+background. The write data is formed at the register's input from the
+background, P, A[0] and A[2], so there is no 192-bit pattern bus, and the
+register's clock gate is enabled by a frame write or an MBIST write.
+
+An MBIST read has its own pending bit. It enables the group registers at the
+banks' outputs like a functional read, but it never raises ``group_loaded``, so
+nothing reaches the read port's response register or its count of outstanding
+reads. The assertion ``outstanding_floor`` in ``rcw_read`` checks in every
+bench run that this count never goes below zero. Each bank compares its group
+register with the expected word (64 XNORs and an AND tree) and registers one
+fail bit. The expected word is formed at the compare from the background, the
+polarity and A[0] and A[2], which travel with the read as a few pipeline bits,
+and it is inverted for the bank and row of the diagnostic inversion. Only the
+twelve fail bits go back to the controller.
+
+For an operation loaded into the bank control registers at core edge k:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Action
+   * - k
+     - bank control, row and write data registers loaded, together with the
+       read's pipeline bits
+   * - k + 1
+     - the banks capture the operation. A read sets its MBIST pending bit.
+   * - k + 2
+     - the group registers load the read data
+   * - k + 3
+     - each bank's fail bit registers the compare of its group register
+   * - k + 4
+     - the controller adds the fail bits to the failure count and records the
+       first failure
+
+The compare starts from the group register's output and has the whole cycle.
+Started from ``A_DOUT`` it would have missed the period by about 0.7 ns at the
+slow corner.
+
+Run control
+-----------
+
+Let W be the core edge at which the AXI write of an accepted start completes.
+The always-on start register is high for one axi_clk cycle from W, and the
+controller acts at the first core edge that sees it, W + 1. There it clears
+its results, holds both readies low from that edge on (their registers load 0,
+as in reset) and starts to wait for the banks. The start is accepted only while
+the core is idle, so the only work that can be on its way to the banks is a
+read accepted at edge W - 1, W or W + 1. The controller asks for the select
+once no read is queued or outstanding and no frame is on its way, and the
+operations then follow one per cycle. A few beats of a block accepted at W - 1
+to W + 1 do not hold the run. They stay in staging while the ready is low, and
+the block completes when its remaining beats come after the run.
+
+With d = 0 when no read was accepted at W - 1 to W + 1, and d = A + 2 - W
+for the last read accepted at edge A otherwise (1 to 3), the run takes these
+core edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Event
+   * - W
+     - start accepted, MBIST_STATUS reads BUSY from here on
+   * - W + 1
+     - controller busy, ``rfft_ready`` and ``dop_req_ready`` registers and
+       the idle status loaded low (W + 1 is the last edge that accepts a
+       transfer)
+   * - W + 2 + d
+     - source select set
+   * - W + 3 + d to W + 40,962 + d
+     - the 40,960 operations
+   * - B = W + 40,966 + d
+     - last compare counted, controller busy falls and done rises
+   * - B + 1
+     - ready registers and idle status loaded high again (B + 2 is the first
+       edge that accepts a transfer)
+   * - first axi_clk edge after B
+     - MBIST_STATUS captures DONE, PASS or FAIL, the count and the first
+       failure, and BUSY falls
+
+Without a read at the start (d = 0) the readies are low at the 40,966 edges
+W + 2 to W + 40,967 (273.12 us at 150 MHz), 40,960 cycles carry an operation
+(273.08 us), and an MBIST_STATUS read whose handshake is at W + 40,970 or
+later returns DONE, 40,970 cycles (273.15 us) after the write. The select
+returns to the functional side two edges after the last operation, once the
+banks have captured it.
+
+After a run, every bank holds the checkerboard with P = 0, because each group's
+last write is element 4's write 0 of its checkerboard pass, and element 5 only
+reads. The frames written before the run are gone. A Doppler read of frame
+address (g, A) then returns the same word in all three banks,
+{word(A), word(A), word(A)} with word(A) = {32 x not (A[0] xor A[2]),
+32 x (A[0] xor A[2])}. For example, address 0 returns 0xFFFF_FFFF_0000_0000 in
+each 64-bit slice and address 1 returns 0x0000_0000_FFFF_FFFF. The next cube
+overwrites every frame, so firmware needs to do nothing about it. A run leaves
+DATA_LOST and the event counters alone.
+
+Aborts
+------
+
+A park request aborts a run. The port enable falls at the axi_clk edge X at
+which the power controller sees the request, and the controller stops at core
+edge X + 1. The operation loaded there is the last one, busy falls without
+done, and the compares still in the pipeline are not counted. The select
+returns to the functional side once the banks have captured that operation,
+the idle status rises and the park proceeds as from idle, so ``pwr_down_ack``
+rises at axi_clk edge X + 5 when nothing else is in flight. A partial block
+held in staging is discarded at core edge X + 1, one edge earlier than a park
+without a run, because its ready is already low. A park request seen at the
+start's own edge W means that the controller never starts, and the run reads as
+aborted.
+
+A core reset aborts a run at the edge at which the core takes its reset values,
+and the MBIST's own state resets with the rest of PD_CUBE. An AXI reset clears
+the always-on words and starts a full wake sequence, which parks the core
+first, so a run in progress is aborted through the port enable. The bank
+contents are then those of a partial run.
+
+The controller also keeps a PD_CUBE out-of-reset register, reset to 0 and set
+at the first edge after the core reset is released, which the always-on side
+reads through a clamp. A start during a core reset, or before that register is
+set, is therefore refused and not lost.
+
+Results
+-------
+
+The controller's busy, done, failure count and first failure (bank, row,
+element, background and a valid bit) are registers in PD_CUBE. They are
+cleared by a start and hold their values until the next one, so the always-on
+side on axi_clk samples levels and never a one-cycle pulse. The failure count
+adds one for each bank and read that fails, saturating at 65,535 (a run can
+fail at most 61,440 times). When several banks fail in the same cycle, the
+first failure records the lowest bank number. All of them cross into PD_AO through
+clamps like every other output of ``u_cube``, and ``rcw_regs`` captures them
+when busy falls, so the results survive a park and read the same while the
+core is isolated.
+
+With the diagnostic inversion enabled, the compare of bank DIAG_BANK at row
+DIAG_ROW expects the inverted word. On good memories the run then fails with
+the first failure at that bank and row, element 1 and the solid background, and
+a failure count of 10 (five reads of the row in each background). This checks
+the compare, the failure path and the registers from the ports, on the tester
+and in the testbench. A DIAG_BANK of 12 to 15 matches no bank.
+
+Faults found and not found
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Faults
+     - Found by a run
+   * - stuck-at 0 and 1
+     - yes, every cell is read with both values
+   * - transition up and down
+     - yes
+   * - address decoder (no access, wrong row, two rows on one address)
+     - yes, from the up and down elements
+   * - coupling between cells of different rows (state, idempotent and
+       inversion)
+     - yes, March C- covers them in both address orders
+   * - bridges between neighbouring cells
+     - yes, the checkerboard puts opposite values on every pair of neighbours
+   * - data retention
+     - no, a run has no pause
+   * - deceptive or disturbing reads
+     - no, a cell is never read twice without a write in between
+   * - coupling between bits of one word
+     - only as far as the solid and checkerboard words reach, since a word is
+       always written whole
+   * - the macros' BIST port and its input select
+     - no, the port is unused and tied off
+
+The read path is tested up to the group registers. The read port's group mux
+and response register are ordinary logic that scan tests.
+
+Power, timing and test
+----------------------
+
+In a run the banks take about 223 pJ a cycle against 211 pJ at the functional
+peak (estimates, with three banks active in every cycle in both), and the
+checkerboard toggles the write bus while the datapath is idle. These figures
+are not measured. The run's power and IR drop are measured on the final
+netlist with the bench's MBIST run as the workload, windowed on the run, and
+held to the same 1.6% limit as the peak workload.
+
+No MBIST path gets a timing exception. Every one of them is a func path on
+core_clk at 6.667 ns, or a timed path between the two synchronous clocks for
+the start, the diagnostic fields and the results. The select adds one level
+ahead of the bank control, row and write data registers, which are in the
+classes bank inputs and read port in. The MBIST's accesses are ORed into the
+bank control registers rather than muxed, because the select is only set once
+the read port is empty, so the read port's late request only meets one more OR
+input. In our first synthesis of release 2.1 (``make synth``, ideal clocks)
+the read port's worst paths to the row and control registers had 1.08 to
+1.54 ns of slack, up to 0.41 ns less than release 2.0's RTL in the same
+synthesis, so the class is read again at the first placement. Every
+MBIST register is a plain flop that the layout swaps for a scan flop in the
+PD_CUBE chains, and shift mode is unchanged.
+
+``rcw_mbist`` synthesized alone has 414 cells, 120 of them registers. Against
+release 2.0's units synthesized in the same run (``make unit-counts``, T = 4)
+the MBIST adds 1,913 cells: 414 in ``rcw_mbist``, 1,235 in ``rcw_banks`` (the
+select, the twelve compares and the pending bits), 221 in ``rcw_ao`` (the
+three words and the start), 41 in ``rcw_iso`` (37 clamps) and 2 in
+``rcw_stage``. The whole design synthesized at once (``make synth``) has 24,935
+cells with 5,888 registers, against 22,703 and 5,693 for release 2.0's RTL in
+the same run.
+
 Clocks, resets and modes
 ========================
 
@@ -763,11 +1100,13 @@ written whole, and a later one is not written at all.
      - Cleared
      - Kept
    * - core (``rst_n``)
-     - datapath and read port, so blocks and reads in flight are lost and
-       their events are not counted, readies low while in reset
+     - datapath, read port and MBIST controller, so blocks and reads in flight
+       are lost and their events are not counted, and a self-test run is
+       aborted, readies low while in reset
      - bank contents, registers, counters, power controller state
    * - AXI (``axi_rst_n``)
-     - registers and counters to their reset values, power controller to
+     - registers, counters and the self-test words to their reset values, a
+       self-test run aborted through the park, power controller to
        PARKED (isolation on, core reset on, ``pwr_down_ack`` high), AXI
        readies low while in reset
      - bank contents while VDD_CUBE stays up
@@ -1189,8 +1528,11 @@ VSS is common. Every signal from ``u_cube`` to ``u_ao`` or to an output port
 passes one ``rcw_clamp`` in ``u_iso``, placed on VDD_AO, which holds it at 0
 while isolation is on. The clamped signals are ``rfft_ready``,
 ``dop_req_ready``, ``dop_rsp_valid``, ``dop_rsp_data[191:0]``, the idle status,
-the 14 event increment bits (2 x (T + 3)) and the scan outputs of the 15
-PD_CUBE chains, which is 225 clamps. The UPF lists every one of them. Signals
+the 14 event increment bits (2 x (T + 3)), the scan outputs of the 15
+PD_CUBE chains and the 37 bits of the memory self-test's status and results
+(out of reset, busy, done, the first failure's 9-bit row, 4-bit bank, 3-bit
+element, background and valid bit, and the 16-bit failure count), which is
+262 clamps. The UPF lists every one of them. Signals
 from VDD_AO into PD_CUBE need no clamp.
 
 A cell belongs to a domain by what it drives, not by its instance name. Every
@@ -1572,7 +1914,9 @@ metal-only ECO stitches one in. The DATA_LOST flop is a register of
 of PD_AO. Signoff-1 came before the flag, so the table's count for chain 0
 leaves it out. At 150 MHz the scan check of signoff-150-1 shifted through the
 16 chains with 5,693 flops in total, and the length of each chain was not
-recorded.
+recorded. Release 2.1 adds 195 flops in synthesis, 142 in PD_CUBE (120 in
+``rcw_mbist`` and 22 in ``rcw_banks``) and 53 in PD_AO (``rcw_regs``), which
+the layout stitches into the chains of their domains like the rest.
 
 Spare cells
 ===========
@@ -1846,6 +2190,11 @@ Change record
        1.2 ns.
      - all layers, a new base layout in the outline, pins, domains, grid and
        bank placement of release 1.2
+   * - 2.1
+     - release 2.1 adds the MBIST: the controller ``rcw_mbist``, the source
+       select and the twelve compares in ``rcw_banks``, the words MBIST_CTRL,
+       MBIST_STATUS and MBIST_FAIL at 0x044 to 0x04C, and 37 clamps
+     - all layers, in the outline and pins of release 2.0
 
 Release 1.2 (commit ``be0096f``) answered one change request. Firmware must
 learn from one STATUS read whether any sample data was lost since it last
@@ -1867,6 +2216,13 @@ the base layout is built with it.
 Release 1.1 and earlier have no flag and read 0 in STATUS bit 5. Firmware
 that must also run on them cannot take a 0 there as "no loss" and has to
 compare the counters as before.
+
+Release 2.1 adds the memory built-in self-test (section Memory built-in
+self-test) to the 150 MHz grade. While no run is busy, every port and register
+behaves on the same cycle as in release 2.0, and the words that release 2.0
+answered with SLVERR (0x034 to 0x040 among them) still do. Release 2.0's
+testbench, kept unchanged, passes its eleven runs on the new RTL. The 120 MHz
+part stays release 1.2.
 
 Release 2.0 is a faster grade of release 1.2's function and a drop-in for it.
 The interface specification is unchanged, and every port and register behaves

@@ -1,6 +1,6 @@
-// Always-on control: AXI4-Lite registers, event counters and the power
-// controller, all on axi_clk, with the AXI reset synchronizer and the axi_clk
-// phase register that the core reads.
+// Always-on control: AXI4-Lite registers, event counters, the memory self-test
+// words and the power controller, all on axi_clk, with the AXI reset synchronizer
+// and the axi_clk phase register that the core reads.
 
 module rcw_ao
   import rcw_pkg::*;
@@ -35,6 +35,15 @@ module rcw_ao
   // From u_cube through the clamps
   input  logic        cube_idle,
   input  logic [2*EVENT_CLASSES-1:0] event_increment,
+  input  logic        mbist_ready,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [ROW_BITS-1:0] mbist_first_row,
+  input  logic [3:0]  mbist_first_bank,
+  input  logic [2:0]  mbist_first_element,
+  input  logic        mbist_first_background,
+  input  logic        mbist_first_valid,
+  input  logic [15:0] mbist_fail_count,
 
   // To u_iso and u_cube
   output logic        isolate,
@@ -42,7 +51,11 @@ module rcw_ao
   output logic        cube_reset,
   output logic        axi_phase,
   output logic [3:0]  cfg_keep_base,
-  output logic [2:0]  cfg_keep_step
+  output logic [2:0]  cfg_keep_step,
+  output logic        mbist_start,
+  output logic        mbist_diag_enable,
+  output logic [3:0]  mbist_diag_bank,
+  output logic [ROW_BITS-1:0] mbist_diag_row
 );
 
   logic reset_sync_n;
@@ -116,24 +129,37 @@ module rcw_ao
   );
 
   rcw_regs u_regs (
-    .clk             (axi_clk),
-    .reset           (reset),
-    .write_enable    (write_enable),
-    .write_address   (write_address),
-    .write_data      (write_data),
-    .write_strobe    (write_strobe),
-    .write_error     (write_error),
-    .read_address    (read_address),
-    .read_data       (read_data),
-    .read_error      (read_error),
-    .event_increment (event_increment),
-    .port_enable     (port_enable),
-    .isolate         (isolate),
-    .cube_reset      (cube_reset),
-    .pwr_down_ack    (pwr_down_ack),
-    .cube_idle       (cube_idle),
-    .keep_base       (cfg_keep_base),
-    .keep_step       (cfg_keep_step)
+    .clk                    (axi_clk),
+    .reset                  (reset),
+    .write_enable           (write_enable),
+    .write_address          (write_address),
+    .write_data             (write_data),
+    .write_strobe           (write_strobe),
+    .write_error            (write_error),
+    .read_address           (read_address),
+    .read_data              (read_data),
+    .read_error             (read_error),
+    .event_increment        (event_increment),
+    .port_enable            (port_enable),
+    .isolate                (isolate),
+    .cube_reset             (cube_reset),
+    .pwr_down_ack           (pwr_down_ack),
+    .cube_idle              (cube_idle),
+    .keep_base              (cfg_keep_base),
+    .keep_step              (cfg_keep_step),
+    .mbist_ready            (mbist_ready),
+    .mbist_busy             (mbist_busy),
+    .mbist_done             (mbist_done),
+    .mbist_first_row        (mbist_first_row),
+    .mbist_first_bank       (mbist_first_bank),
+    .mbist_first_element    (mbist_first_element),
+    .mbist_first_background (mbist_first_background),
+    .mbist_first_valid      (mbist_first_valid),
+    .mbist_fail_count       (mbist_fail_count),
+    .mbist_start            (mbist_start),
+    .mbist_diag_enable      (mbist_diag_enable),
+    .mbist_diag_bank        (mbist_diag_bank),
+    .mbist_diag_row         (mbist_diag_row)
   );
 
   rcw_power u_power (

@@ -1,9 +1,9 @@
 // Switched core: staging, search, rate control, encoder and packer, the twelve
 // banks and the read port, with the core reset and the status for the
-// always-on side. The core reset comes from rst_n or the power controller and
-// releases through a synchronizer. Both ports stop accepting one edge before
-// the logic enters reset, and the idle flag and event increments leave from
-// registers.
+// always-on side, and the memory self-test of the banks. The core reset comes
+// from rst_n or the power controller and releases through a synchronizer. Both
+// ports stop accepting one edge before the logic enters reset, and the idle
+// flag, the event increments and the self-test results leave from registers.
 
 module rcw_cube
   import rcw_pkg::*;
@@ -19,6 +19,10 @@ module rcw_cube
   input  logic axi_phase,
   input  logic [3:0] cfg_keep_base,
   input  logic [2:0] cfg_keep_step,
+  input  logic mbist_start,
+  input  logic mbist_diag_enable,
+  input  logic [3:0] mbist_diag_bank,
+  input  logic [ROW_BITS-1:0] mbist_diag_row,
 
   // Sample stream
   input  logic rfft_valid,
@@ -38,6 +42,15 @@ module rcw_cube
   // Status to u_ao
   output logic cube_idle,
   output logic [2*EVENT_CLASSES-1:0] event_increment,
+  output logic mbist_ready,
+  output logic mbist_busy,
+  output logic mbist_done,
+  output logic [ROW_BITS-1:0] mbist_first_row,
+  output logic [3:0] mbist_first_bank,
+  output logic [2:0] mbist_first_element,
+  output logic mbist_first_background,
+  output logic mbist_first_valid,
+  output logic [15:0] mbist_fail_count,
 
   // Test
   output logic [SCAN_CHAINS-1:1] scan_out
@@ -114,6 +127,23 @@ module rcw_cube
   logic write_busy;
   logic read_idle;
 
+  logic mbist_hold;
+  logic bank_work;
+  logic mbist_request;
+  logic mbist_select;
+  logic mbist_valid;
+  logic mbist_write;
+  logic [1:0] mbist_group;
+  logic [ROW_BITS-1:0] mbist_row;
+  logic mbist_background;
+  logic mbist_polarity;
+  logic check_background;
+  logic check_polarity;
+  logic check_row_0;
+  logic check_row_2;
+  logic [SLICES-1:0] check_invert;
+  logic [BANKS-1:0] bank_fail;
+
   logic [1:0] packing_blocks;
   logic [EVENT_CLASSES-1:0] event_pulse;
   logic event_pending;
@@ -151,6 +181,7 @@ module rcw_cube
     .reset           (reset),
     .scan_en         (scan_en),
     .port_enable     (accept_enable),
+    .ready_hold      (mbist_hold),
     .cfg_keep_base   (cfg_keep_base),
     .cfg_keep_step   (cfg_keep_step),
     .rfft_valid      (rfft_valid),
@@ -286,25 +317,39 @@ module rcw_cube
 
   // Banks and read port
   rcw_banks u_banks (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .frame_valid  (frame_valid),
-    .frame_addr   (frame_addr),
-    .frame_data   (frame_data),
-    .read_valid   (bank_read_valid),
-    .read_addr    (bank_read_addr),
-    .read_ready   (bank_read_ready),
-    .group_loaded (group_loaded),
-    .group_data   (group_data),
-    .write_busy   (write_busy)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .frame_valid      (frame_valid),
+    .frame_addr       (frame_addr),
+    .frame_data       (frame_data),
+    .read_valid       (bank_read_valid),
+    .read_addr        (bank_read_addr),
+    .read_ready       (bank_read_ready),
+    .group_loaded     (group_loaded),
+    .group_data       (group_data),
+    .write_busy       (write_busy),
+    .mbist_request    (mbist_request),
+    .mbist_select     (mbist_select),
+    .mbist_valid      (mbist_valid),
+    .mbist_write      (mbist_write),
+    .mbist_group      (mbist_group),
+    .mbist_row        (mbist_row),
+    .mbist_background (mbist_background),
+    .mbist_polarity   (mbist_polarity),
+    .check_background (check_background),
+    .check_polarity   (check_polarity),
+    .check_row_0      (check_row_0),
+    .check_row_2      (check_row_2),
+    .check_invert     (check_invert),
+    .bank_fail        (bank_fail)
   );
 
   rcw_read u_read (
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .port_enable   (accept_enable),
+    .port_enable   (accept_enable & ~mbist_hold),
     .dop_req_valid (dop_req_valid),
     .dop_req_ready (dop_req_ready),
     .dop_req_addr  (dop_req_addr),
@@ -316,6 +361,46 @@ module rcw_cube
     .group_loaded  (group_loaded),
     .group_data    (group_data),
     .read_idle     (read_idle)
+  );
+
+  // Memory self-test
+  // The run waits for every frame and read on its way to the banks, but not for a
+  // partial block in staging, which cannot complete while the ready is held low.
+  assign bank_work = block_busy | search_busy | align_busy | packing_blocks != 2'd0 | write_busy | ~read_idle;
+
+  rcw_mbist u_mbist (
+    .clk              (clk),
+    .reset            (reset),
+    .port_enable      (port_enable),
+    .start            (mbist_start),
+    .diag_enable      (mbist_diag_enable),
+    .diag_bank        (mbist_diag_bank),
+    .diag_row         (mbist_diag_row),
+    .port_hold        (mbist_hold),
+    .active           (mbist_busy),
+    .bank_work        (bank_work),
+    .bank_select      (mbist_select),
+    .request          (mbist_request),
+    .op_valid         (mbist_valid),
+    .op_write         (mbist_write),
+    .op_group         (mbist_group),
+    .op_row           (mbist_row),
+    .op_background    (mbist_background),
+    .op_polarity      (mbist_polarity),
+    .check_background (check_background),
+    .check_polarity   (check_polarity),
+    .check_row_0      (check_row_0),
+    .check_row_2      (check_row_2),
+    .check_invert     (check_invert),
+    .bank_fail        (bank_fail),
+    .ready            (mbist_ready),
+    .done             (mbist_done),
+    .first_row        (mbist_first_row),
+    .first_bank       (mbist_first_bank),
+    .first_element    (mbist_first_element),
+    .first_background (mbist_first_background),
+    .first_valid      (mbist_first_valid),
+    .fail_count       (mbist_fail_count)
   );
 
   // Blocks between the encoder's first beat and the packer's frame
@@ -346,10 +431,11 @@ module rcw_cube
     .event_pending   (event_pending)
   );
 
-  // Idle status: nothing in any stage, no read outstanding, no event left to count.
-  // A core in reset holds nothing, so it reports idle.
+  // Idle status: nothing in any stage, no read outstanding, no event left to count
+  // and no self-test. A core in reset holds nothing, so it reports idle.
   assign busy = partial_busy | block_busy | search_busy | align_busy |
-                packing_blocks != 2'd0 | write_busy | ~read_idle | event_pending;
+                packing_blocks != 2'd0 | write_busy | ~read_idle | event_pending |
+                mbist_hold | mbist_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -12,6 +12,15 @@ module rcw_iso
   input  logic [FRAME_BITS-1:0] cube_dop_rsp_data,
   input  logic cube_idle,
   input  logic [2*EVENT_CLASSES-1:0] cube_event_increment,
+  input  logic cube_mbist_ready,
+  input  logic cube_mbist_busy,
+  input  logic cube_mbist_done,
+  input  logic [ROW_BITS-1:0] cube_mbist_first_row,
+  input  logic [3:0] cube_mbist_first_bank,
+  input  logic [2:0] cube_mbist_first_element,
+  input  logic cube_mbist_first_background,
+  input  logic cube_mbist_first_valid,
+  input  logic [15:0] cube_mbist_fail_count,
   input  logic [SCAN_CHAINS-1:1] cube_scan_out,
 
   // To the ports and u_ao
@@ -21,6 +30,15 @@ module rcw_iso
   output logic [FRAME_BITS-1:0] dop_rsp_data,
   output logic idle,
   output logic [2*EVENT_CLASSES-1:0] event_increment,
+  output logic mbist_ready,
+  output logic mbist_busy,
+  output logic mbist_done,
+  output logic [ROW_BITS-1:0] mbist_first_row,
+  output logic [3:0] mbist_first_bank,
+  output logic [2:0] mbist_first_element,
+  output logic mbist_first_background,
+  output logic mbist_first_valid,
+  output logic [15:0] mbist_fail_count,
   output logic [SCAN_CHAINS-1:1] scan_out
 );
 
@@ -64,6 +82,69 @@ module rcw_iso
       .data_in  (cube_event_increment[bit_index]),
       .isolate  (isolate),
       .data_out (event_increment[bit_index])
+    );
+  end
+
+  // Memory self-test status and results, west region
+  rcw_clamp u_clamp_mbist_ready (
+    .data_in  (cube_mbist_ready),
+    .isolate  (isolate),
+    .data_out (mbist_ready)
+  );
+
+  rcw_clamp u_clamp_mbist_busy (
+    .data_in  (cube_mbist_busy),
+    .isolate  (isolate),
+    .data_out (mbist_busy)
+  );
+
+  rcw_clamp u_clamp_mbist_done (
+    .data_in  (cube_mbist_done),
+    .isolate  (isolate),
+    .data_out (mbist_done)
+  );
+
+  for (genvar bit_index = 0; bit_index < ROW_BITS; bit_index++) begin : gen_mbist_first_row
+    rcw_clamp u_clamp (
+      .data_in  (cube_mbist_first_row[bit_index]),
+      .isolate  (isolate),
+      .data_out (mbist_first_row[bit_index])
+    );
+  end
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_mbist_first_bank
+    rcw_clamp u_clamp (
+      .data_in  (cube_mbist_first_bank[bit_index]),
+      .isolate  (isolate),
+      .data_out (mbist_first_bank[bit_index])
+    );
+  end
+
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : gen_mbist_first_element
+    rcw_clamp u_clamp (
+      .data_in  (cube_mbist_first_element[bit_index]),
+      .isolate  (isolate),
+      .data_out (mbist_first_element[bit_index])
+    );
+  end
+
+  rcw_clamp u_clamp_mbist_first_background (
+    .data_in  (cube_mbist_first_background),
+    .isolate  (isolate),
+    .data_out (mbist_first_background)
+  );
+
+  rcw_clamp u_clamp_mbist_first_valid (
+    .data_in  (cube_mbist_first_valid),
+    .isolate  (isolate),
+    .data_out (mbist_first_valid)
+  );
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : gen_mbist_fail_count
+    rcw_clamp u_clamp (
+      .data_in  (cube_mbist_fail_count[bit_index]),
+      .isolate  (isolate),
+      .data_out (mbist_fail_count[bit_index])
     );
   end
 

@@ -55,6 +55,15 @@ package rcw_pkg;
   parameter logic [11:0] REG_RAW_COUNT = 12'h028;
   parameter logic [11:0] REG_DROP_COUNT = 12'h02C;
   parameter logic [11:0] REG_DISCARD_COUNT = 12'h030;
+  parameter logic [11:0] REG_MBIST_CTRL = 12'h044;
+  parameter logic [11:0] REG_MBIST_STATUS = 12'h048;
+  parameter logic [11:0] REG_MBIST_FAIL = 12'h04C;
+
+  // Memory self-test: key in MBIST_CTRL[31:16] that makes a write act, and the
+  // number of March C- elements
+  parameter logic [15:0] MBIST_KEY = 16'h4D42;
+  parameter int MARCH_ELEMENTS = 6;
+  parameter int BANKS = GROUPS * SLICES;
 
   parameter logic [1:0] RESP_OKAY = 2'b00;
   parameter logic [1:0] RESP_SLVERR = 2'b10;

@@ -124,4 +124,20 @@ module rcw_read
     dop_rsp_data <= group_mux;
   end
 
+`ifndef SYNTHESIS
+  // Checked from one edge after the first edge in reset, since a random start state
+  // need not agree
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Only a read that the port accepted is answered, so the count never goes below zero
+  outstanding_floor: assert property (@(posedge clk) disable iff (reset)
+    reset_seen && |group_loaded |-> outstanding != 3'd0);
+`endif
+
 endmodule

@@ -1,8 +1,10 @@
-// Configuration, status and event counters. Each counter adds the core's
-// 0 to 2 increment for its event class at every edge, and a write to the
-// counter clears it at that edge while the increment is still added. The
-// sticky DATA_LOST flag follows the drop and discard counters in the same way.
-// Reads and write decodes are combinational and are registered in the AXI slave.
+// Configuration, status, event counters and the memory self-test words. Each
+// counter adds the core's 0 to 2 increment for its event class at every edge, and
+// a write to the counter clears it at that edge while the increment is still
+// added. The sticky DATA_LOST flag follows the drop and discard counters in the
+// same way. A keyed self-test start is taken or refused at its write edge, and the
+// results are captured from the core when its busy level falls. Reads and write
+// decodes are combinational and are registered in the AXI slave.
 
 module rcw_regs
   import rcw_pkg::*;
@@ -29,7 +31,22 @@ module rcw_regs
   input  logic        cube_idle,
 
   output logic [3:0]  keep_base,
-  output logic [2:0]  keep_step
+  output logic [2:0]  keep_step,
+
+  // Memory self-test, from u_cube through the clamps and back
+  input  logic        mbist_ready,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [ROW_BITS-1:0] mbist_first_row,
+  input  logic [3:0]  mbist_first_bank,
+  input  logic [2:0]  mbist_first_element,
+  input  logic        mbist_first_background,
+  input  logic        mbist_first_valid,
+  input  logic [15:0] mbist_fail_count,
+  output logic        mbist_start,
+  output logic        mbist_diag_enable,
+  output logic [3:0]  mbist_diag_bank,
+  output logic [ROW_BITS-1:0] mbist_diag_row
 );
 
   localparam logic [3:0] BASE_MIN = 4'(KEEP_BASE_MIN);
@@ -40,6 +57,9 @@ module rcw_regs
   // Word address of each register (byte address bits 1:0 are ignored)
   localparam logic [9:0] CONFIG_WORD = REG_CONFIG[11:2];
   localparam logic [9:0] STATUS_WORD = REG_STATUS[11:2];
+  localparam logic [9:0] MBIST_CTRL_WORD = REG_MBIST_CTRL[11:2];
+  localparam logic [9:0] MBIST_STATUS_WORD = REG_MBIST_STATUS[11:2];
+  localparam logic [9:0] MBIST_FAIL_WORD = REG_MBIST_FAIL[11:2];
 
   function automatic logic [9:0] counter_word(int event_class);
     if (event_class < TRUNC_STEPS) begin
@@ -57,6 +77,19 @@ module rcw_regs
   logic [31:0] event_count_plus_one [EVENT_CLASSES];
   logic [31:0] event_count_plus_two [EVENT_CLASSES];
   logic data_lost;
+  logic mbist_request;
+  logic mbist_accept;
+  logic run_end;
+  logic run_busy;
+  logic run_done;
+  logic run_aborted;
+  logic run_refused;
+  logic [ROW_BITS-1:0] result_row;
+  logic [3:0] result_bank;
+  logic [2:0] result_element;
+  logic result_background;
+  logic result_valid;
+  logic [15:0] result_count;
 
   assign write_word = write_address[11:2];
   assign read_word = read_address[11:2];
@@ -64,7 +97,8 @@ module rcw_regs
   // Write decode
   always_comb begin
     write_config = write_enable && write_word == CONFIG_WORD;
-    write_error = !(write_word == CONFIG_WORD || write_word == STATUS_WORD);
+    write_error = !(write_word == CONFIG_WORD || write_word == STATUS_WORD || write_word == MBIST_CTRL_WORD ||
+                    write_word == MBIST_STATUS_WORD || write_word == MBIST_FAIL_WORD);
     for (int event_class = 0; event_class < EVENT_CLASSES; event_class++) begin
       write_counter[event_class] = write_enable && write_word == counter_word(event_class);
       if (write_word == counter_word(event_class)) begin
@@ -140,6 +174,66 @@ module rcw_regs
     end
   end
 
+  // Memory self-test start. A write without the key does nothing, and a keyed start
+  // is refused unless the core is running, idle, out of reset and not under test.
+  assign mbist_request = write_enable && write_word == MBIST_CTRL_WORD && write_data[31:16] == MBIST_KEY &&
+                         write_data[0];
+  assign mbist_accept = mbist_request && port_enable && cube_idle && mbist_ready && !run_busy;
+
+  // The core's busy is high by the first edge after the start, so it is looked at from
+  // the second edge on, once the start register has fallen
+  assign run_end = run_busy && !mbist_start && !mbist_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mbist_start <= 1'b0;
+      mbist_diag_enable <= 1'b0;
+      mbist_diag_bank <= 4'd0;
+      mbist_diag_row <= '0;
+      run_busy <= 1'b0;
+      run_done <= 1'b0;
+      run_aborted <= 1'b0;
+      run_refused <= 1'b0;
+      result_row <= '0;
+      result_bank <= 4'd0;
+      result_element <= 3'd0;
+      result_background <= 1'b0;
+      result_valid <= 1'b0;
+      result_count <= '0;
+    end else if (mbist_accept) begin
+      mbist_start <= 1'b1;
+      mbist_diag_enable <= write_data[1];
+      mbist_diag_bank <= write_data[5:2];
+      mbist_diag_row <= write_data[14:6];
+      run_busy <= 1'b1;
+      run_done <= 1'b0;
+      run_aborted <= 1'b0;
+      run_refused <= 1'b0;
+      result_row <= '0;
+      result_bank <= 4'd0;
+      result_element <= 3'd0;
+      result_background <= 1'b0;
+      result_valid <= 1'b0;
+      result_count <= '0;
+    end else begin
+      mbist_start <= 1'b0;
+      if (mbist_request) begin
+        run_refused <= 1'b1;
+      end
+      if (run_end) begin
+        run_busy <= 1'b0;
+        run_done <= mbist_done;
+        run_aborted <= ~mbist_done;
+        result_row <= mbist_first_row;
+        result_bank <= mbist_first_bank;
+        result_element <= mbist_first_element;
+        result_background <= mbist_first_background;
+        result_valid <= mbist_first_valid;
+        result_count <= mbist_fail_count;
+      end
+    end
+  end
+
   // Read mux
   always_comb begin
     read_data = '0;
@@ -164,6 +258,30 @@ module rcw_regs
         read_data = event_count[event_class];
         read_error = 1'b0;
       end
+    end
+    if (read_word == MBIST_CTRL_WORD) begin
+      read_data[1] = mbist_diag_enable;
+      read_data[5:2] = mbist_diag_bank;
+      read_data[14:6] = mbist_diag_row;
+      read_error = 1'b0;
+    end
+    if (read_word == MBIST_STATUS_WORD) begin
+      read_data[0] = run_busy;
+      read_data[1] = run_done;
+      read_data[2] = run_done & ~result_valid;
+      read_data[3] = run_done & result_valid;
+      read_data[4] = run_aborted;
+      read_data[5] = run_refused;
+      read_data[31:16] = result_count;
+      read_error = 1'b0;
+    end
+    if (read_word == MBIST_FAIL_WORD) begin
+      read_data[8:0] = result_row;
+      read_data[12:9] = result_bank;
+      read_data[15:13] = result_element;
+      read_data[16] = result_background;
+      read_data[17] = result_valid;
+      read_error = 1'b0;
     end
   end
 

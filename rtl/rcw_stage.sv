@@ -2,7 +2,8 @@
 // buffers, while the beat rules decide whether a beat starts, continues or leaves alone the
 // block being filled. A completed block swaps the buffers and is read out, one beat a cycle,
 // during the eight cycles that the next block needs to fill the other buffer, so the port
-// never has to wait for a buffer and rfft_ready simply follows the port enable.
+// never has to wait for a buffer and rfft_ready follows the port enable, held low only by
+// a memory self-test.
 module rcw_stage
   import rcw_pkg::*;
 (
@@ -11,6 +12,7 @@ module rcw_stage
   input  logic                 scan_en,
 
   input  logic                 port_enable,
+  input  logic                 ready_hold,
   input  logic [3:0]           cfg_keep_base,
   input  logic [2:0]           cfg_keep_step,
 
@@ -67,12 +69,13 @@ module rcw_stage
   logic                 read_buffer;
   logic [63:0]          buffer_data [BUFFERS][BLOCK_BEATS];
 
-  // Port handshake
+  // Port handshake. The memory self-test holds the ready low without a park, so a
+  // partial block stays and completes after the run.
   always_ff @(posedge clk) begin
     if (reset) begin
       rfft_ready <= 1'b0;
     end else begin
-      rfft_ready <= port_enable;
+      rfft_ready <= port_enable & ~ready_hold;
     end
   end
 

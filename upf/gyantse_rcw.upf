@@ -63,6 +63,18 @@ for {set bit_index 0} {$bit_index < $event_bits} {incr bit_index} {
   lappend cube_clamps [list u_iso/gen_event_increment\[$bit_index\]/u_clamp/gen_low/u_cell u_cube/event_increment\[$bit_index\]]
 }
 
+# Memory self-test status and results: single bits, then the first failure's row, bank
+# and element and the failure count
+foreach port {mbist_ready mbist_busy mbist_done mbist_first_background mbist_first_valid} {
+  lappend cube_clamps [list u_iso/u_clamp_$port/gen_low/u_cell u_cube/$port]
+}
+
+foreach {port width} {mbist_first_row 9 mbist_first_bank 4 mbist_first_element 3 mbist_fail_count 16} {
+  for {set bit_index 0} {$bit_index < $width} {incr bit_index} {
+    lappend cube_clamps [list u_iso/gen_$port\[$bit_index\]/u_clamp/gen_low/u_cell u_cube/$port\[$bit_index\]]
+  }
+}
+
 # Scan outputs of the PD_CUBE chains 1 to 15, at SCAN_CHAINS = 16
 set scan_chains 16
 
