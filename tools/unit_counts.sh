@@ -6,7 +6,7 @@ package=$3
 lib=${PLATFORM_DIR:?}/lib
 mkdir -p "$out"
 sources=$(ls rtl/*.sv | grep -v rcw_pkg.sv)
-for unit in rcw_stage rcw_scale rcw_search rcw_rate rcw_align rcw_encode rcw_pack rcw_banks rcw_read rcw_events rcw_ao rcw_iso; do
+for unit in rcw_stage rcw_scale rcw_search rcw_rate rcw_align rcw_encode rcw_pack rcw_banks rcw_mbist rcw_read rcw_events rcw_ao rcw_iso; do
   gatesyn --top $unit --lib "$lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
     --lib "$lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
     --lef "$lib/../lef/sg13g2_tech.lef" --threads "$threads" --same-polarity \
