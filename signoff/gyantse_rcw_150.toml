@@ -9,3 +9,7 @@ layout = "build/pnr"
 synth = "build/synth/gyantse_rcw.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# The workload run (full-rate writes with a read in every free cycle) is the functional peak
+[power]
+workload = "test=workload"

@@ -57,33 +57,9 @@ names = [
   "s_axi_awaddr[1]",
   "s_axi_wstrb[2]",
   "s_axi_wstrb[3]",
-  "s_axi_wdata[4]",
-  "s_axi_wdata[5]",
-  "s_axi_wdata[6]",
-  "s_axi_wdata[7]",
-  "s_axi_wdata[11]",
-  "s_axi_wdata[12]",
-  "s_axi_wdata[13]",
-  "s_axi_wdata[14]",
   "s_axi_wdata[15]",
-  "s_axi_wdata[16]",
-  "s_axi_wdata[17]",
-  "s_axi_wdata[18]",
-  "s_axi_wdata[19]",
-  "s_axi_wdata[20]",
-  "s_axi_wdata[21]",
-  "s_axi_wdata[22]",
-  "s_axi_wdata[23]",
-  "s_axi_wdata[24]",
-  "s_axi_wdata[25]",
-  "s_axi_wdata[26]",
-  "s_axi_wdata[27]",
-  "s_axi_wdata[28]",
-  "s_axi_wdata[29]",
-  "s_axi_wdata[30]",
-  "s_axi_wdata[31]",
 ]
-reason = "registers are word-aligned (address bits 1:0 unused), CONFIG uses data bits 3:0 and 10:8 with strobes 0 and 1, and the counters clear on any write"
+reason = "registers are word-aligned (address bits 1:0 unused), CONFIG takes strobes 0 and 1, MBIST_CTRL takes the whole word without strobes and has no bit 15, and the counters clear on any write"
 
 # Scan flops are swapped in after the floorplan, and chains stitched after global placement
 [[inserted]]
@@ -99,10 +75,9 @@ name = ["u_cube.u_banks.u_bank_*.u_macro/A_DOUT*"]
 reason = "Liberty limit of 6.4e-14 pF on the banks' read data outputs, below any wire; held to the SDC's 0.064 pF, the range of the pins' delay tables"
 
 # IR drop: each net enters through its five TopMetal2 taps, which flow/pdn.tcl places and prints.
-# The workload run (full-rate writes with a read in every free cycle) is the peak.
+# Each configuration names its own workload run.
 [power]
 mode = "func"
-workload = "test=workload"
 sources.VDD_CUBE = [["TopMetal2", 511.30, 442.68], ["TopMetal2", 1513.73, 442.68], ["TopMetal2", 2516.16, 442.68], ["TopMetal2", 3518.59, 442.68], ["TopMetal2", 4521.02, 442.68]]
 sources.VSS = [["TopMetal2", 511.30, 462.68], ["TopMetal2", 1513.73, 462.68], ["TopMetal2", 2516.16, 462.68], ["TopMetal2", 3518.59, 462.68], ["TopMetal2", 4521.02, 462.68]]
 sources.VDD_AO = [["TopMetal2", 511.30, 19.34], ["TopMetal2", 1513.73, 19.34], ["TopMetal2", 2516.16, 19.34], ["TopMetal2", 3518.59, 19.34], ["TopMetal2", 4521.02, 19.34]]
@@ -179,3 +154,16 @@ build = "python3 tests/faults/handoff_upf_domain.py"
 command = "make -o build/pnr/final.def -o build/pnr/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf views-upf"
 says = "is in PD_AO by the UPF and on VDD_CUBE rows of PD_CUBE in the DEF"
 needs = ["build/views/gyantse_rcw_flat.upf", "build/views/final.v", "build/pnr/final.def"]
+
+[[fault]]
+name = "mbist_compare_tied"
+build = "python3 tests/faults/mbist_compare_tied.py"
+command = "make mbist-faults THREADS=1"
+says = "cases differ from the model"
+
+[[fault]]
+name = "mbist_compare_tied_netlist"
+build = "python3 tests/faults/mbist_compare_tied.py netlist"
+command = "make -o build/pnr/final.def netsim-mbist-faults LAYOUT=build/pnr THREADS=1"
+says = "cases differ from the model"
+needs = ["build/pnr/final.v"]

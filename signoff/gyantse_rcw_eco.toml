@@ -35,3 +35,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The functional peak, as in the base configuration
+[power]
+workload = "test=workload"
