@@ -110,12 +110,12 @@ foreach inst [$block getInsts] {
 if {$controls != 48} {
   error "Placement: $controls bank control registers found, 48 expected"
 }
-# The status and event clamps stay in the west region with the counters and the
-# power controller that they feed, or the isolation register would draw them to
-# the south pocket, away from their loads.
+# The status, event and self-test clamps stay in the west region with the counters,
+# the result registers and the power controller that they feed, or the isolation
+# register would draw them to the south pocket, away from their loads.
 set west_clamps 0
 foreach inst [$block getInsts] {
-  if {[regexp {^\\?u_iso[./](gen_event_increment|u_clamp_cube_idle)} [$inst getName]]} {
+  if {[regexp {^\\?u_iso[./](gen_event_increment|u_clamp_cube_idle|gen_mbist_|u_clamp_mbist_)} [$inst getName]]} {
     $inst setLocation [expr {[$core xMin] + round(40 * $dbu)}] [expr {([$core yMin] + [$core yMax]) / 2}]
     lappend placed_by_query $inst
     incr west_clamps
@@ -147,7 +147,10 @@ foreach box [[$block findRegion PD_AO] getBoundaries] {
 }
 # Timing-driven placement adds buffers outside every region, which the
 # placer can't hold, so it runs on wire length and routability alone.
-global_placement -density 0.5 -routability_driven
+# The west region holds u_ao at about 59% of its area, so at a target density
+# of 0.5 the placer pushed counters and result registers into the gap pockets,
+# 2.5 mm from the AXI port.
+global_placement -density 0.6 -routability_driven
 foreach inst $placed_by_query {
   $inst setPlacementStatus PLACED
 }

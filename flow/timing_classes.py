@@ -13,6 +13,7 @@ CLASSES = [
     ("group mux", lambda s, e, sc, ec: re.search(r"u_banks\.(group_loaded|gen_group\[\d\]\.gen_slice\[\d\]\.dout_register|read_select_copy)", s) and re.search(r"u_read\.(dop_rsp|group_mux|response)", e)),
     ("bank read", lambda s, e, sc, ec: "u_macro" in s and "dout_register" in e),
     ("bank inputs", lambda s, e, sc, ec: re.search(r"u_macro/A_(ADDR|DIN|MEN|WEN|REN|BM)", e)),
+    ("MBIST compare", lambda s, e, sc, ec: "dout_register" in s and re.search(r"gen_slice\[\d\]\.fail", e)),
     ("clock-gate enables", lambda s, e, sc, ec: re.search(r"/GATE$", e) or re.search(r"u_(cg|gate|clock_gate)\w*/(GATE|E)$", e)),
     ("sample stream in", lambda s, e, sc, ec: s.startswith("rfft_")),
     ("sample stream out", lambda s, e, sc, ec: e.startswith("rfft_")),
