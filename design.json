@@ -71,7 +71,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=counter_write",
-      "+test=data_lost"
+      "+test=data_lost",
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },
