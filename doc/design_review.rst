@@ -25,6 +25,10 @@ Rows 150-S1 to 150-S3 are the findings S1 to S3 of the design review of the
 and 150-G4 is a timing class that the plan did not list. Figures of run
 bank-150-1 are the router's extraction, and those of run views-6 come from the
 hand-off views of the layout of run signoff-150-1.
+Rows M1 to M5 are the findings of the design review of the memory built-in
+self-test (release 2.1), and rows MB-G1 to MB-G3 are its own risks. The
+testbench's ``mbist`` run and the copies of the RTL that it was seen to fail
+on are described in ``tb/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +562,110 @@ hand-off views of the layout of run signoff-150-1.
        Liberty models). The power-down check of the final netlist
        (``make netsim``) covers the clamps' function and passed on the layout
        of signoff-150-1.
+   * - M1
+     - Every bank read raises ``group_loaded`` two edges later, so the
+       20,480 reads of a good MBIST run would reach the Doppler engine as
+       unrequested frames, and a park after three MBIST reads would leave the
+       read port's 3-bit outstanding count at 5, so the drain never ends and
+       ``pwr_down_ack`` never rises.
+     - high
+     - An MBIST read has its own pending bit per group, which enables the
+       group registers and arms the compares but never raises
+       ``group_loaded``. The assertion ``outstanding_floor`` in ``rcw_read``
+       holds the count at zero or above in every run.
+     - ``mbist`` run of the testbench (no response and no accepted transfer
+       during a run, a park after each kind of abort with the ack at its
+       stated edge), ``outstanding_floor`` in all 12 runs. A copy of the RTL
+       whose MBIST reads raise ``group_loaded`` failed the assertion at the
+       first MBIST read, and the testbench's own check with assertions off.
+   * - M2
+     - Words placed after DISCARD_COUNT would land at 0x034 to 0x03C, which
+       release 2.0 answers with SLVERR and its testbench probes with writes of
+       all ones. Such a write would start a run, hold both readies low for
+       about 41,000 cycles and destroy the cube.
+     - high
+     - The words are at 0x044, 0x048 and 0x04C, and a write to MBIST_CTRL
+       acts only with the key 0x4D42 in bits 31:16 and START set.
+     - ``make bench-2.0`` (release 2.0's testbench, byte-identical, 11 of 11
+       runs on this RTL, its probes of 0x034 to 0x040 included), ``mbist``
+       run (writes of all ones, of the key with one bit off, of the key
+       without START and to the two read-only words change nothing). Copies of
+       the RTL that ignore the key or its bit 16 failed the ``mbist`` run.
+   * - M3
+     - With ``rst_n`` low, or released within the synchronizer's edges, the
+       always-on side would take a start that the controller, still in reset,
+       drops, and firmware polling for the end would wait forever.
+     - medium
+     - The start condition includes ``mbist_ready``, a PD_CUBE register reset
+       to 0 and clamped to 0, so such a start is refused and REFUSED is set.
+     - ``mbist`` run (starts inside a core reset and at s + 2 and s + 3
+       refused, at s + 4, s + 5 and s + 6 taken, as the interface
+       specification states). A copy of the RTL that ignores ``mbist_ready``
+       failed at s + 2.
+   * - M4
+     - A fail bit sampled on axi_clk is seen in one of two core cycles, and an
+       end pulse one core cycle wide is missed in one phase, so a good run
+       would read as aborted.
+     - medium
+     - The failure count is kept in PD_CUBE, and busy, done and the results
+       cross as levels that hold until the next start.
+     - ``mbist`` run (a run that ends on an axi_clk edge, d = 0, and one that
+       ends between two, d = 3, both read DONE at their stated edges; the
+       diagnostic inversion's count of 10), ``make mbist-faults`` and ``make
+       netsim-mbist-faults`` (14 cases, counts of 4 to 10 equal to the March
+       C- model's on the RTL and on the final netlist). A copy of the RTL with
+       DONE as a one-cycle pulse failed the passing and the diagnostic runs.
+   * - M5
+     - With a column mux, consecutive addresses share a physical row, so a
+       background keyed to the address parity writes stripes along the bit
+       lines rather than a checkerboard.
+     - low
+     - The checkerboard follows the macro's address and data scrambling:
+       bits 31:0 take P xor (A[0] xor A[2]) and bits 63:32 its complement
+       (specification, section Memory built-in self-test, Backgrounds).
+     - the specification's derivation, ``make mbist-faults`` (case
+       ``neighbourhood``, a cell that flips when its four neighbours hold the
+       opposite value, found only in the checkerboard pass, and which the
+       model with an A[0]-only background, ``march.py --scheme parity``, does
+       not find; two bridge cases between neighbouring cells).
+   * - MB-G1
+     - The source select adds a mux level ahead of the bank control, row and
+       write data registers, in the classes read port in and bank inputs, and
+       the bank clock window has to hold on both sides with it.
+     - medium
+     - Accesses of the two sources are ORed into the bank control registers,
+       which the select register allows because it changes only while no
+       access is loaded or held, so the select steers only the row and the
+       write data and stays off the read port's path into the enables.
+     - run place-mbist-1 (read port in +0.289 ns and bank inputs +0.840 ns
+       after the tree; routed bank window: read setup +0.206 ns and input
+       setup +0.542 ns at the slow corner, read hold +1.680 ns and input hold
+       +0.237 ns at the fast corner, no hold cell at a bank), the sign-off
+       slack check of the release layout (runs/release-2.1.rst).
+   * - MB-G2
+     - A run drives the banks at every cycle and the checkerboard toggles the
+       write bus, so its power and drop could exceed the functional peak that
+       the IR limit was set against.
+     - medium
+     - The run's power is measured on the final netlist through the sign-off
+       command's power check with the run as its workload, and the IR check
+       runs at that power as well as at the functional peak.
+     - ``make mbist-power`` (sign-off power and IR checks with the ``mbist``
+       run's window as workload, run release-2.1).
+   * - MB-G3
+     - A start that meets a mode change (a park request, a core or AXI reset,
+       a start while parked or while a park drains) could leave a run that
+       never ends, a park that never completes or a result that claims a run.
+     - medium
+     - A park request aborts the run at the next core edge and the park goes
+       on as from idle; a core reset aborts it; an AXI reset clears the words
+       and parks and wakes the core. A start is refused unless the port enable
+       is high, the core is idle and out of reset and no run is busy. Shift
+       mode is unchanged: the MBIST's registers are scan flops in the PD_CUBE
+       chains.
+     - ``mbist`` run (refused while parked, while a park drains and inside a
+       core reset; a park request at the start's own edge reads ABORTED from
+       W + 6; aborts by park, core reset and AXI reset, each followed by a
+       park whose ack rises), ``make netsim`` (scan shift through 16 chains
+       and 5,888 flops on the final netlist, power-down and wake with the 37
+       new clamps held).

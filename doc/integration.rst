@@ -492,6 +492,41 @@ A request raised while ``pwr_down_ack`` is still high during a wake returns the
 block to parked at the next edge. Isolation is on whenever ``pwr_down_ack`` is
 high.
 
+Memory self-test on the tester
+==============================
+
+The twelve banks are tested at speed by the block's MBIST through the AXI port
+(interface specification, section Memory self-test). Scan does not reach the
+banks, so this sequence is the production screen of the cube's memories. It
+runs in functional mode at the functional clocks, core_clk at 6.667 ns and
+axi_clk at 13.334 ns with rising edges aligned, and every step below is a
+fixed number of core cycles, so a tester program needs no polling loop.
+
+#. Hold ``scan_mode``, ``scan_en``, ``rfft_valid``, ``dop_req_valid`` and
+   ``pwr_down_req`` low, with VDD_AO and VDD_CUBE up and both clocks running.
+#. Assert ``rst_n`` and ``axi_rst_n``, release them, and let the block wake
+   (``pwr_down_ack`` low, then STATUS reads port_enable = 1 and cube_idle = 1).
+   A start whose handshake is at s + 3 or earlier, with s the first core
+   edge that samples ``rst_n`` high, is refused.
+#. Write MBIST_CTRL = 0x4D42_0001. Call W the core edge of the write's
+   handshake.
+#. Read MBIST_STATUS with its handshake at W + 40,970 or later. A good part
+   returns 0x0000_0006 (DONE and PASS, FAIL_COUNT 0), and MBIST_FAIL returns 0.
+#. To check the failure path, write MBIST_CTRL = 0x4D42_4B1F (diagnostic
+   inversion at bank 7, row 300) and read again after 40,970 core cycles. A
+   good part returns MBIST_STATUS = 0x000A_000A and MBIST_FAIL = 0x0002_2F2C.
+#. A failing part returns FAIL (bit 3) with the number of failing compares in
+   bits 31:16, and the first failure's bank, row, March element and background
+   in MBIST_FAIL, for the fail log.
+
+A run reads each bank 5,120 times and writes it 5,120 times in 0.27 ms. While
+it is busy ``rfft_ready`` and ``dop_req_ready`` are low, and afterwards every
+bank holds the checkerboard, so the functional patterns that follow must write
+the frames that they read. The fault classes that the run finds and those it
+does not are listed in the specification, section Memory built-in self-test.
+Retention is not tested: a retention screen must stop the clocks between a
+write and a read, which the MBIST does not do.
+
 Isolation clamps
 ================
 
