@@ -383,6 +383,25 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      -
 
+   * - place-mbist-1
+     - dcf81b0
+     - first placement with the MBIST: AXI in -0.872 at the tree, fixed by the placement density
+     - +0.216
+     - 0
+     -
+     -
+     -
+     -
+   * - signoff-mbist-1
+     - d288803
+     - make signoff: own checks PASS, 30 passed, record failed on figures the MBIST moves; MBIST power run
+     - +0.186
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 662,695
+
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
 ``signoff-4.rst``, ``views-2.rst``, ``signoff-5.rst``, ``views-3.rst``, ``release-1.0.rst``,
@@ -391,8 +410,10 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``drc-extra-2.rst``, ``eco-1.rst``, ``eco-wrong-1.rst``, ``signoff-eco-1.rst`` (signoff-eco-1
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
-``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``. ``spare-map.rst`` maps the spare clusters of signoff-150-1's layout.
-``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw`` (release 1.1's base), of
-signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2) and of signoff-150-1 for
-``gyantse_rcw_150`` (the 150 MHz grade), which later runs of each configuration are held
-to, and ``layout.png`` is the placement density of signoff-150-1's layout. Hold is the worst over both modes and all corners.
+``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``,
+``place-mbist-1.rst``, ``signoff-mbist-1.rst``. ``spare-map.rst`` maps the spare clusters of
+signoff-mbist-1's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
+(release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of
+signoff-mbist-1 for ``gyantse_rcw_150`` (the 150 MHz grade with the MBIST) and of its MBIST
+power run for ``gyantse_rcw_150-mbist``, which later runs of each configuration are held
+to, and ``layout.png`` is the placement density of signoff-mbist-1's layout. Hold is the worst over both modes and all corners.
