@@ -11,11 +11,14 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The views are those of release 2.0, the 150 MHz grade, taken from the base
-layout that ``make`` builds in ``build/pnr`` with DATA_LOST in the RTL. It keeps
-the outline, pins, supply taps, domains and grid of release 1.2, and its ports
-behave on the same cycles. Release 2.0's views, from the layout of run
-signoff-150-1, were read back in run views-6, and every read passed.
+The views are those of release 2.1, the 150 MHz grade with the memory
+self-test, taken from the base layout that ``make`` builds in ``build/pnr``. It
+keeps the outline, pins, supply taps, domains, grid and bank placement of
+releases 1.2 and 2.0, and while no self-test runs its ports behave on the same
+cycles as release 2.0's. The views of the layout of run signoff-mbist-1 were
+read back before that run and again at the release (runs/release-2.1.rst), and
+every read passed. Release 2.0's views, from the layout of run signoff-150-1,
+were read back in run views-6.
 Figures marked views-5 or signoff-eco-2 come from release 1.2 (the release 1.1
 layout with the DATA_LOST ECO, at 8.333 and 16.666 ns), whose views were read
 back as a top would read them, and figures marked views-4 from release 1.1's
@@ -50,7 +53,7 @@ Hand-off views
      - ``SIGNOFF_MODE=func`` (the default) or ``SIGNOFF_MODE=shift``
    * - UPF
      - ``gyantse_rcw.upf``
-     - PD_AO and PD_CUBE by the RTL's hierarchy, and the 225 clamps of the
+     - PD_AO and PD_CUBE by the RTL's hierarchy, and the 262 clamps of the
        RTL, for the RTL or a hierarchical netlist
    * - UPF
      - ``gyantse_rcw_flat.upf``
@@ -158,7 +161,7 @@ then every instance, and prints the first five that disagree. It also traces
 every clamp enable to the isolation signal with the stated sense, checks each
 clamp's port, and compares all other statements with ``upf/gyantse_rcw.upf``.
 Both runs passed on release 1.2's views in run views-5, with the figures
-below, and again on release 2.0's views in run views-6, which records no
+below, and again on the views of releases 2.0 and 2.1, whose runs record no
 counts. Names such as ``_16450_`` and ``_00828_`` are those of that netlist, and
 every layout gives its own.
 
@@ -212,10 +215,12 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
 each rail to 1.6% at peak power with ideal supplies at the taps. At 150 MHz
-the static drop is 0.378% on VDD_AO, 0.190% on VDD_CUBE and 0.231% on VSS, and
-the block draws 50.21 mW at the typical corner in the workload run, whose
-clocks were 6.668 and 13.336 ns (signoff-150-1). Release 1.2 had 0.25%, 0.14%
-and 0.14% (signoff-eco-2). The chip's own drop up to the taps adds to the
+the static drop is 0.415% on VDD_AO, 0.206% on VDD_CUBE and 0.214% on VSS, and
+the block draws 52.17 mW at the typical corner in the workload run, whose
+clocks were 6.668 and 13.336 ns (signoff-mbist-1). A whole MBIST run draws
+39.48 mW with a drop of 0.4135%, 0.146% and 0.154%, so the functional workload
+stays the peak. Release 2.0 had 0.378%, 0.190% and 0.231% at 50.21 mW
+(signoff-150-1), and release 1.2 0.25%, 0.14% and 0.14% (signoff-eco-2). The chip's own drop up to the taps adds to the
 block's, so the chip must budget for it.
 
 Pins
@@ -281,8 +286,9 @@ registers, as it would for any sink. That insertion delay depends on the bank
 clock plan. The banks' clock pins run 1.2 ns ahead of the registers' mean
 arrival at the slow corner, and because a branch from the root reaches the
 banks in about 0.8 ns, the register tree is later by the rest. The sign-off run
-of the 150 MHz layout (signoff-150-1) gave the mean clock arrival at the port
-registers below, with at most 0.131 ns of skew among those registers.
+of the release 2.1 layout (signoff-mbist-1) gave the mean clock arrival at the
+port registers below, with at most 0.102 ns of skew among those registers.
+Release 2.0 (signoff-150-1) had 2.158 and 2.194 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -291,18 +297,18 @@ registers below, with at most 0.131 ns of skew among those registers.
      - core_clk
      - axi_clk
    * - slow (1.08 V, 125 C)
-     - 2.158 ns
-     - 2.194 ns
+     - 2.109 ns
+     - 2.216 ns
    * - typical (1.20 V, 25 C)
-     - 1.375 ns
-     - 1.409 ns
+     - 1.365 ns
+     - 1.422 ns
    * - fast (1.32 V, -40 C)
-     - 0.932 ns
-     - 0.984 ns
+     - 0.943 ns
+     - 0.985 ns
 
-The bank clock pins run 1.13 to 1.20 ns ahead of the registers' mean arrival
-at the slow corner and 0.47 to 0.50 ns at the fast corner, as measured with
-the router's extraction in run bank-150-1. The hand-off Liberty models carry
+The bank clock pins run 1.12 to 1.18 ns ahead of the registers' mean arrival
+at the slow corner and 0.46 to 0.53 ns at the fast corner, as measured with
+the router's extraction in run place-mbist-1. The hand-off Liberty models carry
 the insertion delay of each corner, the typical one included, inside their
 arcs, and a chip flow should balance to those rather than to the table. The
 8.333 ns layout of releases 1.1 and 1.2, with the banks 1.0 ns ahead, had
@@ -555,6 +561,10 @@ while VDD_AO is up.
    * - idle status and event increments, inside the block
      - 15
      - 0
+   * - MBIST ready, busy, done, first failure and failure count, inside the
+       block
+     - 37
+     - 0
    * - ``s_axi_*`` outputs, ``pwr_down_ack``, ``scan_out[0]``
      - none
      - driven from PD_AO
@@ -567,8 +577,8 @@ Scan
 The block has 16 scan chains of muxed scan flops. Chain 0 holds the PD_AO
 flops on axi_clk, DATA_LOST among them, and chains 1 to 15 hold the PD_CUBE
 flops on core_clk, cut by location into chains of nearly equal length. The
-scan check of the 150 MHz layout shifted through all 16 chains, with 5,693
-flops in total (signoff-150-1). The length of each chain was not recorded. In
+scan check of the release 2.1 layout shifted through all 16 chains, with 5,888
+flops in total (signoff-mbist-1), the MBIST's registers among them. The length of each chain was not recorded. In
 release 1.2 there were 5,677 flops, 286 in chain 0 and 351 to 360 in each of
 the others (run eco-1), so the longest chain loaded in 14.4 us. To shift, the
 tester sets ``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz.
