@@ -123,4 +123,4 @@ Not run
 The kit's extra DRC rules are left out of sign-off, as at a release of over 10,000 cells
 (``[decks] extra_rules = false``). They ran apart on this layout and on release 2.0's (drc-extra-4): seven of their nine parts found no marker on each, and the front-end extras and the latch-up rules had not ended when this was recorded, so those two parts are unchecked. Density rules were not checked, and the
 banks are checked as the kit's black boxes. The metal-only ECO stage was not tried on
-this layout. The flow-against-sign-off timing comparison (timing-150-1) was not repeated.
+this layout. The flow-against-sign-off timing comparison ran after the release (timing-mbist-1) and failed its 10 ps rule in shift only.
