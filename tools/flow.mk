@@ -111,6 +111,19 @@ equivalence: $(PNR)/place.def
 	sed -e "s|@LIB@|$(PLATFORM_DIR)/lib|g" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
+# Surviving mutants against the RTL at the ports of rcw_cube, from reset. Each entry is a
+# patch in tests/mutants and the exit that eqcheck must give: 0 for the survivors, 1 for
+# the controls, which are not equivalent. Any other exit, 2 included, fails the rule.
+MUTANT_PROOFS := packing_blocks_bit1:0 beat_last_fill:0 packing_blocks_bit1_high:1 packing_blocks_bit0:1
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+		PLATFORM_DIR=$(PLATFORM_DIR) tools/mutant_proof.sh $(BUILD) $${proof%:*} $${proof#*:} $(THREADS) $(RTL) || failed=1; \
+	done; \
+	exit $$failed
+
 # Cells per unit, each synthesized alone, at TRUNC_STEPS = 2, 4 and 6
 unit-counts:
 	for steps in 2 4 6; do \
