@@ -55,6 +55,12 @@ bench-2.0:
 mutants:
 	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_mutants
 
+# Formal proofs that the two mutants left alive by the sign-off sample give the same
+# outputs as the RTL, with their controls on bad inputs (tests/formal/README.rst)
+.PHONY: formal
+formal:
+	tests/formal/run.sh $(BUILD)/formal
+
 # The same runs with the search at its smallest and largest size, on a copy of the package
 bench-steps: $(BUILD)/steps2/pass $(BUILD)/steps6/pass
 
@@ -153,7 +159,7 @@ picture: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench bench-2.0 mbist-faults mutants place equivalence io-paths early check-floorplan
+ci: model-test bench bench-2.0 mbist-faults mutants formal place equivalence io-paths early check-floorplan
 
 # The own checks on the layout, then its sign-off
 signoff: all
