@@ -24,13 +24,14 @@ where nothing is at stake. The cause of the shift difference was not analysed.
 Cause of the shift difference
 -----------------------------
 
-Analysed later on the same layout, rebuilt byte for byte from commit ``5017efa``, with
+Analysed later on the same layout, rebuilt from commit ``1adaa7b`` (whose flow inputs equal
+release 2.1's), with
 the sign-off command's slack check run again (``--only slack``, the same worst setup
 +0.18552 ns and hold +0.070371 ns) and ``make timing-compare`` repeating the table above.
 Of the 400 worst endpoints of each list, the output ports differ most: ``scan_out[10]``
 to ``scan_out[15]`` (146 to 188 ps), ``rfft_ready`` (105 ps) and ``s_axi_rdata`` bits.
 Register endpoints that differ by more than 12 ps number 341 in func, all in ``u_ao``,
-and 455 in shift, across the design, from 15 to 80 ps, every one with the flow
+and 455 in shift, across the design, from 13 to 80 ps, every one with the flow
 pessimistic. They were not traced one by one. The worst, ``event_count[0][19]`` of
 ``u_ao.u_regs`` in shift, starts at the port ``axi_rst_n``: its two reports differ by 17 ps
 at the port and by 77 ps along the reset net behind it. The port delays take as their reference the clock pin of a register
