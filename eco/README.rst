@@ -44,7 +44,9 @@ may drive a net. The stage adds, moves, resizes and removes no cell, and it stop
 first line that would need one.
 
 ``trial.txt`` puts two spare inverters in series on a write-data net of the banks, which
-keeps the function and tries the stage and its sign-off. It names the load buffer of that
-net in the layout that it was written against (now release 2.0's base, ``load_slew3068``;
-run eco-trial-1 tried it on release 1.1's layout with ``load_slew2916``), so it must be
-written again against each new base before it is run there. It is no part of a release.
+keeps the function and tries the stage and its sign-off. It names the spare cluster and
+the load of that net in the layout that it was written against (now release 2.1's base,
+cluster cube_14 and ``rebuffer9319``; runs eco-trial-1 and eco-trial-2 tried it on the
+layouts of releases 1.1 and 2.0 with cluster cube_23 and ``load_slew2916`` and
+``load_slew3068``), so it must be written again against each new base before it is run
+there. It is no part of a release.
