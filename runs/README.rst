@@ -440,7 +440,7 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      -
    * - eco-trial-3
-     - 51226c1
+     - 5910ed0
      - metal-only ECO trial on release 2.1's base: 4 nets, every layout check PASS, record FAIL on release 1.2's ECO rows
      - +0.186
      - 0

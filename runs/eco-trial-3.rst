@@ -5,8 +5,8 @@ The spare plan was laid afresh for release 2.1, so the trial list (``eco/trial.t
 written again against this base: the two inv_1 spares of cluster cube_14, the nearest to
 write-data register 129 of the banks (73 um away), put in series between that register
 and ``rebuffer9319``, one of the two repair inverters that it drives. The base is the
-layout of commit ``1adaa7b``, whose flow inputs equal release 2.1's, and the list was
-applied with ``make metal-eco ECO_LIST=eco/trial.txt`` from commit ``51226c1``.
+layout of commit ``1adaa7b``, whose flow inputs equal release 2.1's, and the list, as
+committed in ``5910ed0``, was applied with ``make metal-eco ECO_LIST=eco/trial.txt``.
 
 The stage took 50 s. It wired 4 nets again and no other, found no antenna, and kept the
 router's timing of the base: func setup +0.182 ns at the slow corner and hold +0.071 ns
