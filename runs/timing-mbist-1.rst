@@ -34,7 +34,8 @@ Register endpoints that differ by more than 12 ps number 341 in func, all in ``u
 and 455 in shift, across the design, from 13 to 80 ps, every one with the flow
 pessimistic. They were not traced one by one. The worst, ``event_count[0][19]`` of
 ``u_ao.u_regs`` in shift, starts at the port ``axi_rst_n``: its two reports differ by 17 ps
-at the port and by 77 ps along the reset net behind it. The port delays take as their reference the clock pin of a register
+at the port, by 77 ps over the 23 gates behind it, each 0.3 to 3.4% slower in the flow,
+and by 15 ps the other way at the capturing clock. The port delays take as their reference the clock pin of a register
 at the mean clock arrival (the sign-off helper's ``at_mean_arrival`` in the SDC), and the
 two timers read that reference differently. On ``scan_out[12]`` in shift at the slow
 corner:
@@ -51,8 +52,9 @@ The required time therefore sits 149 ps later at sign-off, and the arrivals diff
 39 ps more. The same holds in func, where the output ports read 34 to 98 ps less slack in
 the flow but are not among the 20 worst endpoints that the comparison reads. The flow is
 thus pessimistic on output paths by up to about 10% of the insertion delay. The
-register endpoints' differences, up to 80 ps, are pessimistic too; for the one traced,
-77 ps lie on the ``axi_rst_n`` reset net, and why the two extractions differ there was
-not analysed. No change was made: the flow errs on the safe side, and
+register endpoints' differences, up to 80 ps, are pessimistic too; on the one traced the
+gate delays read 1 to 3% higher on the router's extraction than on sign-off's, where the
+paths between registers that set the func slack agree within 4 ps. Why the two
+extractions part on that path was not analysed. No change was made: the flow errs on the safe side, and
 the hand-off timing models give the top arcs from the clock pin that do not depend on the
 reference.
