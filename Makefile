@@ -51,6 +51,42 @@ bench-2.0:
 	grep -q '^design = "$(BENCH_2_0)/design.json"' $(BENCH_2_0)/gyantse_rcw_150.toml
 	signoff run $(BENCH_2_0)/gyantse_rcw_150.toml --only design,bench --out $(BENCH_2_0)/run
 
+# The testbench with the RTL's own assertions, which the sign-off command's build of the
+# bench leaves out: the gating checks against ungated copies among them. The fault run
+# builds a copy whose datapath branch closes early and must stop on its assertion.
+BENCH_ASSERT := $(BUILD)/bench_assert
+BENCH_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+define assert_bench
+	rm -rf $(1) && mkdir -p $(1)
+	verilator --cc --main --exe --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		-Wno-TIMESCALEMOD --top-module gyantse_rcw_tb --x-initial unique --x-assign unique \
+		--output-groups $(THREADS) --output-split-cfuncs 1000 +define+FUNCTIONAL \
+		$(2) tb/gyantse_rcw_tb.sv $(BENCH_MODELS) --Mdir $(1)/obj -o bench > $(1)/build.log 2>&1
+	$(MAKE) -s -C $(1)/obj -f Vgyantse_rcw_tb.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(1)/build.log 2>&1
+endef
+
+.PHONY: bench-assert bench-assert-fault
+bench-assert:
+	$(call assert_bench,$(BENCH_ASSERT),$(RTL))
+	for run in $(BENCH_RUNS); do \
+		$(BENCH_ASSERT)/obj/bench +verilator+seed+1 $${run//@/ } +period_ns=6.667 > $(BENCH_ASSERT)/run.log 2>&1; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_ASSERT)/run.log | tail -1); \
+		failed=$$(grep -c "Assertion failed" $(BENCH_ASSERT)/run.log); \
+		echo "$${run//@/ }: $${verdict:-no verdict}, $$failed assertion failures"; \
+		[ "$$verdict" = "BENCH PASS" ] && [ $$failed -eq 0 ] || exit 1; \
+	done
+
+bench-assert-fault:
+	rm -rf $(BENCH_ASSERT)_fault && mkdir -p $(BENCH_ASSERT)_fault/rtl
+	cp $(RTL) $(BENCH_ASSERT)_fault/rtl/
+	patch -d $(BENCH_ASSERT)_fault -p1 < tests/gating/early_close.patch
+	$(call assert_bench,$(BENCH_ASSERT)_fault/sim,$(addprefix $(BENCH_ASSERT)_fault/,$(RTL)))
+	$(BENCH_ASSERT)_fault/sim/obj/bench +verilator+seed+1 +test=workload +period_ns=6.667 > $(BENCH_ASSERT)_fault/run.log 2>&1; \
+	grep -m1 "Assertion failed in gyantse_rcw_tb.dut.u_cube.datapath_gate_hidden" $(BENCH_ASSERT)_fault/run.log
+
 # Mutants, and coverage since the RTL freeze
 mutants:
 	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_mutants
@@ -159,7 +195,7 @@ picture: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench bench-2.0 mbist-faults mutants formal place equivalence io-paths early check-floorplan
+ci: model-test bench bench-assert bench-2.0 mbist-faults mutants formal place equivalence io-paths early check-floorplan
 
 # The own checks on the layout, then its sign-off
 signoff: all

@@ -1222,6 +1222,172 @@ is +0.0670 ns at the fast corner, on a scan input. The slack check passed at
 every corner, so the read path and the bank inputs have at least these
 margins, but the run gives no figure of their own for the bank inputs.
 
+Clock gating
+============
+
+Between chirps and during the Doppler read-out the block waits with its clocks
+running and VDD_CUBE up, and in release 2.1 two thirds of its power went to the
+clock tree and the registers even then. Release 2.2 puts nearly every register
+behind a clock gate that is closed whenever its registers would only load the
+value they already hold. The gates are the kit's ``sg13g2_slgcp_1`` integrated
+gate, instantiated through ``rcw_clock_gate``, and each one covers at least
+eight registers with one enable. Of the 5,896 registers, 191 on core_clk and
+20 on axi_clk stay on the free clock (release 2.1 had 1,976).
+
+There are two kinds of gate. A coarse gate stops a whole branch of PD_CUBE,
+and the gates of release 2.1 inside that branch now hang below it. A fine gate
+covers registers that load rarely and only from registered state. No enable of
+a new gate depends on a port input within the cycle. Registers that load at a
+port's accept edge keep their hold multiplexers or their present gates: the
+block fields and tags of staging, its 16 slice gates, the bank control and row
+registers, the read queue and the always-on words written at the AXI
+handshake.
+
+Gates
+-----
+
+Each coarse gate is named with its opener, the register that opens it, and
+its first gated register. The opener is set at least one edge before any
+register of the branch can load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 24 24 20
+
+   * - Gate (below ``u_cube`` or ``u_ao``)
+     - Kind
+     - Registers
+     - Enable
+     - Opener, first gated register
+   * - ``u_datapath_gate``
+     - coarse
+     - 1,158 of the search, rate control, alignment, encoder and packer,
+       and the 31 gates below
+     - ``reset`` or any of ``datapath_history[3:0]``
+     - ``datapath_history[0]``, loaded from the block-open state
+       ``fill_partial``; ``u_search.beat_valid``
+   * - ``u_read_gate``
+     - coarse
+     - 29 (``read_pending``, ``mbist_pending``, ``group_loaded``,
+       ``check_valid``, the 12 compare results, ``dop_rsp_valid``) and the
+       13 gates below
+     - ``reset``, any bank read or group register pending, a compare due or
+       ``dop_rsp_valid``
+     - ``bank_read``, loaded at the request's accept edge;
+       ``read_pending``
+   * - ``u_mbist.u_gate``
+     - coarse
+     - 118 of the controller (run state, operation tags, results)
+     - ``reset``, the always-on ``start``, ``active``, ``issuing`` or any of
+       ``run_history[3:0]``
+     - the always-on start level; ``active`` and ``issuing``
+   * - ``u_scale.u_gate``
+     - fine
+     - 35 (block exponent, shifts, address)
+     - ``block_start``
+     -
+   * - ``u_search.u_context_gate``
+     - fine, below the datapath gate
+     - 35 (the block's shifts and address at its first beat)
+     - ``beat_valid`` and ``beat_index`` 0
+     -
+   * - ``u_search.u_sums_context_gate``
+     - fine, below the datapath gate
+     - 35 (the same fields for rate control)
+     - ``mapped_last``
+     -
+   * - ``u_align.u_header_gate``
+     - fine, below the datapath gate
+     - 23 (exponent, shift, raw flag, order, address)
+     - ``decision_valid``
+     -
+   * - ``u_events.u_gate``
+     - fine
+     - 21 (event pairs and increments)
+     - ``reset``, an event pulse or an increment pending
+     -
+   * - ``u_regs.gen_counter[i].u_gate``, seven
+     - fine, axi_clk
+     - 32 each (one event counter)
+     - ``reset``, the AXI write ready or an increment of that class
+     -
+   * - ``u_regs.u_control_gate``
+     - fine, axi_clk
+     - 61 (CONFIG, DATA_LOST, the self-test start, diagnostic fields, run
+       state and results)
+     - ``reset``, the AXI write ready, ``mbist_start``, ``run_busy`` or a
+       drop or discard increment
+     -
+   * - ``u_axil.u_response_gate``
+     - fine, axi_clk
+     - 34 (read data and response)
+     - ``reset`` or the AXI read ready
+     -
+
+Release 2.1's 58 gates stay as they were: the 16 slice gates of staging and
+the write data gate on the free clock, the 24 slot gates of the alignment
+buffer and the 4 cost gates of the search below the datapath gate, and the 12
+group register gates and the response gate below the read gate.
+
+The datapath branch opens from staging's block-open state. A block opens at
+edge a with its beat 0, and its read-out reaches the search's first register
+at edge a + 8 at the earliest, since beats 1 to 7 must be accepted first. The
+history register takes ``fill_partial`` at a + 1, so the branch passes every
+edge from a + 2 on. The busy term also holds the staging read-out, the search,
+alignment and encoder stages and the blocks between the encoder and the
+packer's frame (``packing_blocks``), and the history keeps the branch open
+four edges after all of them have cleared. By then the packer's idle beat has
+loaded 0 into its group and placement words, the frame register has ORed in
+that 0, and every data register of the branch loads what it holds.
+
+The read branch opens on the bank control registers that a read request loads
+at its accept edge. The group registers capture the frame two edges later and
+the response register one edge after that, and the enable stays high while
+any of those is on its way. The MBIST branch opens on the always-on start,
+which is high for two core edges from the write edge W, so the branch passes
+W + 1, where the start pulse acts. Its busy levels hold it open through the
+run and the history four edges beyond it, so that the operation tags have
+shifted their last values through.
+
+Held values
+-----------
+
+A gate may only stop a register whose next value equals its held value, or
+whose value is not read before it is loaded again. Every fine gate's enable is
+the load condition of its registers, or contains it, so a closed gate holds
+exactly what the hold multiplexer held in release 2.1. The read branch is
+closed only when every register in it is 0 and its inputs are 0, which is its
+next value.
+
+The datapath and MBIST branches hold a different value in two cases. Staging's
+``read_buffer`` has no reset, so before the first block after a reset it can
+equal ``fill_buffer``, and the first beat written then changes the search's
+``beat_data`` one edge before the branch opens. An AXI reset clears the
+diagnostic fields of MBIST_CTRL between runs, which would change the
+controller's ``track_invert`` tags. Neither value is read before it loads
+again, since the search's data registers are read only with their valid bits
+and the tags only at a compare. The RTL checks both branches in simulation
+against ungated copies of the same modules on the same inputs
+(``datapath_gate_hidden`` and ``mbist_gate_hidden`` in ``rcw_cube``), whose
+outputs must match wherever they are used. ``make bench-assert`` runs every
+testbench run with these assertions, and ``make bench-assert-fault`` shows
+that a datapath branch closing before the packer has emptied stops on the
+first one.
+
+Reset, wake and test
+--------------------
+
+Synchronous resets need clock edges. Every gate's enable contains its
+domain's reset, and the history registers of the two coarse branches that
+have them reset to ones, so each branch passes every edge in reset and four
+more after it. A wake from park is a core reset as well, so every register of
+PD_CUBE is cleared whatever the gates' latches held while VDD_CUBE was off.
+
+The test enable of every gate is ``scan_en``, so in shift every gate is
+transparent and the 16 chains are unchanged. In capture the enables are
+functional, and a fault in an enable shows in the captured values of the
+registers below it.
+
 Timing at 150 MHz
 =================
 

@@ -364,6 +364,17 @@ set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] u_ao.u_scan_
 foreach entry $chains(ao) {
   [[lindex $entry 0] findITerm SCE] connect $ao_enable
 }
+
+# The always-on clock gates take their test enable from the same buffer, or a parked
+# core would leave them on a switched driver
+set ao_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "PD_AO"} {
+    [$inst findITerm SCE] connect $ao_enable
+    incr ao_gates
+  }
+}
+puts "Scan: $ao_gates always-on clock gates on scan_en_ao"
 set pin [[$block findBTerm scan_en] getBBox]
 $buffer setLocation [$pin xMin] [$pin yMin]
 $buffer setPlacementStatus PLACED

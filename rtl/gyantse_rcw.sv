@@ -103,6 +103,7 @@ module gyantse_rcw
     .axi_clk                (axi_clk),
     .axi_rst_n              (axi_rst_n),
     .scan_mode              (scan_mode),
+    .scan_en                (scan_en),
     .s_axi_awvalid          (s_axi_awvalid),
     .s_axi_awready          (s_axi_awready),
     .s_axi_awaddr           (s_axi_awaddr),

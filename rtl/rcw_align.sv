@@ -120,14 +120,22 @@ module rcw_align
     enc_data <= read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      enc_exponent <= decision_exponent;
-      enc_shift <= decision_shift;
-      enc_raw <= decision_raw;
-      enc_k <= decision_k;
-      enc_addr <= decision_addr;
-    end
+  // Block header, held for the eight beats
+  logic header_clock;
+
+  rcw_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (decision_valid),
+    .test_enable (scan_en),
+    .gated_clock (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    enc_exponent <= decision_exponent;
+    enc_shift <= decision_shift;
+    enc_raw <= decision_raw;
+    enc_k <= decision_k;
+    enc_addr <= decision_addr;
   end
 
   // Slot occupancy, from the first write until the eighth read

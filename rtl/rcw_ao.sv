@@ -8,6 +8,7 @@ module rcw_ao
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -63,6 +64,7 @@ module rcw_ao
   logic reset_delayed;
   logic reset;
   logic write_enable;
+  logic write_window;
   logic [11:0] write_address;
   logic [31:0] write_data;
   logic [3:0] write_strobe;
@@ -101,6 +103,7 @@ module rcw_ao
     .clk           (axi_clk),
     .reset         (reset),
     .reset_next    (reset_next),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -119,6 +122,7 @@ module rcw_ao
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .write_enable  (write_enable),
+    .write_window  (write_window),
     .write_address (write_address),
     .write_data    (write_data),
     .write_strobe  (write_strobe),
@@ -131,7 +135,9 @@ module rcw_ao
   rcw_regs u_regs (
     .clk                    (axi_clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
     .write_enable           (write_enable),
+    .write_window           (write_window),
     .write_address          (write_address),
     .write_data             (write_data),
     .write_strobe           (write_strobe),

@@ -8,6 +8,7 @@ module rcw_axil (
   input  logic        clk,
   input  logic        reset,
   input  logic        reset_next,
+  input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -28,6 +29,7 @@ module rcw_axil (
   output logic [1:0]  s_axi_rresp,
 
   output logic        write_enable,
+  output logic        write_window,
   output logic [11:0] write_address,
   output logic [31:0] write_data,
   output logic [3:0]  write_strobe,
@@ -56,6 +58,9 @@ module rcw_axil (
   assign read_enable = read_ready & s_axi_arvalid;
   assign read_address = s_axi_araddr;
 
+  // The ready registers are high in every cycle that can take a transfer
+  assign write_window = write_ready;
+
   // Write channels
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,17 +83,33 @@ module rcw_axil (
     if (reset) begin
       read_ready <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= '0;
-      s_axi_rresp <= RESP_OKAY;
     end else begin
       read_ready <= ~read_ready & s_axi_arvalid & (~s_axi_rvalid | s_axi_rready) & ~reset_next;
       if (read_enable) begin
         s_axi_rvalid <= 1'b1;
-        s_axi_rdata <= read_data;
-        s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
+    end
+  end
+
+  // Read data, loaded only in a cycle with the read ready high
+  logic response_clock;
+
+  rcw_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (reset | read_ready),
+    .test_enable (scan_en),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (reset) begin
+      s_axi_rdata <= '0;
+      s_axi_rresp <= RESP_OKAY;
+    end else if (read_enable) begin
+      s_axi_rdata <= read_data;
+      s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
 

@@ -14,6 +14,7 @@ module rcw_banks
   import rcw_pkg::*;
 (
   input  logic clk,
+  input  logic read_clock,
   input  logic reset,
   input  logic scan_en,
 
@@ -32,6 +33,7 @@ module rcw_banks
   output logic [GROUPS-1:0][FRAME_BITS-1:0] group_data,
 
   output logic write_busy,
+  output logic read_active,
 
   // Memory self-test
   input  logic mbist_request,
@@ -278,7 +280,7 @@ module rcw_banks
 
   // Group registers at the banks' outputs, loaded the edge after the banks capture a read.
   // An MBIST read has its own pending bit, so it never reaches the read port.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clock) begin
     if (reset) begin
       read_pending <= '0;
       mbist_pending <= '0;
@@ -311,7 +313,7 @@ module rcw_banks
       logic fail;
 
       rcw_clock_gate u_dout_gate (
-        .clk         (clk),
+        .clk         (read_clock),
         .enable      (read_pending[group] | mbist_pending[group]),
         .test_enable (scan_en),
         .gated_clock (dout_clock)
@@ -326,7 +328,7 @@ module rcw_banks
       // Compare at the group register, with the diagnostic inversion of one bank
       assign expected = check_word ^ {BANK_WIDTH{check_invert[slice]}};
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge read_clock) begin
         if (reset) begin
           fail <= 1'b0;
         end else begin
@@ -337,5 +339,9 @@ module rcw_banks
       assign bank_fail[SLICES*group + slice] = fail;
     end
   end
+
+  // Anything on its way from the bank control registers to the group registers and
+  // the compares
+  assign read_active = |bank_read | |read_pending | |mbist_pending | |group_loaded | |check_valid | |bank_fail;
 
 endmodule

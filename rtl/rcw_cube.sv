@@ -144,6 +144,12 @@ module rcw_cube
   logic [SLICES-1:0] check_invert;
   logic [BANKS-1:0] bank_fail;
 
+  logic datapath_busy;
+  logic [3:0] datapath_history;
+  logic datapath_clock;
+  logic read_active;
+  logic read_clock;
+
   logic [1:0] packing_blocks;
   logic [EVENT_CLASSES-1:0] event_pulse;
   logic event_pending;
@@ -206,6 +212,7 @@ module rcw_cube
 
   rcw_scale u_scale (
     .clk              (clk),
+    .scan_en          (scan_en),
     .block_start      (block_start),
     .block_magnitude  (block_magnitude),
     .block_keep_base  (block_keep_base),
@@ -217,8 +224,31 @@ module rcw_cube
     .scale_addr       (scale_addr)
   );
 
+  // Datapath clock
+  // The search, rate control, alignment, encoder and packer share one gated branch,
+  // opened from staging's block-open state. A block opens at least seven edges before
+  // its read-out reaches the search, and the branch passes the second edge after it.
+  // It closes four edges after the last stage has emptied, when every register of the
+  // branch loads the value it holds.
+  assign datapath_busy = partial_busy | block_busy | search_busy | align_busy | packing_blocks != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      datapath_history <= '1;
+    end else begin
+      datapath_history <= {datapath_history[2:0], datapath_busy};
+    end
+  end
+
+  rcw_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (reset | (|datapath_history)),
+    .test_enable (scan_en),
+    .gated_clock (datapath_clock)
+  );
+
   rcw_search u_search (
-    .clk              (clk),
+    .clk              (datapath_clock),
     .reset            (reset),
     .scan_en          (scan_en),
     .read_valid       (block_read_valid),
@@ -241,7 +271,7 @@ module rcw_cube
   );
 
   rcw_rate u_rate (
-    .clk               (clk),
+    .clk               (datapath_clock),
     .reset             (reset),
     .sums_valid        (sums_valid),
     .sums_cost         (sums_cost),
@@ -260,7 +290,7 @@ module rcw_cube
   );
 
   rcw_align u_align (
-    .clk               (clk),
+    .clk               (datapath_clock),
     .reset             (reset),
     .scan_en           (scan_en),
     .copy_valid        (copy_valid),
@@ -284,7 +314,7 @@ module rcw_cube
   );
 
   rcw_encode u_encode (
-    .clk         (clk),
+    .clk         (datapath_clock),
     .reset       (reset),
     .enc_valid   (enc_valid),
     .enc_first   (enc_first),
@@ -299,7 +329,7 @@ module rcw_cube
   );
 
   rcw_pack u_pack (
-    .clk          (clk),
+    .clk          (datapath_clock),
     .reset        (reset),
     .code_valid   (code_valid),
     .code_first   (code_first),
@@ -315,9 +345,21 @@ module rcw_cube
     .frame_data   (frame_data)
   );
 
+  // Read path clock
+  // The group registers, compares and response register load only behind a bank read,
+  // so their branch opens on the bank control registers that the accept loads and
+  // stays open while anything is on its way to the port or the compares.
+  rcw_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset | read_active | dop_rsp_valid),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
   // Banks and read port
   rcw_banks u_banks (
     .clk              (clk),
+    .read_clock       (read_clock),
     .reset            (reset),
     .scan_en          (scan_en),
     .frame_valid      (frame_valid),
@@ -329,6 +371,7 @@ module rcw_cube
     .group_loaded     (group_loaded),
     .group_data       (group_data),
     .write_busy       (write_busy),
+    .read_active      (read_active),
     .mbist_request    (mbist_request),
     .mbist_select     (mbist_select),
     .mbist_valid      (mbist_valid),
@@ -347,6 +390,7 @@ module rcw_cube
 
   rcw_read u_read (
     .clk           (clk),
+    .read_clock    (read_clock),
     .reset         (reset),
     .scan_en       (scan_en),
     .port_enable   (accept_enable & ~mbist_hold),
@@ -371,6 +415,7 @@ module rcw_cube
   rcw_mbist u_mbist (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .port_enable      (port_enable),
     .start            (mbist_start),
     .diag_enable      (mbist_diag_enable),
@@ -425,6 +470,7 @@ module rcw_cube
   ) u_events (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .axi_phase       (axi_phase),
     .event_pulse     (event_pulse),
     .event_increment (event_increment),
@@ -444,5 +490,235 @@ module rcw_cube
       cube_idle <= ~busy;
     end
   end
+
+`ifndef SYNTHESIS
+  // Ungated copies of the datapath branch and the MBIST controller, on the same inputs.
+  // Their outputs must equal the gated ones wherever those are used, which shows that
+  // each gate only stops registers that would load the value they hold, or whose value
+  // is not read before they load again. Checked from one edge after the first edge in
+  // reset, since a random start state need not agree.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  logic shadow_copy_valid;
+  logic [2:0] shadow_copy_beat;
+  logic [63:0] shadow_copy_data;
+  logic shadow_sums_valid;
+  logic [TRUNC_STEPS-1:0][SEARCH_ORDERS-1:0][SEARCH_COST_BITS-1:0] shadow_sums_cost;
+  logic [3:0] shadow_sums_exponent;
+  logic [TRUNC_STEPS-1:0][3:0] shadow_sums_step_shift;
+  logic [3:0] shadow_sums_raw_shift;
+  logic [ADDR_BITS-1:0] shadow_sums_addr;
+  logic shadow_search_busy;
+  logic shadow_decision_valid;
+  logic [3:0] shadow_decision_exponent;
+  logic [3:0] shadow_decision_shift;
+  logic shadow_decision_raw;
+  logic [2:0] shadow_decision_k;
+  logic [ADDR_BITS-1:0] shadow_decision_addr;
+  logic [TRUNC_STEPS-1:0] shadow_evt_step;
+  logic shadow_evt_raw;
+  logic shadow_enc_valid;
+  logic shadow_enc_first;
+  logic [63:0] shadow_enc_data;
+  logic [3:0] shadow_enc_exponent;
+  logic [3:0] shadow_enc_shift;
+  logic shadow_enc_raw;
+  logic [2:0] shadow_enc_k;
+  logic [ADDR_BITS-1:0] shadow_enc_addr;
+  logic shadow_align_busy;
+  logic shadow_code_valid;
+  logic shadow_code_first;
+  logic [63:0] shadow_code_value;
+  logic [19:0] shadow_code_length;
+  logic shadow_frame_valid;
+  logic [ADDR_BITS-1:0] shadow_frame_addr;
+  logic [FRAME_BITS-1:0] shadow_frame_data;
+
+  rcw_search u_shadow_search (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .read_valid       (block_read_valid),
+    .read_beat        (block_read_beat),
+    .read_data        (block_read_data),
+    .scale_exponent   (scale_exponent),
+    .scale_step_shift (scale_step_shift),
+    .scale_raw_shift  (scale_raw_shift),
+    .scale_addr       (scale_addr),
+    .copy_valid       (shadow_copy_valid),
+    .copy_beat        (shadow_copy_beat),
+    .copy_data        (shadow_copy_data),
+    .sums_valid       (shadow_sums_valid),
+    .sums_cost        (shadow_sums_cost),
+    .sums_exponent    (shadow_sums_exponent),
+    .sums_step_shift  (shadow_sums_step_shift),
+    .sums_raw_shift   (shadow_sums_raw_shift),
+    .sums_addr        (shadow_sums_addr),
+    .search_busy      (shadow_search_busy)
+  );
+
+  rcw_rate u_shadow_rate (
+    .clk               (clk),
+    .reset             (reset),
+    .sums_valid        (shadow_sums_valid),
+    .sums_cost         (shadow_sums_cost),
+    .sums_exponent     (shadow_sums_exponent),
+    .sums_step_shift   (shadow_sums_step_shift),
+    .sums_raw_shift    (shadow_sums_raw_shift),
+    .sums_addr         (shadow_sums_addr),
+    .decision_valid    (shadow_decision_valid),
+    .decision_exponent (shadow_decision_exponent),
+    .decision_shift    (shadow_decision_shift),
+    .decision_raw      (shadow_decision_raw),
+    .decision_k        (shadow_decision_k),
+    .decision_addr     (shadow_decision_addr),
+    .evt_step          (shadow_evt_step),
+    .evt_raw           (shadow_evt_raw)
+  );
+
+  rcw_align u_shadow_align (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .copy_valid        (shadow_copy_valid),
+    .copy_beat         (shadow_copy_beat),
+    .copy_data         (shadow_copy_data),
+    .decision_valid    (shadow_decision_valid),
+    .decision_exponent (shadow_decision_exponent),
+    .decision_shift    (shadow_decision_shift),
+    .decision_raw      (shadow_decision_raw),
+    .decision_k        (shadow_decision_k),
+    .decision_addr     (shadow_decision_addr),
+    .enc_valid         (shadow_enc_valid),
+    .enc_first         (shadow_enc_first),
+    .enc_data          (shadow_enc_data),
+    .enc_exponent      (shadow_enc_exponent),
+    .enc_shift         (shadow_enc_shift),
+    .enc_raw           (shadow_enc_raw),
+    .enc_k             (shadow_enc_k),
+    .enc_addr          (shadow_enc_addr),
+    .align_busy        (shadow_align_busy)
+  );
+
+  rcw_encode u_shadow_encode (
+    .clk         (clk),
+    .reset       (reset),
+    .enc_valid   (shadow_enc_valid),
+    .enc_first   (shadow_enc_first),
+    .enc_data    (shadow_enc_data),
+    .enc_shift   (shadow_enc_shift),
+    .enc_raw     (shadow_enc_raw),
+    .enc_k       (shadow_enc_k),
+    .code_valid  (shadow_code_valid),
+    .code_first  (shadow_code_first),
+    .code_value  (shadow_code_value),
+    .code_length (shadow_code_length)
+  );
+
+  rcw_pack u_shadow_pack (
+    .clk          (clk),
+    .reset        (reset),
+    .code_valid   (shadow_code_valid),
+    .code_first   (shadow_code_first),
+    .code_value   (shadow_code_value),
+    .code_length  (shadow_code_length),
+    .enc_exponent (shadow_enc_exponent),
+    .enc_shift    (shadow_enc_shift),
+    .enc_raw      (shadow_enc_raw),
+    .enc_k        (shadow_enc_k),
+    .enc_addr     (shadow_enc_addr),
+    .frame_valid  (shadow_frame_valid),
+    .frame_addr   (shadow_frame_addr),
+    .frame_data   (shadow_frame_data)
+  );
+
+  datapath_gate_hidden: assert property (@(posedge clk) disable iff (reset)
+    reset_seen |-> frame_valid == shadow_frame_valid && evt_step == shadow_evt_step && evt_raw == shadow_evt_raw &&
+                   search_busy == shadow_search_busy && align_busy == shadow_align_busy &&
+                   enc_valid == shadow_enc_valid && enc_first == shadow_enc_first &&
+                   (!frame_valid || (frame_addr == shadow_frame_addr && frame_data == shadow_frame_data)));
+
+  logic shadow_port_hold;
+  logic shadow_active;
+  logic shadow_request;
+  logic shadow_op_valid;
+  logic shadow_op_write;
+  logic [1:0] shadow_op_group;
+  logic [ROW_BITS-1:0] shadow_op_row;
+  logic shadow_op_background;
+  logic shadow_op_polarity;
+  logic shadow_check_background;
+  logic shadow_check_polarity;
+  logic shadow_check_row_0;
+  logic shadow_check_row_2;
+  logic [SLICES-1:0] shadow_check_invert;
+  logic shadow_ready;
+  logic shadow_done;
+  logic [ROW_BITS-1:0] shadow_first_row;
+  logic [3:0] shadow_first_bank;
+  logic [2:0] shadow_first_element;
+  logic shadow_first_background;
+  logic shadow_first_valid;
+  logic [15:0] shadow_fail_count;
+
+  rcw_mbist #(
+    .CLOCK_GATING (1'b0)
+  ) u_shadow_mbist (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .port_enable      (port_enable),
+    .start            (mbist_start),
+    .diag_enable      (mbist_diag_enable),
+    .diag_bank        (mbist_diag_bank),
+    .diag_row         (mbist_diag_row),
+    .port_hold        (shadow_port_hold),
+    .active           (shadow_active),
+    .bank_work        (bank_work),
+    .bank_select      (mbist_select),
+    .request          (shadow_request),
+    .op_valid         (shadow_op_valid),
+    .op_write         (shadow_op_write),
+    .op_group         (shadow_op_group),
+    .op_row           (shadow_op_row),
+    .op_background    (shadow_op_background),
+    .op_polarity      (shadow_op_polarity),
+    .check_background (shadow_check_background),
+    .check_polarity   (shadow_check_polarity),
+    .check_row_0      (shadow_check_row_0),
+    .check_row_2      (shadow_check_row_2),
+    .check_invert     (shadow_check_invert),
+    .bank_fail        (bank_fail),
+    .ready            (shadow_ready),
+    .done             (shadow_done),
+    .first_row        (shadow_first_row),
+    .first_bank       (shadow_first_bank),
+    .first_element    (shadow_first_element),
+    .first_background (shadow_first_background),
+    .first_valid      (shadow_first_valid),
+    .fail_count       (shadow_fail_count)
+  );
+
+  // The compare values are used only where a bank compare is due
+  mbist_gate_hidden: assert property (@(posedge clk) disable iff (reset)
+    reset_seen |-> mbist_hold == shadow_port_hold && mbist_busy == shadow_active && mbist_request == shadow_request &&
+                   mbist_valid == shadow_op_valid && mbist_ready == shadow_ready && mbist_done == shadow_done &&
+                   mbist_first_row == shadow_first_row && mbist_first_bank == shadow_first_bank &&
+                   mbist_first_element == shadow_first_element && mbist_first_background == shadow_first_background &&
+                   mbist_first_valid == shadow_first_valid && mbist_fail_count == shadow_fail_count &&
+                   (!mbist_valid || (mbist_write == shadow_op_write && mbist_group == shadow_op_group &&
+                                     mbist_row == shadow_op_row && mbist_background == shadow_op_background &&
+                                     mbist_polarity == shadow_op_polarity)) &&
+                   (!(|u_banks.check_valid) || (check_background == shadow_check_background &&
+                                                check_polarity == shadow_check_polarity &&
+                                                check_row_0 == shadow_check_row_0 && check_row_2 == shadow_check_row_2 &&
+                                                check_invert == shadow_check_invert)));
+`endif
 
 endmodule

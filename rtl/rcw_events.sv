@@ -8,6 +8,7 @@ module rcw_events #(
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic axi_phase,
 
   input  logic [CLASSES-1:0] event_pulse,
@@ -27,7 +28,18 @@ module rcw_events #(
   // the axi_clk edge after it adds the increment
   assign pair_end = axi_phase != phase_last;
 
-  always_ff @(posedge clk) begin
+  // With no event and nothing pending both registers would load zero, so their clock
+  // stops. Reset opens it.
+  logic event_clock;
+
+  rcw_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (reset | (|event_pulse) | event_pending),
+    .test_enable (scan_en),
+    .gated_clock (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
     if (reset) begin
       event_first <= '0;
       event_increment <= '0;

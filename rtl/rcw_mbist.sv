@@ -8,9 +8,12 @@
 
 module rcw_mbist
   import rcw_pkg::*;
-(
+#(
+  parameter bit CLOCK_GATING = 1'b1
+) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // From u_ao
   input  logic port_enable,
@@ -83,6 +86,10 @@ module rcw_mbist
   logic [16:0] fail_sum;
   logic [3:0] fail_lowest;
 
+  logic run_level;
+  logic [STAGES-1:0] run_history;
+  logic run_clock;
+
   // Out of reset
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -102,6 +109,27 @@ module rcw_mbist
   end
 
   assign start_pulse = start & ~start_last;
+
+  // Controller clock
+  // Everything below loads only from a start on. The start level opens the branch one
+  // edge before the start pulse acts, and the branch stays open four edges after the
+  // run, so that the operation tags have shifted their last values through.
+  assign run_level = start | active | issuing;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_history <= '1;
+    end else begin
+      run_history <= {run_history[STAGES-2:0], run_level};
+    end
+  end
+
+  rcw_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!CLOCK_GATING || reset || run_level || |run_history),
+    .test_enable (scan_en),
+    .gated_clock (run_clock)
+  );
 
   // The readies fall from the start edge on, as they do in reset
   assign port_hold = active | start_pulse;
@@ -129,7 +157,7 @@ module rcw_mbist
   assign request = issuing & (bank_select | ~bank_work);
 
   // Run control and operation order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clock) begin
     if (reset) begin
       active <= 1'b0;
       issuing <= 1'b0;
@@ -177,7 +205,7 @@ module rcw_mbist
   end
 
   // Operation tags, alongside the banks' pipeline
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clock) begin
     if (reset) begin
       track_last <= '0;
     end else begin
@@ -185,7 +213,7 @@ module rcw_mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clock) begin
     track_row <= {track_row[STAGES-2:0], op_row};
     track_element <= {track_element[STAGES-2:0], element};
     track_background <= {track_background[STAGES-2:0], background};
@@ -215,7 +243,7 @@ module rcw_mbist
 
   // Results, cleared by a start and held after the run. Compares still on their way
   // at an abort are not counted.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clock) begin
     if (reset) begin
       done <= 1'b0;
       first_valid <= 1'b0;

@@ -8,6 +8,7 @@ module rcw_read
   import rcw_pkg::*;
 (
   input  logic clk,
+  input  logic read_clock,
   input  logic reset,
   input  logic scan_en,
   input  logic port_enable,
@@ -105,7 +106,7 @@ module rcw_read
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clock) begin
     if (reset) begin
       dop_rsp_valid <= 1'b0;
     end else begin
@@ -114,7 +115,7 @@ module rcw_read
   end
 
   rcw_clock_gate u_response_gate (
-    .clk         (clk),
+    .clk         (read_clock),
     .enable      (|group_loaded),
     .test_enable (scan_en),
     .gated_clock (response_clock)

@@ -11,8 +11,10 @@ module rcw_regs
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        write_enable,
+  input  logic        write_window,
   input  logic [11:0] write_address,
   input  logic [31:0] write_data,
   input  logic [3:0]  write_strobe,
@@ -107,8 +109,22 @@ module rcw_regs
     end
   end
 
+  // Control words
+  // Configuration, data loss flag and self-test words load only at an AXI write, from
+  // a self-test start to its end, or on a drop or discard increment. Their clock runs
+  // only then, opened by the write ready and the increments, which are registers.
+  logic control_clock;
+
+  rcw_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reset | write_window | mbist_start | run_busy |
+                  (|event_increment[2*EVENT_DROP +: 2]) | (|event_increment[2*EVENT_DISCARD +: 2])),
+    .test_enable (scan_en),
+    .gated_clock (control_clock)
+  );
+
   // Configuration, saturated to the supported ranges on write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (reset) begin
       keep_base <= KEEP_BASE_RESET;
       keep_step <= KEEP_STEP_RESET;
@@ -138,19 +154,31 @@ module rcw_regs
   // The increment comes from a core_clk register and has one core period to land.
   // At 150 MHz the carry from an increment into bit 31 took longer than that, so
   // both sums are formed from the count alone and the increment, at most 2, only
-  // selects one.
-  always_ff @(posedge clk) begin
-    for (int event_class = 0; event_class < EVENT_CLASSES; event_class++) begin
-      logic [1:0] increment;
-      increment = event_increment[2*event_class +: 2];
+  // selects one. Each counter's clock runs only with an increment or a write ready.
+  for (genvar event_class = 0; event_class < EVENT_CLASSES; event_class++) begin : gen_counter
+    logic [1:0] increment;
+    logic counter_clock;
+    logic [31:0] count;
+
+    assign increment = event_increment[2*event_class +: 2];
+    assign event_count[event_class] = count;
+
+    rcw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset | write_window | (|increment)),
+      .test_enable (scan_en),
+      .gated_clock (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
       if (reset) begin
-        event_count[event_class] <= '0;
+        count <= '0;
       end else if (write_counter[event_class]) begin
-        event_count[event_class] <= 32'(increment);
+        count <= 32'(increment);
       end else if (increment == 2'd1) begin
-        event_count[event_class] <= event_count_plus_one[event_class];
+        count <= event_count_plus_one[event_class];
       end else if (increment != 2'd0) begin
-        event_count[event_class] <= event_count_plus_two[event_class];
+        count <= event_count_plus_two[event_class];
       end
     end
   end
@@ -164,7 +192,7 @@ module rcw_regs
 
   // Data loss since the last clear. An increment at the clearing edge sets the
   // flag, so no loss goes unseen.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (reset) begin
       data_lost <= 1'b0;
     end else if (|event_increment[2*EVENT_DROP +: 2] || |event_increment[2*EVENT_DISCARD +: 2]) begin
@@ -184,7 +212,7 @@ module rcw_regs
   // the second edge on, once the start register has fallen
   assign run_end = run_busy && !mbist_start && !mbist_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (reset) begin
       mbist_start <= 1'b0;
       mbist_diag_enable <= 1'b0;

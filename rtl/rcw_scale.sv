@@ -3,6 +3,7 @@ module rcw_scale
   import rcw_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                scan_en,
 
   input  logic                                block_start,
   input  logic [14:0]                         block_magnitude,
@@ -43,13 +44,20 @@ module rcw_scale
   assign raw_shift = (exponent > 4'(RAW_KEEP)) ? exponent - 4'(RAW_KEEP) : 4'd0;
 
   // Held until the next block starts, eight cycles at the least
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      scale_exponent <= exponent;
-      scale_step_shift <= step_shift;
-      scale_raw_shift <= raw_shift;
-      scale_addr <= block_addr;
-    end
+  logic scale_clock;
+
+  rcw_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (block_start),
+    .test_enable (scan_en),
+    .gated_clock (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
+    scale_exponent <= exponent;
+    scale_step_shift <= step_shift;
+    scale_raw_shift <= raw_shift;
+    scale_addr <= block_addr;
   end
 
 endmodule

@@ -142,22 +142,35 @@ module rcw_search
 
   // Block context. The scale moves on to the next block eight cycles after it started, so the
   // shifts are copied here for the step lengths, and copied again for rate control.
-  always_ff @(posedge clk) begin
-    if (beat_valid & (beat_index == 3'd0)) begin
-      block_exponent <= scale_exponent;
-      block_step_shift <= scale_step_shift;
-      block_raw_shift <= scale_raw_shift;
-      block_addr <= scale_addr;
-    end
+  logic context_clock;
+  logic sums_context_clock;
+
+  rcw_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (beat_valid & (beat_index == 3'd0)),
+    .test_enable (scan_en),
+    .gated_clock (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    block_exponent <= scale_exponent;
+    block_step_shift <= scale_step_shift;
+    block_raw_shift <= scale_raw_shift;
+    block_addr <= scale_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (mapped_last) begin
-      sums_exponent <= block_exponent;
-      sums_step_shift <= block_step_shift;
-      sums_raw_shift <= block_raw_shift;
-      sums_addr <= block_addr;
-    end
+  rcw_clock_gate u_sums_context_gate (
+    .clk         (clk),
+    .enable      (mapped_last),
+    .test_enable (scan_en),
+    .gated_clock (sums_context_clock)
+  );
+
+  always_ff @(posedge sums_context_clock) begin
+    sums_exponent <= block_exponent;
+    sums_step_shift <= block_step_shift;
+    sums_raw_shift <= block_raw_shift;
+    sums_addr <= block_addr;
   end
 
   // Length and zero flags of each step
