@@ -2,9 +2,9 @@
 """The facts about rcw_cube that the two mutant proofs rest on, besides the solver's runs
 (tests/formal/README.rst). Usage: structure.py RCW_CUBE_SV. Exits 0 only when all hold:
 
-1. packing_blocks is declared, reset and updated, and read only in assign statements that
-   are plain ORs of single terms, one of them 'packing_blocks != 2'd0' and another
-   'align_busy'.
+1. packing_blocks is declared, reset and updated, and read only in the assign statements
+   of bank_work, busy and datapath_busy, each a plain OR of single terms, one of them
+   'packing_blocks != 2'd0' and another 'align_busy'. Simulation-only code is left out.
 2. block_read_data joins exactly two ports: read_data of u_stage and read_data of u_search.
 3. copy_data joins exactly two ports: copy_data of u_search and copy_data of u_align.
 """
@@ -14,6 +14,7 @@ import sys
 
 text = open(sys.argv[1]).read()
 text = re.sub(r'//[^\n]*', '', text)
+text = re.sub(r'`ifndef SYNTHESIS.*?`endif', '', text, flags=re.S)
 statements = [' '.join(s.split()) for s in re.split(r';', text)]
 failures = []
 
@@ -34,8 +35,9 @@ for s in statements:
     plain = all(re.fullmatch(r"~?\w+|packing_blocks != 2'd0", t) for t in terms)
     if not (match and plain and "packing_blocks != 2'd0" in terms and 'align_busy' in terms):
         failures.append(f'packing_blocks is read outside a plain OR with align_busy: {s[:120]}')
-if len(readers) != 2:
-    failures.append(f'packing_blocks has {len(readers)} readers, where the proof covers bank_work and busy')
+names = sorted(re.fullmatch(r'assign (\w+) = .*', s).group(1) if s.startswith('assign ') else s[:40] for s in readers)
+if names != ['bank_work', 'busy', 'datapath_busy']:
+    failures.append(f'packing_blocks is read by {names}, where the proof covers bank_work, busy and datapath_busy')
 
 # 2 and 3. The nets between the staging, the search and the alignment
 instances = {}
