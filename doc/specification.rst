@@ -1128,8 +1128,8 @@ The banks' clock pins arrive 1.2 ns ahead of the mean clock arrival at the
 registers at the slow corner, which is about 0.5 ns at the fast corner. The
 value is set once in ``flow/bank_clock.tcl``. Placement repair takes it as an
 ideal latency on the banks' ``A_CLK`` pins, so that it leaves alone the read
-paths that the advance will cover, and the clock tree step asks for the same
-latency, which the tree builds as skew.
+paths that the advance will cover, and the clock tree step builds it as a
+trunk above every clock gate (section Clock tree).
 
 Let E be how far the bank clock runs ahead of the registers at the slow corner.
 The read path starts at the bank clock and ends at a group register, so its
@@ -1387,6 +1387,63 @@ The test enable of every gate is ``scan_en``, so in shift every gate is
 transparent and the 16 chains are unchanged. In capture the enables are
 functional, and a fault in an enable shows in the captured values of the
 registers below it.
+
+Clock tree
+----------
+
+The core_clk tree has three parts below the ``clk`` port. The banks take their
+own branch straight from the port. Every other sink hangs below the trunk, a
+chain of buffers beside the port that carries the delay the bank advance forces
+on the registers, followed by one wire down to a buffer at the centre of the
+core. From there the tree builder spreads a balanced tree over the core to the
+clock gates and to the heads of the ungated register groups. Since two
+registers share their clock path down to where their branches part, the trunk
+is common to every register-to-register path, and the common path pessimism
+removal gives its OCV back. Only the tree below the centre and the subtrees
+below the gates are uncommon.
+
+The flow builds the subtrees itself, before the tree builder runs. Each clock
+gate moves to the centre of its registers, because synthesis leaves some gates
+beside their enable logic, up to 2 mm from their registers. Leaf buffers
+(``sg13g2_buf_4``) drive up to eight registers each, in clusters split by
+place, level by level until eight or fewer loads are left. Where those spread
+over more than 200 um, a root buffer (``sg13g2_buf_8``) beside the gate drives
+them, because the gate (``sg13g2_slgcp_1``) is a size 1 cell. A gate over 64
+registers therefore has three stages (gate, root, leaf) and one over 192 has
+four. Registers that no gate covers are grouped by place, 64 at most, under the
+same kind of subtree with a size 1 buffer in the gate's place, so that the
+builder balances gated and ungated registers through alike subtrees. The
+trunk's length is found last: stages go in until the banks lead the registers'
+mean arrival by E at the slow corner, on placement estimates. The gates are
+found by their cell, so the same steps serve any number of them.
+
+In run tree-trunk-1, on release 2.1's netlist, the trunk has eight stages and
+the tree meets the registers at these depths and delays (slow corner, routed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Stages
+     - Delay (ns)
+   * - bank branch, port to ``A_CLK``
+     - 6
+     - 1.03 to 1.07
+   * - trunk, port to the centre buffer
+     - 9
+     - 1.12
+   * - tree from the centre to the gates
+     - 4 to 6
+     - 0.55 to 0.84
+   * - gate and subtree, mean
+     - 2 to 4
+     - 0.55 to 0.89
+
+The routed block reads E at 1.33 to 1.37 ns, although the trunk stopped at
+1.21 ns on placement estimates, because the estimates price the bank branch's
+long wires about 0.16 ns slower than extraction does. ``make clock-report``
+gives the depth of every gate and the cells and load of every level.
 
 Timing at 150 MHz
 =================

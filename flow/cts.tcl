@@ -20,17 +20,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
-# The banks' clock pins are planned ahead of the registers' mean at the slow
-# corner by the advance derived in the specification, section Bank clock, which
-# gives the read path its setup and the bank inputs their hold without padding.
-# The tree builds that latency as skew where the tool allows it (CTS_ARGS).
+# The banks' clock pins run ahead of the registers' mean at the slow corner by
+# the advance derived in the specification, section Bank clock, which gives the
+# read path its setup and the bank inputs their hold without padding. That
+# advance is built as a trunk of delay stages above every clock gate.
 source $flow_dir/bank_clock.tcl
-set_clock_latency -$bank_advance [bank_clock_pins]
+source $flow_dir/clock_cells.tcl
+set placed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set placed [$inst getName] [$inst getPlacementStatus]
+}
 estimate_parasitics -placement
 lift_regions
-set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_args
-report_clock_skew
+source $flow_dir/clock_trunk.tcl
 
 # Tree balance
 # core_clk and axi_clk are timed together, and the axi_clk tree in the west
@@ -49,9 +51,23 @@ while {$core_latency - [mean_clock_arrival axi_clk slow] > 0.1} {
 }
 puts "Tree balance: core_clk [format %.3f $core_latency] ns, axi_clk [format %.3f [mean_clock_arrival axi_clk slow]] ns"
 
-# Clock buffers join their domain before legalization
+# Legalization
+# Clock buffers join their domain first. The subtrees put their buffers at the
+# centres of register clusters and move the gates there, where other cells
+# already stand. The cells placed before this stage are held, so that only the
+# tree's cells and the gates move to free sites and the logic keeps its place.
 restore_regions
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $placed [$inst getName]] && [[$inst getMaster] getName] ne $clock_gate_cell} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus [dict get $placed [$inst getName]]
+  }
+}
 
 # Port budgets now count from the mean arrival of each tree
 read_sdc -mode func $::env(SDC_FILE)
