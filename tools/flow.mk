@@ -14,7 +14,7 @@ endef
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=gyantse_rcw \
 	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/gyantse_rcw.v) \
 	SDC_FILE=$(abspath $(SDC)) RESULTS_DIR=$(abspath $(PNR)) REPORTS_DIR=$(abspath $(PNR)) \
-	NUM_CORES=$(THREADS) CTS_ARGS=-latency_as_skew
+	NUM_CORES=$(THREADS) CTS_ARGS=-no_timing
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl
@@ -54,7 +54,7 @@ $(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/bank_clock.tcl flow/d
 $(PNR)/3_resize.def: $(PNR)/resize.sha
 	$(PNR_ENV) laypnr -exit flow/resize.tcl > $(PNR)/resize.log 2>&1 || (tail -20 $(PNR)/resize.log; exit 1)
 
-$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/bank_clock.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
+$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/clock_trunk.tcl flow/clock_cells.tcl flow/bank_clock.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/4_cts.def: $(PNR)/cts.sha
@@ -247,3 +247,18 @@ bank-report: $(PNR)/final.def flow/bank_report.tcl
 	done
 
 .PHONY: bank-report
+
+# Clock tree depth per gate and cells and load per tree level, on the tree stage's database
+# or any other (CLOCK_REPORT_ODB), at the slow corner unless CLOCK_REPORT_CORNER says fast
+CLOCK_REPORT_ODB ?= $(PNR)/4_cts.odb
+CLOCK_REPORT_OUT ?= $(basename $(CLOCK_REPORT_ODB))_clock_report.txt
+
+$(PNR)/4_cts.odb: $(PNR)/4_cts.def ;
+$(PNR)/5_global.odb: $(PNR)/5_route.def ;
+
+clock-report: $(CLOCK_REPORT_ODB) flow/clock_report.tcl flow/clock_cells.tcl
+	$(PNR_ENV) CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_OUT=$(abspath $(CLOCK_REPORT_OUT)) \
+		laypnr -exit flow/clock_report.tcl > $(basename $(CLOCK_REPORT_OUT)).log 2>&1 || (tail -20 $(basename $(CLOCK_REPORT_OUT)).log; exit 1)
+	grep "^clock_report" $(basename $(CLOCK_REPORT_OUT)).log
+
+.PHONY: clock-report
