@@ -26,6 +26,13 @@ OPERATIONS = GROUPS * 2 * sum(len(operations) for _, operations in ELEMENTS) * R
 # Read data of a row whose word line never rises: the precharged bit lines
 IDLE_READ = ALL_ONES
 
+# Keyed start word of MBIST_CTRL, and the edges of a run counted from the start's handshake W
+START = 0x4D420001
+BANK_CODES = 16
+READY_LOW_EDGE = 2
+READY_BACK_EDGE = OPERATIONS + 8
+RESPONSE_EDGE = 4
+
 # Bank, row, bit and second cell of each case, one faulty case per bank
 CASES = (
     {"name": "clean", "fault": "none", "bank": 0, "row": 0, "bit": 0, "row2": 0, "bit2": 0},
@@ -42,6 +49,18 @@ CASES = (
     {"name": "bridge_and_row", "fault": "bridge_and", "bank": 6, "row": 161, "bit": 12, "row2": 162, "bit2": 12},
     {"name": "bridge_or_column", "fault": "bridge_or", "bank": 8, "row": 98, "bit": 47, "row2": 102, "bit2": 47},
     {"name": "neighbourhood", "fault": "neighbourhood", "bank": 11, "row": 221, "bit": 20, "row2": 0, "bit2": 0},
+
+    # Diagnostic inversion at a bank number that no bank has, and once at a real bank
+    {"name": "diag_bank12", "fault": "none", "bank": 0, "row": 0, "bit": 0, "row2": 0, "bit2": 0, "diag": (12, 0)},
+    {"name": "diag_bank13", "fault": "none", "bank": 0, "row": 0, "bit": 0, "row2": 0, "bit2": 0, "diag": (13, 300)},
+    {"name": "diag_bank14", "fault": "none", "bank": 0, "row": 0, "bit": 0, "row2": 0, "bit2": 0, "diag": (14, 511)},
+    {"name": "diag_bank15", "fault": "stuck1", "bank": 7, "row": 137, "bit": 40, "row2": 0, "bit2": 0,
+     "diag": (15, 137)},
+    {"name": "diag_bank7", "fault": "none", "bank": 0, "row": 0, "bit": 0, "row2": 0, "bit2": 0, "diag": (7, 300)},
+
+    # A read of frame address 0 accepted at W - 1 (d = 1) or at W (d = 2)
+    {"name": "delay1_clean", "fault": "none", "bank": 0, "row": 0, "bit": 0, "row2": 0, "bit2": 0, "delay": 1},
+    {"name": "delay2_stuck1", "fault": "stuck1", "bank": 1, "row": 0, "bit": 0, "row2": 0, "bit2": 0, "delay": 2},
 )
 
 FAULTS = ("none", "stuck0", "stuck1", "rise", "fall", "alias", "unreachable", "coupling", "bridge_and", "bridge_or",
@@ -145,9 +164,25 @@ class Bank:
         return self.words[row]
 
 
+def control_word(case):
+    """MBIST_CTRL as written for the case: the keyed start, with the diagnostic fields if it has them."""
+    if case.get("diag") is None:
+        return START
+    bank, row = case["diag"]
+    return START | 1 << 1 | bank << 2 | row << 6
+
+
+def edges(case):
+    """Edges of the run after the start's handshake W: readies low, readies back, and the read's response."""
+    delay = case.get("delay", 0)
+    response = None if delay == 0 else delay - 2 + RESPONSE_EDGE
+    return {"delay": delay, "ready_low": READY_LOW_EDGE, "ready_back": READY_BACK_EDGE + delay, "response": response}
+
+
 def run(case, scheme="physical"):
     """Failures of one MBIST run: first failure (bank, row, element, background) and count."""
     banks = [Bank(case if case["fault"] != "none" and bank == case["bank"] else None) for bank in range(BANKS)]
+    diag_bank, diag_row = case.get("diag") or (None, None)
     first = None
     count = 0
     for group in range(GROUPS):
@@ -158,9 +193,10 @@ def run(case, scheme="physical"):
                     for read, polarity in operations:
                         data = background(polarity, checkerboard, row, scheme)
                         for bank in range(group * SLICES, group * SLICES + SLICES):
+                            expected = data ^ ALL_ONES if (bank, row) == (diag_bank, diag_row) else data
                             if not read:
                                 banks[bank].write(row, data)
-                            elif banks[bank].read(row) != data:
+                            elif banks[bank].read(row) != expected:
                                 count += 1
                                 if first is None:
                                     first = (bank, row, element, checkerboard)
@@ -181,6 +217,12 @@ def check_case(case):
         raise ValueError(f"{case['name']}: the two rows must differ")
     if case["fault"] == "neighbourhood":
         surrounding(case["row"], case["bit"])
+    if case.get("diag") is not None:
+        bank, row = case["diag"]
+        if not 0 <= bank < BANK_CODES or not 0 <= row < ROWS:
+            raise ValueError(f"{case['name']}: diagnostic bank {bank} row {row} out of range")
+    if case.get("delay", 0) not in (0, 1, 2, 3):
+        raise ValueError(f"{case['name']}: start delay {case['delay']} is not 0 to 3")
 
 
 def check_checkerboard():
@@ -217,13 +259,16 @@ def describe(case):
 
 def table(scheme="physical"):
     """The expected results as an RST table."""
-    header = ("case", "fault", "bank", "cells", "result", "first row", "element", "background", "count")
+    header = ("case", "fault", "bank", "cells", "inversion", "d", "result", "first bank", "first row", "element",
+              "background", "count")
     rows = []
     for case in CASES:
         result = run(case, scheme)
         first = result["first"]
+        inversion = "bank {} row {}".format(*case["diag"]) if case.get("diag") is not None else ""
         rows.append((case["name"], case["fault"], str(case["bank"]) if case["fault"] != "none" else "",
-                     describe(case) if case["fault"] != "none" else "", result["status"],
+                     describe(case) if case["fault"] != "none" else "", inversion, str(case.get("delay", 0)),
+                     result["status"], str(first[0]) if first else "",
                      str(first[1]) if first else "", str(first[2]) if first else "",
                      ("checkerboard" if first[3] else "solid") if first else "", str(result["count"])))
     widths = [max(len(item) for item in column) for column in zip(header, *rows)]

@@ -69,6 +69,45 @@ module mbist_faults_tb;
 
   always @(posedge clk) core_edges++;
 
+  // Run edges at the ports
+  logic [31:0] control = START;
+  int delay = 0;
+  bit watching = 1'b0;
+  longint start_edge = -1;
+  longint read_edge = -1;
+  longint response_edge = -1;
+  longint ready_low_edge = -1;
+  longint ready_back_edge = -1;
+  int responses = 0;
+  int split_readies = 0;
+
+  // Ports are sampled 1.5 ns after the falling edge, where the drivers and the registered
+  // outputs have settled, and each sample stands for the rising edge that follows. That edge
+  // is an axi_clk edge when axi_clk is low here.
+  always @(negedge clk) begin
+    longint upcoming;
+    #1.5ns;
+    upcoming = core_edges + 1;
+    if (watching) begin
+      if (axi_clk === 1'b0 && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready
+          && s_axi_awaddr == MBIST_CTRL && s_axi_wdata == control) begin
+        start_edge = upcoming;
+      end
+      if (dop_req_valid === 1'b1 && dop_req_ready === 1'b1) read_edge = upcoming;
+      if (dop_rsp_valid === 1'b1) begin
+        responses++;
+        response_edge = upcoming;
+      end
+      if (start_edge >= 0 && rfft_ready !== dop_req_ready) split_readies++;
+      if (start_edge >= 0 && ready_low_edge < 0 && rfft_ready === 1'b0 && dop_req_ready === 1'b0) begin
+        ready_low_edge = upcoming;
+      end
+      if (ready_low_edge >= 0 && ready_back_edge < 0 && rfft_ready === 1'b1 && dop_req_ready === 1'b1) begin
+        ready_back_edge = upcoming;
+      end
+    end
+  end
+
   initial begin
     #2ms;
     $error("MBIST_FAULTS time-out at %0t", $time);
@@ -165,8 +204,25 @@ module mbist_faults_tb;
     axi_read(MBIST_STATUS, status);
     if (status !== 32'h0) fail($sformatf("MBIST_STATUS 0x%08h after reset", status));
 
-    // Keyed start, then polling until busy falls
-    axi_write(MBIST_CTRL, START);
+    // Keyed start, with a read of frame address 0 accepted d - 2 edges from the start's handshake
+    void'($value$plusargs("mbist_ctrl=%h", control));
+    void'($value$plusargs("mbist_delay=%d", delay));
+    if (!(delay inside {[0:2]})) fail($sformatf("start delay %0d, the test drives 0 to 2", delay));
+    watching = 1'b1;
+    fork
+      axi_write(MBIST_CTRL, control);
+      if (delay != 0) begin
+        // The write's handshake comes at the second rising edge after the falling edge at which
+        // the driver first sees both readies high
+        do @(negedge clk);
+        while (!(axi_clk === 1'b1 && s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
+        if (delay == 2) @(negedge clk);
+        dop_req_valid = 1'b1;
+        dop_req_addr = '0;
+        @(negedge clk);
+        dop_req_valid = 1'b0;
+      end
+    join
     started = core_edges;
     axi_read(MBIST_STATUS, status);
     if (status[0] !== 1'b1) fail($sformatf("MBIST_STATUS 0x%08h after the start, not busy", status));
@@ -179,7 +235,12 @@ module mbist_faults_tb;
              polls);
 
     axi_read(MBIST_FAIL, first);
+    watching = 1'b0;
     $display("MBIST_RESULT status=%08h fail=%08h", status, first);
+    if (start_edge < 0) fail("no handshake of the start write was seen");
+    if (split_readies != 0) fail($sformatf("rfft_ready and dop_req_ready differed at %0d edges", split_readies));
+    $display("MBIST_EDGES start=%0d read=%0d response=%0d responses=%0d ready_low=%0d ready_back=%0d", start_edge,
+             read_edge, response_edge, responses, ready_low_edge, ready_back_edge);
     $display("MBIST_FAULTS %s%s%s%s count %0d, first: valid %b bank %0d row %0d element %0d background %0d",
              status[1] ? "DONE" : "not done", status[2] ? " PASS" : "", status[3] ? " FAIL" : "",
              status[4] ? " ABORTED" : "", status[31:16], first[17], first[12:9], first[8:0], first[15:13], first[16]);

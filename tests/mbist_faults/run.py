@@ -43,7 +43,28 @@ def decode(status, first):
 
 def plusargs(case):
     return [f"+mbist_fault={case['fault']}", f"+mbist_bank={case['bank']}", f"+mbist_row={case['row']}",
-            f"+mbist_bit={case['bit']}", f"+mbist_row2={case['row2']}", f"+mbist_bit2={case['bit2']}"]
+            f"+mbist_bit={case['bit']}", f"+mbist_row2={case['row2']}", f"+mbist_bit2={case['bit2']}",
+            f"+mbist_ctrl={march.control_word(case):08x}", f"+mbist_delay={case.get('delay', 0)}"]
+
+
+def judge_edges(case, text):
+    """Differences between the run's edges at the ports and those of the interface specification."""
+    found = re.search(r"^MBIST_EDGES start=(-?\d+) read=(-?\d+) response=(-?\d+) responses=(\d+) "
+                      r"ready_low=(-?\d+) ready_back=(-?\d+)", text, re.M)
+    if not found:
+        return ["no MBIST_EDGES line"]
+    start, read, response, responses, ready_low, ready_back = (int(value) for value in found.groups())
+    want = march.edges(case)
+    seen = {"delay": read + 2 - start if read >= 0 and start - 1 <= read <= start + 1 else 0,
+            "ready_low": ready_low - start, "ready_back": ready_back - start,
+            "response": response - start if responses else None}
+    problems = [f"{name} at W{seen[name]:+d}, expected W{want[name]:+d}" if name != "delay" else
+                f"start delay d = {seen[name]}, expected {want[name]}"
+                for name in ("delay", "ready_low", "ready_back") if seen[name] != want[name]]
+    if responses != (0 if want["response"] is None else 1) or seen["response"] != want["response"]:
+        expected = "none" if want["response"] is None else f"one at W{want['response']:+d}"
+        problems.append(f"{responses} read responses during the run, last at edge {response}, expected {expected}")
+    return problems
 
 
 def simulate(files, case, work, timeout):
@@ -125,6 +146,7 @@ def main():
         if words is not None and words != want:
             problems.append(f"MBIST_STATUS 0x{words[0]:08x} MBIST_FAIL 0x{words[1]:08x}, "
                             f"expected 0x{want[0]:08x} 0x{want[1]:08x}")
+        problems += judge_edges(case, text)
         reported = decode(*words) if words is not None else "nothing"
         verdict = "match" if not problems else "MISMATCH"
         print(f"{case['name']:18} expected {decode(*want):54} reported {reported:54} {seconds:5.0f} s  {verdict}")
