@@ -145,6 +145,12 @@ mbist-faults: $(RTL)
 netsim-mbist-faults: $(NETSIM_NETLIST)
 	$(PYTHON) tests/mbist_faults/run.py --netlist $(NETSIM_NETLIST) --work $(BUILD)/netsim/mbist_faults --jobs $(THREADS)
 
+# Clock edges at every gate of the RTL in the idle window and in reset, under the locked testbench
+.PHONY: activity
+
+activity: $(RTL) tb/gyantse_rcw_tb.sv tests/activity/gates.toml
+	$(PYTHON) tests/activity/run.py --rtl $(RTL) --gates tests/activity/gates.toml --work $(BUILD)/activity
+
 # The kit's extra DRC rules, which make signoff leaves out, on a copy of the final layout.
 # They take hours, so the copy keeps later builds from changing the files under them.
 DRC_EXTRA := $(BUILD)/drc_extra
@@ -195,7 +201,7 @@ picture: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench bench-assert bench-2.0 mbist-faults mutants formal place equivalence io-paths early check-floorplan
+ci: model-test bench bench-assert bench-2.0 mbist-faults activity mutants formal place equivalence io-paths early check-floorplan
 
 # The own checks on the layout, then its sign-off
 signoff: all
