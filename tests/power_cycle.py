@@ -22,6 +22,16 @@ def stateful_cells():
     return cells
 
 
+def latch_nets():
+    """Output net of the latch primitive inside each clock gate cell of the kit's models."""
+    nets = {}
+    for match in re.finditer(r"^module (\w+)\b(.*?)^endmodule", CELL_MODELS.read_text(), re.M | re.S):
+        latch = re.search(r"^\s*ihp_latch\s*\(\s*(\w+)\s*,", match.group(2), re.M)
+        if latch and "GATE" in match.group(2) and "GCLK" in match.group(2):
+            nets[match.group(1)] = latch.group(1)
+    return nets
+
+
 def packed(name, nets):
     body = ",\n    ".join(f"dut.{reference(net)}" for net in nets)
     return f"  wire [{len(nets) - 1}:0] {name} = {{\n    {body}}};\n"
@@ -72,8 +82,12 @@ def write_lists(path, netlist, library, supply, sources):
     cube_registers = []
     memories = []
     scramble = []
+    latches = []
+    gate_cells = latch_nets()
     for name in cube:
         cell, pins = netlist.instances[name]
+        if cell in gate_cells:
+            latches.append(f"dut.{reference(name)}.{gate_cells[cell]}")
         if cell in stateful:
             scramble.append(f"    dut.{reference(name)}.notifier = dut.{reference(name)}.notifier !== 1'b1;\n")
             if "GATE" not in pins:
@@ -89,12 +103,15 @@ def write_lists(path, netlist, library, supply, sources):
 
     if not clamps or not registers or not cube_registers:
         raise ValueError("power_cycle: no clamps, always-on registers or PD_CUBE registers found")
+    if any(cell.startswith("sg13g2_slgcp") and cell not in gate_cells for cell, _ in netlist.instances.values()):
+        raise ValueError("power_cycle: a clock gate cell whose latch was not found in the kit's models")
 
     text = [f"// Written by tests/power_cycle.py from {sources[0].name} and the supplies in {sources[1].name}\n"]
     text.append(f"  localparam string CASES = \"{ROOT / 'tests' / 'cases'}\";\n")
     text.append(f"  localparam int CUBE_INSTANCES = {len(cube)};\n")
     text.append(f"  localparam int CUBE_NETS = {len(cube_nets)};\n")
-    text.append(f"  localparam int MEMORIES = {len(memories)};\n\n")
+    text.append(f"  localparam int MEMORIES = {len(memories)};\n")
+    text.append(f"  localparam int CUBE_LATCHES = {len(latches)};\n\n")
 
     text.append("  // Every output of every instance on VDD_CUBE\n  task automatic force_cube();\n")
     text += [f"    force dut.{reference(net)} = 1'bx;\n" for net in cube_nets]
@@ -106,6 +123,19 @@ def write_lists(path, netlist, library, supply, sources):
     text += scramble
     text.append("  endtask\n\n")
 
+    # The latch inside each clock gate on VDD_CUBE, unknown while off and open for the reset reference
+    for task, value in (("unknown", "1'bx"), ("open", "1'b1")):
+        text.append(f"  task automatic force_latches_{task}();\n")
+        text += [f"    force {net} = {value};\n" for net in latches]
+        text.append("  endtask\n\n")
+    text.append("  task automatic release_latches();\n")
+    text += [f"    release {net};\n" for net in latches]
+    text.append("  endtask\n\n")
+    if latches:
+        text.append(f"  wire [{len(latches) - 1}:0] latch_state = {{\n    " + ",\n    ".join(latches) + "};\n")
+    else:
+        text.append("  wire [0:0] latch_state = 1'bx;\n")
+
     text.append(packed("clamp_out", [net for _, net in clamps]))
     text.append(names("CLAMP_NAMES", [name for name, _ in reversed(clamps)]))
     text.append(packed("ao_state", [net for _, net in registers]))
@@ -113,7 +143,7 @@ def write_lists(path, netlist, library, supply, sources):
     text.append(packed("cube_state", [net for _, net in cube_registers]))
     text.append(names("CUBE_NAMES", [name for name, _ in reversed(cube_registers)]))
     path.write_text("".join(text))
-    return len(cube), len(clamps), len(registers), len(cube_registers), len(memories)
+    return len(cube), len(clamps), len(registers), len(cube_registers), len(memories), len(latches)
 
 
 def main():
@@ -129,14 +159,17 @@ def main():
     library = Library()
     supply = read_supplies(args.def_file, netlist, library)
     counts = write_lists(args.work / "power_lists.svh", netlist, library, supply, [args.netlist, args.def_file])
-    print("instances on VDD_CUBE %d, clamps %d, always-on registers %d, PD_CUBE registers %d, banks %d" % counts)
+    print("instances on VDD_CUBE %d, clamps %d, always-on registers %d, PD_CUBE registers %d, banks %d, "
+          "clock gates %d" % counts)
 
     status, text = simulate(args.work, [args.netlist, ROOT / "tests" / "power_cycle_tb.sv"], "power_cycle_tb", args.seed)
     print("\n".join(line for line in text.splitlines() if re.match(r"(ERROR|POWER)", line)))
     if status != 0 or "POWER PASS" not in text:
         print(f"FAIL power_cycle: simulation exit {status}, see {args.work / 'sim.log'}")
         return 1
-    print("PASS power_cycle: clamps and PD_CUBE scan outputs held, no unknown reached PD_AO or a port, frames after the wake match the model")
+    print("PASS power_cycle: clamps and PD_CUBE scan outputs held, gate latches unknown while off, no unknown reached "
+          "PD_AO or a port, every PD_CUBE register with a reset at its reset value in the wake, frames after the wake "
+          "match the model")
     return 0
 
 

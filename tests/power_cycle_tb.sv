@@ -31,6 +31,8 @@ module power_cycle_tb;
   bit watch_registers = 1'b0;
   bit watch_controls = 1'b0;
   logic [$bits(ao_state)-1:0] ao_known;
+  logic [$bits(cube_state)-1:0] reset_known;
+  logic [$bits(cube_state)-1:0] reset_value;
   int clamp_faults = 0;
   int register_faults = 0;
   int scan_faults = 0;
@@ -154,6 +156,36 @@ module power_cycle_tb;
     wait_ack(1'b1, 200);
     axi_cycles(2);
 
+    // Reset values, with the core parked in reset: every PD_CUBE register and bank made unknown
+    // with the gates held open, then two edges. The first loads the core reset from the power
+    // controller's request, the second every register whose next value the reset alone decides.
+    // Registers loaded from other state or from the data inputs, which are unknown meanwhile, stay
+    // unknown and are not compared in the wake.
+    begin
+      logic [$bits(rfft_data) + $bits(rfft_chan) + $bits(rfft_bin) + $bits(rfft_chirp) + $bits(dop_req_addr)
+             + $bits(scan_in) - 1:0] held;
+      held = {rfft_data, rfft_chan, rfft_bin, rfft_chirp, dop_req_addr, scan_in};
+      {rfft_data, rfft_chan, rfft_bin, rfft_chirp, dop_req_addr, scan_in} = 'x;
+      force_latches_open();
+      scramble_cube();
+      core_cycles(2);
+      for (int index = 0; index < $bits(cube_state); index++) reset_known[index] = !$isunknown(cube_state[index]);
+      reset_value = cube_state;
+
+      // A register that follows the axi_clk phase or another always-on signal changes in the next
+      // edges, and one with a reset does not
+      repeat (3) begin
+        core_cycles(1);
+        for (int index = 0; index < $bits(cube_state); index++) begin
+          if (cube_state[index] !== reset_value[index]) reset_known[index] = 1'b0;
+        end
+      end
+      release_latches();
+      {rfft_data, rfft_chan, rfft_bin, rfft_chirp, dop_req_addr, scan_in} = held;
+    end
+    if ($countones(reset_known) == 0) fail("no PD_CUBE register took a reset value with the core parked");
+    core_cycles(2);
+
     // Power-off: every VDD_CUBE output and state unknown
     for (int index = 0; index < $bits(ao_state); index++) ao_known[index] = !$isunknown(ao_state[index]);
     unknown = $bits(ao_state) - $countones(ao_known);
@@ -161,16 +193,20 @@ module power_cycle_tb;
     watch_clamps = 1'b1;
     watch_registers = 1'b1;
     force_cube();
+    force_latches_unknown();
     scramble_cube();
     #1;
     if ((cube_state ^ cube_state) !== {$bits(cube_state){1'bx}}) fail("forces did not reach every PD_CUBE register output");
     axi_cycles(OFF_CYCLES / 2);
+    if ((latch_state ^ latch_state) !== {$bits(latch_state){1'bx}}) fail("a clock gate latch on VDD_CUBE is known while off");
     axi_read(STATUS, data);
     if (data !== {16'h0, 8'(steps), 8'h2E}) fail($sformatf("STATUS 0x%08h while off", data));
     axi_cycles(OFF_CYCLES / 2);
 
-    // Supply back: the forces go, the registers and banks stay unknown as after power-up
+    // Supply back: the forces go, the registers, latches and banks stay unknown as after power-up
+    if ((latch_state ^ latch_state) !== {$bits(latch_state){1'bx}}) fail("a clock gate latch on VDD_CUBE is known at the end of the off time");
     release_cube();
+    release_latches();
     scramble_cube();
     #1;
     unknown = 0;
@@ -181,6 +217,20 @@ module power_cycle_tb;
     $display("POWER %0d instances on VDD_CUBE forced (%0d nets), %0d of %0d registers unknown after release, %0d banks cleared",
              CUBE_INSTANCES, CUBE_NETS, unknown, $bits(cube_state), MEMORIES);
     axi_cycles(4);
+
+    // Eight edges after the supply returned the core is still in reset, so every register with a
+    // reset must hold its reset value
+    unknown = 0;
+    for (int index = 0; index < $bits(cube_state); index++) begin
+      if (reset_known[index] && cube_state[index] !== reset_value[index]) begin
+        unknown++;
+        if (unknown <= 10)
+          fail($sformatf("PD_CUBE register %s is %b in the wake, its reset value is %b", CUBE_NAMES[index],
+                         cube_state[index], reset_value[index]));
+      end
+    end
+    $display("POWER %0d of %0d PD_CUBE registers have a reset value, %0d differ from it in the wake, %0d gate latches",
+             $countones(reset_known), $bits(cube_state), unknown, CUBE_LATCHES);
 
     // Wake, then blocks compressed on the woken core
     pwr_down_req = 1'b0;
