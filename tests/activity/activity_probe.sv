@@ -29,12 +29,16 @@ module activity_gate_probe (
   longint core_reset_passed = 0;
   longint axi_reset_passed = 0;
   longint total_passed = 0;
+  realtime window_last = -1.0;
 
   // Only a clean 0 to 1 step counts as a passed edge; one through an unknown is counted apart
   always @(gated_clock) begin
     if (last === 1'b0 && gated_clock === 1'b1) begin
       total_passed++;
-      if (in_window()) window_passed++;
+      if (in_window()) begin
+        window_passed++;
+        window_last = $realtime;
+      end
       if (core_reset_at_edge) core_reset_passed++;
       if (axi_reset_at_edge) axi_reset_passed++;
     end else if (gated_clock !== last && (last === 1'bx || gated_clock === 1'bx) && in_window()) begin
@@ -44,8 +48,8 @@ module activity_gate_probe (
   end
 
   final begin
-    $display("ACTIVITY_GATE %m passed=%0d window=%0d window_unknown=%0d core_reset=%0d axi_reset=%0d",
-             total_passed, window_passed, window_unknown, core_reset_passed, axi_reset_passed);
+    $display("ACTIVITY_GATE %m passed=%0d window=%0d window_unknown=%0d core_reset=%0d axi_reset=%0d last=%0.3f",
+             total_passed, window_passed, window_unknown, core_reset_passed, axi_reset_passed, window_last);
   end
 
 endmodule

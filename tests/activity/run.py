@@ -20,6 +20,7 @@ LIBERTY = [KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
 GATE_CELL = "sg13g2_slgcp_1"
 IDLE_CONFIG = ROOT / "signoff" / "gyantse_rcw_150_idle.toml"
 ROOT_CLOCKS = ("clk", "axi_clk")
+PERIOD_NS = 6.667
 PORTS = ("rfft_valid", "rfft_ready", "dop_req_valid", "dop_req_ready", "dop_rsp_valid", "s_axi_awvalid",
          "s_axi_awready", "s_axi_arvalid", "s_axi_arready")
 
@@ -168,10 +169,11 @@ def simulate(work, files, plusargs, name, timeout):
 def parse(text, log):
     probes = {}
     for match in re.finditer(r"^ACTIVITY_GATE (\S+) passed=(\d+) window=(\d+) window_unknown=(\d+) "
-                             r"core_reset=(\d+) axi_reset=(\d+)$", text, re.M):
+                             r"core_reset=(\d+) axi_reset=(\d+) last=(-?[\d.]+)$", text, re.M):
         instance = re.sub(r"^gyantse_rcw_tb\.dut\.", "", match.group(1)).rsplit(".", 1)[0]
         probes[instance] = dict(zip(("passed", "window", "window_unknown", "clk", "axi_clk"),
-                                    (int(value) for value in match.groups()[1:])))
+                                    (int(value) for value in match.groups()[1:6])))
+        probes[instance]["last"] = float(match.group(7))
     roots = {}
     for match in re.finditer(r"^ACTIVITY_ROOT (\w+) edges=(\d+) window=(\d+) reset=(\d+) reset_unknown=(\d+)$",
                              text, re.M):
@@ -187,7 +189,7 @@ def find_window(files, work, timeout):
     """Longest idle stretch of every bench run, for a provisional window."""
     best = None
     for name, plusargs in bench_runs().items():
-        status, text, log = simulate(work, files, plusargs.split() + ["+period_ns=6.667"], name, timeout)
+        status, text, log = simulate(work, files, plusargs.split() + [f"+period_ns={PERIOD_NS}"], name, timeout)
         if status != 0 or not re.search(r"^BENCH PASS", text, re.M):
             raise CheckError(f"run {name} did not pass (exit {status}, {log})")
         stretches = [(float(end) - float(start), float(start), float(end)) for start, end in
@@ -228,7 +230,7 @@ def main():
     print(f"activity: {len(gates)} gates, run {name}, window {from_ns:.3f} to {to_ns:.3f} ns from {origin}")
 
     status, text, log = simulate(args.work, files, plusargs.split() + [
-        "+period_ns=6.667", f"+activity_from_ns={from_ns}", f"+activity_to_ns={to_ns}"], name, args.timeout)
+        f"+period_ns={PERIOD_NS}", f"+activity_from_ns={from_ns}", f"+activity_to_ns={to_ns}"], name, args.timeout)
     problems = []
     if status != 0 or not re.search(r"^BENCH PASS", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
         problems.append(f"the bench run {name} did not pass with the probes in (exit {status}, {log})")
@@ -238,16 +240,19 @@ def main():
     for clock in ROOT_CLOCKS:
         if roots[clock]["reset"] == 0:
             problems.append(f"no {clock} edge with its domain's reset asserted")
-    if set(probes) != set(gates):
-        extra = sorted(set(probes) ^ set(gates))
-        problems.append(f"gates of the simulation and of the elaborated RTL differ: {', '.join(extra[:4])}")
+    missing = sorted(set(gates) - set(probes))
+    if missing:
+        problems.append(f"{len(missing)} gates of the elaborated RTL have no probe output: {', '.join(missing[:4])}")
+
+    # Gates inside code that synthesis skips (ungated reference copies, say) are probed but not judged
+    simulation_only = sorted(set(probes) - set(gates))
 
     entries = config.get("gate", [])
     for entry in entries:
         if entry.get("idle") not in ("closed", "open") or not entry.get("pattern"):
             raise CheckError(f"entry {entry} needs a pattern and idle = closed or open")
-        if entry["idle"] == "open" and not entry.get("reason", "").strip():
-            raise CheckError(f"entry {entry['pattern']} is allowed to open with no reason")
+        if (entry["idle"] == "open" or entry.get("settle_edges")) and not entry.get("reason", "").strip():
+            raise CheckError(f"entry {entry['pattern']} is allowed to pass edges in the window with no reason")
     used = set()
 
     print(f"\n{'gate':62} {'group':16} {'domain':7} {'regs':>5} {'window':>7} {'reset':>11}  verdict")
@@ -267,18 +272,29 @@ def main():
             print(f"{instance:62} no probe output")
             continue
         in_reset, passed = roots[gate["domain"]]["reset"], probe[gate["domain"]]
-        if entry is not None and entry["idle"] == "closed" and (probe["window"] or probe["window_unknown"]):
+        settle = entry.get("settle_edges", 0) if entry is not None else 0
+        early = probe["window"] <= settle and probe["last"] < from_ns + settle * PERIOD_NS
+        if entry is not None and entry["idle"] == "closed" and (probe["window"] and not early or probe["window_unknown"]):
             verdicts.append(f"OPEN IN IDLE ({probe['window']} edges, {probe['window_unknown']} unknown)")
         if passed != in_reset:
             verdicts.append(f"STOPS {in_reset - passed} EDGES IN RESET")
         if gate["registers"] == 0:
             verdicts.append("no registers")
         problems += [f"{instance}: {verdict.lower()}" for verdict in verdicts]
+        if verdicts:
+            verdict = "; ".join(verdicts)
+        elif entry["idle"] == "open":
+            verdict = f"open, {entry['reason']}"
+        else:
+            verdict = f"closed after {probe['window']} edges" if probe["window"] else "closed"
         print(f"{instance:62} {entry['group'] if entry else '-':16} {gate['domain']:7} {gate['registers']:5} "
-              f"{probe['window']:7} {passed:5}/{in_reset:<5}  {'; '.join(verdicts) or ('open, ' + entry['reason'] if entry['idle'] == 'open' else 'closed')}")
+              f"{probe['window']:7} {passed:5}/{in_reset:<5}  {verdict}")
 
     print(f"\nwindow: {roots['clk']['window']} core_clk and {roots['axi_clk']['window']} axi_clk edges, "
           f"AXI accesses in it: {writes} writes, {reads} reads")
+    if simulation_only:
+        print(f"note: {len(simulation_only)} gates in simulation-only code are not judged, first "
+              f"{', '.join(simulation_only[:3])}")
     unused = [entry["pattern"] for entry in entries if entry["pattern"] not in used]
     if unused:
         print(f"note: entries that match no gate: {', '.join(unused)}")
