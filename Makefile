@@ -151,6 +151,21 @@ netsim-mbist-faults: $(NETSIM_NETLIST)
 activity: $(RTL) tb/gyantse_rcw_tb.sv tests/activity/gates.toml
 	$(PYTHON) tests/activity/run.py --rtl $(RTL) --gates tests/activity/gates.toml --work $(BUILD)/activity
 
+# The same check on a copy of the RTL with one gate's enable tied to 1, which must be reported
+# open in idle and be the only gate that is
+ACTIVITY_FAULT := $(BUILD)/activity_fault
+ACTIVITY_FAULT_GATE ?= u_write_gate
+
+.PHONY: activity-fault
+activity-fault: $(RTL) tb/gyantse_rcw_tb.sv tests/activity/gates.toml
+	rm -rf $(ACTIVITY_FAULT) && mkdir -p $(ACTIVITY_FAULT)/rtl
+	cp $(RTL) $(ACTIVITY_FAULT)/rtl/
+	cd $(ACTIVITY_FAULT) && $(PYTHON) $(CURDIR)/tests/faults/gate_enable_tied.py $(ACTIVITY_FAULT_GATE)
+	! $(PYTHON) tests/activity/run.py --rtl $(addprefix $(ACTIVITY_FAULT)/,$(RTL)) --gates tests/activity/gates.toml \
+		--work $(ACTIVITY_FAULT)/run > $(ACTIVITY_FAULT)/report.txt
+	grep -E "^FAIL activity: 1 gates open in idle" $(ACTIVITY_FAULT)/report.txt
+	grep -E "\.$(ACTIVITY_FAULT_GATE) .*OPEN IN IDLE" $(ACTIVITY_FAULT)/report.txt
+
 # The kit's extra DRC rules, which make signoff leaves out, on a copy of the final layout.
 # They take hours, so the copy keeps later builds from changing the files under them.
 DRC_EXTRA := $(BUILD)/drc_extra
@@ -201,7 +216,7 @@ picture: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench bench-assert bench-2.0 mbist-faults activity mutants formal place equivalence io-paths early check-floorplan
+ci: model-test bench bench-assert bench-2.0 mbist-faults activity-fault activity mutants formal place equivalence io-paths early check-floorplan
 
 # The own checks on the layout, then its sign-off
 signoff: all

@@ -47,10 +47,10 @@ design                gates  open in the        stop edges in reset     verdict
 ====================  =====  =================  ======================  ===================
 release 2.1 RTL       58     0                  58 (0 of 26 each)       FAIL
 gated RTL             75     0                  62 (0 of 26 each)       FAIL
-release 2.1, one      58     1 (657 edges)      57                      FAIL, as intended
-gate tied open
-gated RTL, one gate   75     1 (657 edges)      62                      FAIL, as intended
-tied open
+release 2.1, write    58     1 (657 edges)      57                      FAIL, as intended
+data gate tied open
+gated RTL, write      75     1 (657 edges)      62                      FAIL, as intended
+data gate tied open
 ====================  =====  =================  ======================  ===================
 
 On the gated RTL the coarse gates (datapath, read path, MBIST controller, event pairs) and the
@@ -59,7 +59,8 @@ always-on gates pass every edge in reset. The 58 gates of release 2.1 and the fo
 breaks the specification's rule that every gate opens in reset, so ``make activity`` fails on
 both and stays a listed miss until the RTL opens them or the rule is changed. The datapath branch
 passes two edges at the window's start by design, which ``gates.toml`` allows with its reason.
-Each run took 4 to 8 s.
+Each run took 4 to 8 s. The tied gates are what ``make activity-fault`` plants, and it passed on
+both.
 
 Power-down and wake
 -------------------

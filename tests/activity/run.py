@@ -276,8 +276,10 @@ def main():
         early = probe["window"] <= settle and probe["last"] < from_ns + settle * PERIOD_NS
         if entry is not None and entry["idle"] == "closed" and (probe["window"] and not early or probe["window_unknown"]):
             verdicts.append(f"OPEN IN IDLE ({probe['window']} edges, {probe['window_unknown']} unknown)")
-        if passed != in_reset:
+        if passed < in_reset:
             verdicts.append(f"STOPS {in_reset - passed} EDGES IN RESET")
+        elif passed > in_reset:
+            verdicts.append(f"passes {passed - in_reset} edges in reset that its root clock does not have")
         if gate["registers"] == 0:
             verdicts.append("no registers")
         problems += [f"{instance}: {verdict.lower()}" for verdict in verdicts]

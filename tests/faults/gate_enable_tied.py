@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-instance = sys.argv[1] if len(sys.argv) > 1 else "u_response_gate"
+instance = sys.argv[1] if len(sys.argv) > 1 else "u_write_gate"
 gate = re.compile(r"\brcw_clock_gate\s+" + re.escape(instance) + r"\s*\((.*?)\);", re.S)
 sites = [(path, match) for path in sorted(Path("rtl").glob("*.sv")) for match in gate.finditer(path.read_text())]
 if len(sites) != 1:
