@@ -124,7 +124,7 @@ $(BUILD)/steps%/pass: $(RTL) tb/gyantse_rcw_tb.sv tb/runs.txt
 NETSIM_NETLIST ?= $(LAYOUT)/final.v
 NETSIM_DEF ?= $(LAYOUT)/final.def
 
-netsim: netsim-scan netsim-reset netsim-power netsim-mbist-faults
+netsim: netsim-scan netsim-reset netsim-power netsim-power-fault netsim-mbist-faults
 
 netsim-scan: $(NETSIM_NETLIST) 
 	$(PYTHON) tests/scan_shift.py $(NETSIM_NETLIST) --work $(BUILD)/netsim/scan
@@ -134,6 +134,20 @@ netsim-reset: $(NETSIM_NETLIST)
 
 netsim-power: $(NETSIM_NETLIST) $(NETSIM_DEF) 
 	$(PYTHON) tests/power_cycle.py $(NETSIM_NETLIST) $(NETSIM_DEF) --work $(BUILD)/netsim/power_cycle
+
+# The same run on a copy of the netlist with a register that has a reset moved below a gate
+# that stays closed in reset, which must be found at a value other than its reset value
+POWER_FAULT := $(BUILD)/netsim/power_fault
+
+.PHONY: netsim-power-fault
+netsim-power-fault: $(NETSIM_NETLIST) $(NETSIM_DEF)
+	rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)/build/pnr
+	cp $(NETSIM_NETLIST) $(POWER_FAULT)/build/pnr/final.v
+	cp $(NETSIM_DEF) $(POWER_FAULT)/build/pnr/final.def
+	cd $(POWER_FAULT) && $(PYTHON) $(CURDIR)/tests/faults/reset_register_gated.py
+	! $(PYTHON) tests/power_cycle.py $(POWER_FAULT)/build/pnr/final.v $(POWER_FAULT)/build/pnr/final.def \
+		--work $(POWER_FAULT)/run > $(POWER_FAULT)/report.txt
+	grep -E "PD_CUBE registers have a reset value, [1-9][0-9]* differ" $(POWER_FAULT)/report.txt
 
 # MBIST runs on banks with one injected fault each, checked against the March C- model in
 # tests/mbist_faults: on the RTL, and on the final netlist with the kit's cell models

@@ -87,8 +87,10 @@ On release 2.1 the moved register was the only finding::
    ERROR at 2025000: PD_CUBE register u_cube.u_banks.gen_group[0].gen_slice[0].fail$_DFF_P_ is x in the wake, its reset value is 0
 
 and the test as it stood before this change passed the same netlist. The same change on the gated
-netlist fails the run earlier, with unknown control outputs at the first reset, as does a netlist
-whose MBIST branch gate is tied closed.
+netlist fails the run earlier, with unknown control outputs at the first reset and no park, as
+does a netlist whose MBIST branch gate is tied closed. ``make netsim-power-fault`` (part of ``make
+netsim``) plants the moved register in a copy of the final netlist and passes only when the run
+reports a register away from its reset value. It passed on both netlists in 55 s.
 
 Without the latch force, release 2.1 still kept every latch unknown while off, because every
 clock and enable input of its gates comes from a cell on VDD_CUBE, which is forced. A copy of the
