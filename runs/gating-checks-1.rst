@@ -98,6 +98,13 @@ netlist with the response gate fed from the ``clk`` port and its enable tied to 
 difference: without the force the check reported the latch known while off, and with it the run
 passed.
 
+Whole CI
+--------
+
+``make -k ci THREADS=4`` on ``86c2b51`` (release 2.1's RTL) took 13 min 13 s of wall clock on the
+shared machine. Every target passed except ``make activity``, which failed on the reset rule as
+above. ``make activity-fault`` passed in it.
+
 Not run or not checked
 ----------------------
 
