@@ -19,6 +19,49 @@ source $flow_dir/domains.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Clock gate test enables
+# The tree step moves each clock gate to its registers after placement has buffered
+# the scan enable, which can leave a gate's test enable on a branch that ends
+# millimetres away, with a slew that sign-off reads far above the limit. Each gate
+# moves to the scan enable branch of the nearest scan flop of its domain that has a
+# free load, which carries the same signal.
+set block [ord::get_db_block]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend scan_flops [list $inst {*}[$inst getLocation] [[$inst getGroup] getName]]
+  }
+}
+set moved 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set domain [[$gate getGroup] getName]
+  set candidates {}
+  foreach entry $scan_flops {
+    lassign $entry flop x y flop_domain
+    if {$flop_domain eq $domain} {
+      lappend candidates [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $flop]
+    }
+  }
+  set pin [$gate findITerm SCE]
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set net [[[lindex $candidate 1] findITerm SCE] getNet]
+    if {$net eq [$pin getNet]} {
+      break
+    }
+    if {[llength [$net getITerms]] <= 8} {
+      $pin disconnect
+      $pin connect $net
+      incr moved
+      break
+    }
+  }
+}
+puts "Scan: $moved clock gate test enables moved to a nearer branch"
+
 # Layers
 # Signals and clocks stay on Metal2 to Metal5, pins on Metal1. Metal2 and
 # Metal3 lose most capacity to pin access and the rails' vias.
