@@ -251,6 +251,10 @@ def main():
     for entry in entries:
         if entry.get("idle") not in ("closed", "open") or not entry.get("pattern"):
             raise CheckError(f"entry {entry} needs a pattern and idle = closed or open")
+        if entry.get("reset", "open") not in ("open", "load condition"):
+            raise CheckError(f"entry {entry['pattern']} has an unknown reset rule {entry['reset']!r}")
+        if entry.get("reset") == "load condition" and not entry.get("reset_reason", "").strip():
+            raise CheckError(f"entry {entry['pattern']} keeps its load condition in reset with no reason")
         if (entry["idle"] == "open" or entry.get("settle_edges")) and not entry.get("reason", "").strip():
             raise CheckError(f"entry {entry['pattern']} is allowed to pass edges in the window with no reason")
     used = set()
@@ -276,7 +280,8 @@ def main():
         early = probe["window"] <= settle and probe["last"] < from_ns + settle * PERIOD_NS
         if entry is not None and entry["idle"] == "closed" and (probe["window"] and not early or probe["window_unknown"]):
             verdicts.append(f"OPEN IN IDLE ({probe['window']} edges, {probe['window_unknown']} unknown)")
-        if passed < in_reset:
+        held_in_reset = entry is not None and entry.get("reset") == "load condition"
+        if passed < in_reset and not held_in_reset:
             verdicts.append(f"STOPS {in_reset - passed} EDGES IN RESET")
         elif passed > in_reset:
             verdicts.append(f"passes {passed - in_reset} edges in reset that its root clock does not have")
@@ -311,8 +316,11 @@ def main():
         print(f"FAIL activity: {opened} gates open in idle, {stopped} gates stop edges in reset, "
               f"{len(problems) - opened - stopped} other problems{more} ({elapsed:.0f} s)")
         return 1
-    print(f"PASS activity: every gate closed in idle stays closed in the window and passes every edge in reset "
-          f"({elapsed:.0f} s)")
+    kept = sum(1 for instance in gates
+               if (entry := next((item for item in entries if pattern_match(item["pattern"], instance)), None))
+               and entry.get("reset") == "load condition")
+    print(f"PASS activity: every gate closed in idle stays closed in the window, and every gate passes every edge "
+          f"in reset but the {kept} that keep their load condition there ({elapsed:.0f} s)")
     return 0
 
 
