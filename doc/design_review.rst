@@ -29,6 +29,11 @@ Rows M1 to M5 are the findings of the design review of the memory built-in
 self-test (release 2.1), and rows MB-G1 to MB-G3 are its own risks. The
 testbench's ``mbist`` run and the copies of the RTL that it was seen to fail
 on are described in ``tb/README.rst``.
+Rows CG-P1 to CG-P5 are the findings P1 to P5 of the design review of the idle
+power recovery (release 2.2), renamed because P1 to P6 already name the spare
+cell rows, and rows CG-G1 to CG-G4 are the clock gating's own risks. The
+locked testbench of release 2.1 runs unchanged on the gated RTL, so the runs
+named there are its runs.
 
 .. list-table::
    :header-rows: 1
@@ -669,3 +674,108 @@ on are described in ``tb/README.rst``.
        park whose ack rises), ``make netsim`` (scan shift through 16 chains
        and 5,888 flops on the final netlist, power-down and wake with the 37
        new clamps held).
+   * - CG-P1
+     - Fine gates would take their enables from port inputs within the cycle:
+       the staging's block fields load only at the last beat, which is formed
+       from ``rfft_valid``, ``rfft_bin`` and the tag compare, and a gate at
+       the root of its cluster is clocked early and brings its own setup.
+     - high
+     - No new gate enable depends on a port input within the cycle. Registers
+       that load at a port's accept edge (staging's block fields and tags, the
+       bank control and row registers, the read queue, the always-on words
+       written at the AXI handshake) keep their hold multiplexers or present
+       gates, and the 16 slice gates stay where they were (specification,
+       section Clock gating).
+     - the sign-off slack check with the clock-gating checks at both corners,
+       and the port slack of every interface through the hand-off views
+       (``make views-check``), both in runs/release-2.2.rst.
+   * - CG-P2
+     - A coarse branch that opens on the edge that first needs it misses that
+       edge: beat 0's slice, the outstanding count of the first read after
+       idle, or the MBIST's own start.
+     - medium
+     - Each coarse gate is named with its opener and first gated register, and
+       the opener is set at least one edge before any register of the branch
+       can load: the datapath from the search on, opened by
+       ``datapath_history[0]`` from ``fill_partial``; the read path behind the
+       bank control registers, opened by ``bank_read``; the MBIST controller,
+       opened by the always-on start level. The outstanding count and every
+       register that loads from a port input in the cycle stay outside.
+     - the locked bench's first beat and first request after idle (workload,
+       reads and resets runs) and its mbist run; ``make bench-assert`` (the
+       ungated copies of the datapath and MBIST branches, every run);
+       ``make bench-assert-fault`` (a datapath branch that closes early stops
+       on ``datapath_gate_hidden``); the activity check (``make activity``).
+   * - CG-P3
+     - With a short tree above the gates, about 1.5 ns of the registers' clock
+       lies below each gate, so OCV takes about 0.15 ns more from setup and
+       0.07 ns more from hold on paths between registers under two gates.
+     - high
+     - The delay that the bank clock advance forces on the registers is built
+       as a trunk of delay stages above the gates, and each gate's subtree is
+       as short as its fanout allows (specification, section Clock tree).
+     - ``make clock-report`` (trunk and subtree depth per gate), the sign-off
+       setup and hold of the release layout against release 2.1's +0.186 and
+       +0.070 ns, and the hold buffers against release 2.1's 282
+       (runs/release-2.2.rst).
+   * - CG-P4
+     - Moving E to about 1.35 ns would leave the bank inputs near zero setup,
+       as the project's own sweep at 1.4 ns showed.
+     - medium
+     - E stays 1.2 ns in ``flow/bank_clock.tcl``.
+     - ``make bank-report`` at both corners on the release layout
+       (runs/release-2.2.rst).
+   * - CG-P5
+     - The idle and read-out targets were set before the split of release
+       2.1's power that the method starts with.
+     - medium
+     - Release 2.1's power was measured first in each window and split by
+       unit, register group, gate and tree level, with the part that could
+       stop; the targets are 50% in idle and 85% in read-out.
+     - run power-base-1 on release 2.1's layout rebuilt from ``8a62667``, and
+       the three windows of runs/release-2.2.rst.
+   * - CG-G1
+     - A register with a synchronous reset held through a reset by a closed
+       gate keeps its old value.
+     - high
+     - Every new gate above a register with a reset, or above registers that
+       release 2.1 clocked every cycle, has its domain's reset in its enable,
+       and the history registers of the datapath and MBIST branches reset to
+       ones. Gates above data registers without a reset keep release 2.1's
+       load condition in reset (specification, section Clock gating).
+     - the resets run; ``make netsim-reset`` (every control output known after
+       reset from an unknown start, on the final netlist); the activity check's
+       reset rule.
+   * - CG-G2
+     - A wake from park with the gates' latches unknown could leave a branch
+       closed, or clock a register with an unknown enable, so that a register
+       misses its reset.
+     - high
+     - A wake is a core reset, which opens every gate with a reset register
+       below it, so each latch takes a known enable at the first edge in
+       reset.
+     - ``make netsim-power`` with the latch of every clock gate on VDD_CUBE
+       forced unknown while the supply is off, then every reset register
+       checked at its reset value and a frame compared bit for bit after the
+       wake.
+   * - CG-G3
+     - In scan capture the gates' enables are functional, so a gate closed by
+       its enable leaves its registers out of the capture, and a stuck enable
+       is found only through them.
+     - low
+     - The test enable of every gate is ``scan_en``, so every gate is
+       transparent in shift and the 16 chains are unchanged. Capture with
+       functional enables is the normal case for integrated gates; no ATPG is
+       run for this block, so the coverage of enable faults is not measured.
+     - ``make netsim-scan`` (shift through every chain on the final netlist).
+       Capture is not simulated, and that is listed in the README.
+   * - CG-G4
+     - The first beat after a long idle, or the first request, meets a branch
+       that has been closed for thousands of cycles.
+     - medium
+     - The datapath branch opens from the block-open state at least six edges
+       before the search can load, and the read branch from the bank control
+       registers one edge before the group registers load.
+     - the workload, reads, resets and park runs of the locked bench, which
+       start traffic after idle stretches, with the assertions of
+       ``make bench-assert``.

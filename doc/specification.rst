@@ -1377,11 +1377,21 @@ first one.
 Reset, wake and test
 --------------------
 
-Synchronous resets need clock edges. Every gate's enable contains its
-domain's reset, and the history registers of the two coarse branches that
-have them reset to ones, so each branch passes every edge in reset and four
-more after it. A wake from park is a core reset as well, so every register of
-PD_CUBE is cleared whatever the gates' latches held while VDD_CUBE was off.
+Synchronous resets need clock edges. Every new gate above a register with a
+reset, or above registers that release 2.1 clocked in every cycle, has its
+domain's reset in its enable, and the history registers of the datapath and
+MBIST branches reset to ones, so each of those branches passes every edge in
+reset and four more after it. A wake from park is a core reset as well, so
+every register of PD_CUBE is cleared whatever the gates' latches held while
+VDD_CUBE was off.
+
+The fine gates of the scale, the search's two context copies and the
+alignment header, and release 2.1's 58 gates, cover data registers without a
+reset, which release 2.1 loaded only on their load condition. Their enables
+stay that condition in reset too. Forcing them open would load those
+registers in reset, which release 2.1 never did, and they have nothing to
+clear. Where such a gate hangs below a coarse gate, the coarse gate is still
+open in reset.
 
 The test enable of every gate is ``scan_en``, so in shift every gate is
 transparent and the 16 chains are unchanged. In capture the enables are
