@@ -243,6 +243,43 @@ signoff: all
 mbist-power: $(LAYOUT)/final.def
 	signoff run signoff/gyantse_rcw_150_mbist.toml -D layout=$(LAYOUT) --only power,ir --out $(BUILD)/signoff_mbist_power
 
+# Power windows of the locked bench (runs/power-base-1.rst): the port trace that finds them,
+# the read-out and idle power runs of a layout, each in its own folder, and the split of a run
+WINDOWS := $(BUILD)/windows
+POWER_WINDOWS := readout idle
+POWER_RUN ?= $(BUILD)/signoff_power_idle
+POWER_SPLIT ?= $(BUILD)/power_split/$(notdir $(POWER_RUN))
+
+.PHONY: power-window-trace power-windows power-split power-split-check
+
+power-window-trace: $(RTL) tb/gyantse_rcw_tb.sv tb/runs.txt tests/windows/window_probe.sv
+	rm -rf $(WINDOWS) && mkdir -p $(WINDOWS)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		--top-module window_probe -j $(THREADS) +define+FUNCTIONAL \
+		$(RTL) tb/gyantse_rcw_tb.sv tests/windows/window_probe.sv \
+		$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+		$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+		--Mdir $(WINDOWS)/obj -o probe > $(WINDOWS)/build.log 2>&1
+	for run in $(BENCH_RUNS); do \
+		$(WINDOWS)/obj/probe $${run//@/ } +period_ns=6.667 > "$(WINDOWS)/$$(echo $${run//+/} | tr @ ,).log" 2>&1 || exit 1; \
+	done
+	$(PYTHON) tests/windows/find_windows.py $(WINDOWS)/test=*.log > $(WINDOWS)/windows.txt; status=$$?; \
+		cat $(WINDOWS)/windows.txt; exit $$status
+
+power-windows: $(LAYOUT)/final.def
+	status=0; for window in $(POWER_WINDOWS); do \
+		signoff run signoff/gyantse_rcw_150_$$window.toml -D layout=$(LAYOUT) --only power,ir -j $(THREADS) \
+			--out $(BUILD)/signoff_power_$$window || status=1; \
+	done; exit $$status
+
+power-split:
+	$(PYTHON) flow/power_split.py $(POWER_RUN) --netlist $(LAYOUT)/final.v --def $(LAYOUT)/final.def --out $(POWER_SPLIT)
+
+power-split-check:
+	$(PYTHON) tests/power_split_bad_input.py $(POWER_RUN) --netlist $(LAYOUT)/final.v --def $(LAYOUT)/final.def \
+		--work $(BUILD)/power_split_check
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence $(BUILD)/steps* $(BUILD)/signoff*
 
