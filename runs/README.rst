@@ -459,7 +459,13 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
    * - gating-checks-1
      - 3698b5c
-     - faulty-memory test 21/21, activity check FAIL on the reset rule (58 and 62 gates), power-down and wake PASS, on release 2.1 and the gated RTL
+     - faulty-memory test 21/21, activity check FAIL on the reset rule (58 and 62 gates) until 6c8b572 listed the gates that keep their load condition in reset, power-down and wake PASS, on release 2.1 and the gated RTL
+     -
+     -
+     -
+     -
+     -
+     -
    * - power-base-1
      - 8a62667
      - power and IR of release 2.1's layout in four windows (typical): peak 52.17, read-out 35.95, idle 19.83, MBIST 39.48 mW, all PASS
