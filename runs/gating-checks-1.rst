@@ -1,5 +1,5 @@
 gating-checks-1: checks of the clock gates, the self-test cases and the power-down on release 2.1 and the gated RTL
-==================================================================================================================
+===================================================================================================================
 
 Three checks for idle power recovery were run on release 2.1 (``8ad3909``, RTL and its final
 netlist, built with ``make THREADS=4`` in 8 minutes on a shared machine) and on the gated RTL of

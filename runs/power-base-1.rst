@@ -144,16 +144,16 @@ u_cube.u_read.queue_addr          22    0.142     0
 The 58 gates (``sg13g2_slgcp_1``) cover 3,912 registers, and the fraction of clock cycles
 that each family passes is:
 
-==============================================  =====  =====  ========  =====  =====
-Gate family                                     gates  peak   read-out  idle   MBIST
-==============================================  =====  =====  ========  =====  =====
-u_stage slices (gen_buffer, gen_beat)           16     0.055  0         0      0
-u_align slots (gen_slot, gen_beat)              24     0.037  0         0      0
-u_search cost steps                             4      0.879  0         0      0
-u_banks output registers (gen_group, gen_slice) 12     0.220  0.249     0      0.125
-u_banks write data                              1      0.110  0         0      0.500
-u_read response                                 1      0.879  0.998     0      0
-==============================================  =====  =====  ========  =====  =====
+================================================  =====  =====  ========  =====  =====
+Gate family                                       gates  peak   read-out  idle   MBIST
+================================================  =====  =====  ========  =====  =====
+u_stage slices (gen_buffer, gen_beat)             16     0.055  0         0      0
+u_align slots (gen_slot, gen_beat)                24     0.037  0         0      0
+u_search cost steps                               4      0.879  0         0      0
+u_banks output registers (gen_group, gen_slice)   12     0.220  0.249     0      0.125
+u_banks write data                                1      0.110  0         0      0.500
+u_read response                                   1      0.879  0.998     0      0
+================================================  =====  =====  ========  =====  =====
 
 The clock tree, counted in cells from the clock port, has on core_clk a root, a fanout
 tree to depth 13, leaf buffers at depths 14 and 15 that clock the ungated registers, the
