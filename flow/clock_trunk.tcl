@@ -229,11 +229,17 @@ set trunk_head [insert_buffer -load_pins $tap_loads -buffer_cell $head_cell \
 set tap_net [odb_net_of $trunk_head]
 
 # Subtrees below the gates
+# A coarse gate's branch holds registers and further gates. Its own registers go
+# in groups under heads like the gates' cells, so that they hang as deep as the
+# registers below the nested gates.
+set nested_groups 0
 foreach clock {core_clk axi_clk} {
   foreach net [gate_output_nets [clock_port_net $clock]] {
+    incr nested_groups [group_ungated $net $leaf_cell $root_cell $group_head_cell]
     build_gate_subtree $net $leaf_cell $root_cell
   }
 }
+puts "Clock trunk: registers of coarse branches in $nested_groups groups beside their nested gates"
 
 # Ungated registers
 set core_groups [group_ungated $tap_net $leaf_cell $root_cell $group_head_cell]

@@ -22,17 +22,30 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
 # The banks' clock pins run ahead of the registers' mean at the slow corner by
 # the advance derived in the specification, section Bank clock, which gives the
-# read path its setup and the bank inputs their hold without padding. That
-# advance is built as a trunk of delay stages above every clock gate.
+# read path its setup and the bank inputs their hold without padding. With
+# CLOCK_TREE set to trunk, the advance is built as a trunk of delay stages above
+# every clock gate (run tree-trunk-1), otherwise by the tree builder as skew.
 source $flow_dir/bank_clock.tcl
 source $flow_dir/clock_cells.tcl
 set placed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set placed [$inst getName] [$inst getPlacementStatus]
 }
-estimate_parasitics -placement
-lift_regions
-source $flow_dir/clock_trunk.tcl
+set trunk [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "trunk"}]
+if {$trunk} {
+  estimate_parasitics -placement
+  lift_regions
+  source $flow_dir/clock_trunk.tcl
+} else {
+  # The tree builder balances every branch, nested gates included, and builds the
+  # banks' advance as skew (CTS_ARGS)
+  set_clock_latency -$bank_advance [bank_clock_pins]
+  estimate_parasitics -placement
+  lift_regions
+  set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+  clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_args
+  report_clock_skew
+}
 
 # Tree balance
 # core_clk and axi_clk are timed together, and the axi_clk tree in the west
@@ -57,9 +70,11 @@ puts "Tree balance: core_clk [format %.3f $core_latency] ns, axi_clk [format %.3
 # already stand. The cells placed before this stage are held, so that only the
 # tree's cells and the gates move to free sites and the logic keeps its place.
 restore_regions
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $placed [$inst getName]] && [[$inst getMaster] getName] ne $clock_gate_cell} {
-    $inst setPlacementStatus LOCKED
+if {$trunk} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $placed [$inst getName]] && [[$inst getMaster] getName] ne $clock_gate_cell} {
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
 detailed_placement

@@ -84,6 +84,36 @@ report_tns -min
 # The new cells' nets are routed again after each round, which costs some of
 # the hold margin, so a second round wins it back on the new routes. Hold is
 # repaired in both modes.
+# Size 1 drivers of long wires
+# The timer here reads the slew of a size 1 inverter or buffer on a long wire far below
+# sign-off's, so repair leaves such cells on paths that sign-off then fails. Every one
+# whose net spans more than 300 um goes up to size 4 before the repair rounds.
+set db [ord::get_db]
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(inv|buf)_1$} $master -> kind]} {
+    continue
+  }
+  set net [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDefUnits])}]
+  if {$span > 300} {
+    $inst swapMaster [$db findMaster sg13g2_${kind}_4]
+    incr upsized
+  }
+}
+puts "Repair: $upsized size 1 drivers of nets over 300 um set to size 4"
+
 for {set round 1} {$round <= 2} {incr round} {
   lift_regions
   repair_timing -setup -setup_margin 0.05
