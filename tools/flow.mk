@@ -11,10 +11,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The tree builder's balanced tree, or the trunk above the gates (CLOCK_TREE=trunk)
+CLOCK_TREE ?= builder
+
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=gyantse_rcw \
 	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/gyantse_rcw.v) \
 	SDC_FILE=$(abspath $(SDC)) RESULTS_DIR=$(abspath $(PNR)) REPORTS_DIR=$(abspath $(PNR)) \
-	NUM_CORES=$(THREADS) CTS_ARGS=-no_timing
+	NUM_CORES=$(THREADS) CLOCK_TREE=$(CLOCK_TREE) CTS_ARGS=$(if $(filter trunk,$(CLOCK_TREE)),-no_timing,-latency_as_skew)
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl
@@ -54,7 +57,12 @@ $(PNR)/resize.sha: $(PNR)/3_place.def flow/resize.tcl flow/bank_clock.tcl flow/d
 $(PNR)/3_resize.def: $(PNR)/resize.sha
 	$(PNR_ENV) laypnr -exit flow/resize.tcl > $(PNR)/resize.log 2>&1 || (tail -20 $(PNR)/resize.log; exit 1)
 
-$(PNR)/cts.sha: $(PNR)/3_resize.def flow/cts.tcl flow/clock_trunk.tcl flow/clock_cells.tcl flow/bank_clock.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
+$(PNR)/clock_tree.txt: FORCE
+	@mkdir -p $(PNR)
+	@echo $(CLOCK_TREE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR)/cts.sha: $(PNR)/clock_tree.txt $(PNR)/3_resize.def flow/cts.tcl flow/clock_trunk.tcl flow/clock_cells.tcl flow/bank_clock.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/4_cts.def: $(PNR)/cts.sha
@@ -262,3 +270,5 @@ clock-report: $(CLOCK_REPORT_ODB) flow/clock_report.tcl flow/clock_cells.tcl
 	grep "^clock_report" $(basename $(CLOCK_REPORT_OUT)).log
 
 .PHONY: clock-report
+
+FORCE:
