@@ -545,6 +545,14 @@ synthesis. Layout adds to it as it does to the rest, so release 2.1 should
 place about 36,000 cells (estimate), well under the specification's ceiling of
 62,000.
 
+Release 2.2's clock gating moves the units synthesized alone from 23,278 to
+23,135 cells at T = 4, both RTLs in the same run (``make unit-counts``). A fine
+gate replaces its group's hold multiplexers, which saves 64 cells in the scale,
+146 in the search and 50 in the alignment buffer, while the gates of the
+always-on counters and words add 95 and the coarse gates' history registers add
+a few. The registers stay 5,888 but for the eight history bits, so the placed
+count stays near release 2.1's 36,381.
+
 The hierarchy is ``gyantse_rcw`` with ``u_ao`` (``rcw_ao``), ``u_iso``
 (``rcw_iso``) and ``u_cube`` (``rcw_cube``), and ``u_cube`` holds every
 datapath unit, the banks and the MBIST controller ``u_mbist``
@@ -1128,8 +1136,8 @@ The banks' clock pins arrive 1.2 ns ahead of the mean clock arrival at the
 registers at the slow corner, which is about 0.5 ns at the fast corner. The
 value is set once in ``flow/bank_clock.tcl``. Placement repair takes it as an
 ideal latency on the banks' ``A_CLK`` pins, so that it leaves alone the read
-paths that the advance will cover, and the clock tree step builds it as a
-trunk above every clock gate (section Clock tree).
+paths that the advance will cover, and the clock tree step asks for the same
+latency, which the tree builds as skew (section Clock tree).
 
 Let E be how far the bank clock runs ahead of the registers at the slow corner.
 The read path starts at the bank clock and ends at a group register, so its
@@ -1401,59 +1409,39 @@ registers below it.
 Clock tree
 ----------
 
-The core_clk tree has three parts below the ``clk`` port. The banks take their
-own branch straight from the port. Every other sink hangs below the trunk, a
-chain of buffers beside the port that carries the delay the bank advance forces
-on the registers, followed by one wire down to a buffer at the centre of the
-core. From there the tree builder spreads a balanced tree over the core to the
-clock gates and to the heads of the ungated register groups. Since two
-registers share their clock path down to where their branches part, the trunk
-is common to every register-to-register path, and the common path pessimism
-removal gives its OCV back. Only the tree below the centre and the subtrees
-below the gates are uncommon.
+Release 2.2 keeps release 2.1's kind of clock tree. The tree builder builds
+one tree for each clock, balances every register, those behind nested gates
+included, and builds the banks' advance as skew, with the bank pins' latency
+set to the advance (``flow/cts.tcl``). The gates therefore sit high in the tree,
+at 0.6 to 0.8 ns of insertion at the slow corner, and most of the delay that the
+advance forces on the registers lies below them. The register groups arrive
+within about 0.1 ns of one another at sign-off, except the bank output
+registers, which sit two gates down below the read gate. In the first gated
+layout sign-off clocked them about 0.23 ns ahead of the registers' mean, so
+the worst bank read path kept only 0.90 ns of the advance and had +0.155 ns.
+One buffer right below the read gate delays the whole read branch, which gives
+the read paths that time back and leaves every path inside the branch as it
+was.
 
-The flow builds the subtrees itself, before the tree builder runs. Each clock
-gate moves to the centre of its registers, because synthesis leaves some gates
-beside their enable logic, up to 2 mm from their registers. Leaf buffers
-(``sg13g2_buf_4``) drive up to eight registers each, in clusters split by
-place, level by level until eight or fewer loads are left. Where those spread
-over more than 200 um, a root buffer (``sg13g2_buf_8``) beside the gate drives
-them, because the gate (``sg13g2_slgcp_1``) is a size 1 cell. A gate over 64
-registers therefore has three stages (gate, root, leaf) and one over 192 has
-four. Registers that no gate covers are grouped by place, 64 at most, under the
-same kind of subtree with a size 1 buffer in the gate's place, so that the
-builder balances gated and ungated registers through alike subtrees. The
-trunk's length is found last: stages go in until the banks lead the registers'
-mean arrival by E at the slow corner, on placement estimates. The gates are
-found by their cell, so the same steps serve any number of them.
+The plan put the advance's delay into a common trunk above the gates instead,
+so that it would cost little while idle and the common path pessimism removal
+would give its OCV back. That tree stays in the flow as an option
+(``make CLOCK_TREE=trunk``, ``flow/clock_trunk.tcl``). The banks take their own
+branch from the port, every other sink hangs below a chain of delay stages
+beside the port, each gate gets its own short subtree of leaf and root
+buffers at the centre of its registers, ungated registers are grouped under
+alike subtrees, and the tree builder balances the rest. On release 2.1's
+netlist, with every gate at a leaf, it met sign-off at +0.2915 ns setup and
++0.0808 ns hold with 137 hold cells (run tree-trunk-1). On the gated netlist
+the registers behind the nested gates did not balance with the rest. As first
+written it got no trunk stage at all and read -0.42 ns at the tree stage on a
+bank read path, and with each coarse branch's own registers grouped like its
+nested gates the routed block read -0.146 ns on an MBIST compare path. That
+is why the release uses the tree builder's tree, and why the trunk's idle
+saving is not taken (section Power states).
 
-In run tree-trunk-1, on release 2.1's netlist, the trunk has eight stages and
-the tree meets the registers at these depths and delays (slow corner, routed):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - Part
-     - Stages
-     - Delay (ns)
-   * - bank branch, port to ``A_CLK``
-     - 6
-     - 1.03 to 1.07
-   * - trunk, port to the centre buffer
-     - 9
-     - 1.12
-   * - tree from the centre to the gates
-     - 4 to 6
-     - 0.55 to 0.84
-   * - gate and subtree, mean
-     - 2 to 4
-     - 0.55 to 0.89
-
-The routed block reads E at 1.33 to 1.37 ns, although the trunk stopped at
-1.21 ns on placement estimates, because the estimates price the bank branch's
-long wires about 0.16 ns slower than extraction does. ``make clock-report``
-gives the depth of every gate and the cells and load of every level.
+``make clock-report`` gives the depth of every gate and the cells and load of
+every level for either tree.
 
 Timing at 150 MHz
 =================

@@ -64,6 +64,21 @@ while {$core_latency - [mean_clock_arrival axi_clk slow] > 0.1} {
 }
 puts "Tree balance: core_clk [format %.3f $core_latency] ns, axi_clk [format %.3f [mean_clock_arrival axi_clk slow]] ns"
 
+# Read branch
+# The bank read paths end at the output registers two gates down, below the read
+# gate. In the first gated layout sign-off clocked them about 0.23 ns ahead of the
+# registers' mean, so they kept 0.90 ns of the banks' advance and the worst read
+# path had +0.155 ns. One buffer right below the read gate gives them part of that
+# back. Every path that starts and ends in the read branch keeps its slack.
+if {!$trunk} {
+  set read_gate [[ord::get_db_block] findInst u_cube.u_read_gate.u_cell]
+  set box [$read_gate getBBox]
+  insert_buffer -net [[$read_gate findITerm GCLK] getNet] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+    -buffer_name read_clock_delay -net_name read_clock_delay
+  estimate_parasitics -placement
+}
+
 # Legalization
 # Clock buffers join their domain first. The subtrees put their buffers at the
 # centres of register clusters and move the gates there, where other cells
