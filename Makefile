@@ -237,7 +237,7 @@ signoff: all
 	$(MAKE) netsim check-final check-spares check-upf
 	$(MAKE) io-paths IO_PATHS_DEF=$(LAYOUT)/final.def
 	signoff run $(CONFIG)
-	$(MAKE) mbist-power
+	$(MAKE) mbist-power power-windows
 
 # Power and IR of the layout in a whole MBIST run, beside the functional peak of the run above
 mbist-power: $(LAYOUT)/final.def
