@@ -105,6 +105,18 @@ Whole CI
 shared machine. Every target passed except ``make activity``, which failed on the reset rule as
 above. ``make activity-fault`` passed in it.
 
+Afterwards
+----------
+
+The reset rule as written here asked every gate to pass every edge in reset, which would
+make release 2.1's 58 gates and the gated RTL's scale, search context and header gates
+load their data registers in reset, unlike release 2.1. Commit 6c8b572 lets a gate keep
+its load condition in reset where its entry in ``tests/activity/gates.toml`` says so, with
+a written reason, and those 62 gates cover data registers without a reset (specification,
+section Clock gating). Every other gate must still pass every edge in reset. ``make
+activity`` then passed on the gated RTL (3 s), and ``make activity-fault`` still failed
+on the gate tied open.
+
 Not run or not checked
 ----------------------
 
