@@ -15,3 +15,15 @@ set group_head_cell sg13g2_buf_1
 # port down to the centre of the core, the others only their neighbour.
 set head_cell sg13g2_buf_8
 set trunk_cell sg13g2_buf_2
+
+# Delay stages that balance the branches below the gates. A buffer tracks
+# the tree's own cells across corners, where the kit's delay cells run
+# relatively faster at the fast corner.
+set pad_cell sg13g2_buf_2
+set pad_delay 0.2
+
+# Widest spread (width plus height, um) of a group of ungated registers and
+# of the loads of one leaf. A leaf of the always-on counters' gate spread over
+# 1.4 mm left 368 ps of slew at its registers (sign-off limit 150 ps).
+set group_spread 500
+set leaf_spread 200

@@ -101,13 +101,30 @@ proc spread {loads} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# Halves a group until none spreads over more than the limit in microns, so
+# that a register far from the rest of its group, such as an isolation
+# register beside the south clamps, gets a head of its own rather than the
+# end of a long leaf wire
+proc split_spread {loads limit} {
+  if {[llength $loads] < 2 || [spread $loads] <= $limit} {
+    return [list $loads]
+  }
+  return [concat {*}[lmap part [split_loads $loads 2] {split_spread $part $limit}]]
+}
+
 # Clusters of at most eight loads, each behind a buffer at its centre, level
-# by level until eight or fewer are left, which are returned
+# by level until eight or fewer are left, which are returned. The leaves'
+# clusters are also held to the leaf spread, the upper levels are not, since
+# their buffers lie further apart than that.
 proc cluster_loads {loads leaf_cell upper_cell} {
   set cell $leaf_cell
   while {[llength $loads] > 8} {
     set next {}
-    foreach group [split_loads $loads [expr {([llength $loads] + 7) / 8}]] {
+    set groups [split_loads $loads [expr {([llength $loads] + 7) / 8}]]
+    if {$cell eq $leaf_cell} {
+      set groups [concat {*}[lmap group $groups {split_spread $group $::leaf_spread}]]
+    }
+    foreach group $groups {
       set place [centre $group]
       set buffer [insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
         -buffer_cell $cell -location $place -buffer_name clock_leaf -net_name clock_leaf]
@@ -162,7 +179,10 @@ proc group_ungated {net leaf_cell root_cell head_cell} {
   if {$gates == 0 || [llength $loads] == 0} {
     return 0
   }
-  set groups [split_loads $loads [expr {([llength $loads] + 63) / 64}]]
+  set groups {}
+  foreach group [split_loads $loads [expr {([llength $loads] + 63) / 64}]] {
+    lappend groups {*}[split_spread $group $::group_spread]
+  }
   foreach group $groups {
     insert_buffer -load_pins [build_subtree $group $leaf_cell $root_cell] -buffer_cell $head_cell \
       -location [centre $group] -buffer_name clock_group -net_name clock_group
@@ -194,6 +214,111 @@ proc branch_arrival {net} {
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Heads of the branches below a net, found through the tree's buffers: the
+# clock gates and register group heads, or with leaves set, the leaf buffers
+# that drive registers. Each comes as its clock pin and the pin where its
+# branch leaves the net, which is the top of its delay stages once it has some.
+proc branch_heads {net {leaves 0}} {
+  set heads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell || [string match clock_group* [$inst getName]]} {
+      if {!$leaves} {
+        lappend heads [list $pin $pin]
+      }
+      continue
+    }
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      continue
+    }
+    set out [odb_net_of [get_cells [$inst getName]]]
+    if {$leaves && [drives_registers $out]} {
+      lappend heads [list $pin $pin]
+      continue
+    }
+    set below [branch_heads $out $leaves]
+    if {[string match clock_pad* [$inst getName]]} {
+      set below [lmap head $below {list $pin [lindex $head 1]}]
+    }
+    lappend heads {*}$below
+  }
+  return $heads
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master getName] eq $::clock_gate_cell} {
+      continue
+    }
+    set cell [lindex [get_lib_cells */[$master getName]] 0]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Mean clock arrival at a branch's registers
+proc branch_mean {head} {
+  return [mean [branch_arrival [odb_net_of [get_cells [file dirname $head]]]]]
+}
+
+# Delay stages in front of the earlier branches of each net, until every
+# branch's mean arrival is within half a stage of the latest one. The tree
+# builder already hangs the deeper branches higher, so the arrivals at the
+# registers are compared, not the delays below each branch. A pass adds the
+# stages that the gaps call for at the nominal stage delay, and later passes
+# correct for the real one.
+proc balance_branches {nets cell stage_delay {leaves 0}} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set inserted 0
+    foreach net $nets {
+      set heads [branch_heads $net $leaves]
+      if {[llength $heads] < 2} {
+        continue
+      }
+      set arrivals [lmap head $heads {branch_mean [lindex $head 1]}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      foreach head $heads arrival $arrivals {
+        lassign $head entry pin
+        set box [[[ord::get_db_block] findInst [file dirname $pin]] getBBox]
+        set place [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        set stages [expr {int(round(($latest - $arrival) / $stage_delay))}]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set pad [insert_buffer -load_pins [get_pins $entry] -buffer_cell $cell -location $place \
+            -buffer_name clock_pad -net_name clock_pad]
+          set entry [get_full_name $pad]/A
+          incr inserted
+        }
+      }
+      if {$pass == 0 && !$leaves} {
+        puts [format "Clock trunk: %s has %d branches, mean arrivals %.3f to %.3f ns" \
+          [$net getName] [llength $heads] [tcl::mathfunc::min {*}$arrivals] $latest]
+      }
+    }
+    incr added $inserted
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $added
 }
 
 set block [ord::get_db_block]
@@ -257,26 +382,60 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -sink_clustering_size 8 -apply_ndr none {*}$cts_args
 set ::clock_tree_built 1
-estimate_parasitics -placement
-set gated {}
-foreach net [list $tap_net [clock_port_net axi_clk]] {
-  foreach gate_net [gate_output_nets $net] {
-    lappend gated {*}[branch_arrival $gate_net]
+
+# Leaf balance
+# A gate or group can spread over a bank's width, and its leaves nearest the
+# root then drive their registers a stage ahead of those at the far end, which
+# a port path or a path into a neighbouring branch pays for. The early leaves
+# get delay stages up to the latest leaf of the same gate or group.
+set gate_nets {}
+foreach clock {core_clk axi_clk} {
+  lappend gate_nets {*}[gate_output_nets [clock_port_net $clock]]
+}
+set head_nets $gate_nets
+foreach inst [$block getInsts] {
+  if {[string match clock_group* [$inst getName]]} {
+    lappend head_nets [odb_net_of [get_cells [$inst getName]]]
   }
 }
-puts [format "Clock trunk: mean late arrival below the gates %.3f ns, mean arrival of all core_clk registers %.3f ns" \
-  [mean $gated] [mean_clock_arrival core_clk slow]]
+set leaf_pads [balance_branches $head_nets $pad_cell $pad_delay 1]
+puts "Clock trunk: $leaf_pads delay stages above the leaves of [llength $head_nets] gates and groups"
+
+# Branch balance
+# The registers below a nested gate sit three or four stages deeper than those
+# below a fine gate or a group. The tree builder balances through the subtrees
+# only roughly (0.6 ns of skew on the gated netlist), and inside a coarse
+# branch not at all. Delay stages go in above the earlier branches, first
+# inside each coarse branch and then at the top of each clock, so that the
+# registers below every gate share one mean arrival. Balancing starts at the
+# deepest gates because their stages change the arrivals above them.
+set pads [balance_branches [lreverse $gate_nets] $pad_cell $pad_delay]
+incr pads [balance_branches [list $tap_net [clock_port_net axi_clk]] $pad_cell $pad_delay]
+estimate_parasitics -placement
+set spreads {}
+foreach net [list $tap_net [clock_port_net axi_clk]] {
+  set arrivals [lmap head [branch_heads $net] {branch_mean [lindex $head 1]}]
+  lappend spreads [format "%s %.3f to %.3f ns" [$net getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts "Clock trunk: $pads delay stages, branch arrivals [join $spreads {, }]"
+puts [format "Clock trunk: mean arrival of all core_clk registers %.3f ns" [mean_clock_arrival core_clk slow]]
 
 # Trunk
 # Delay stages go in one after another between the port and the trunk head
-# until the banks lead the registers' mean by the bank advance. They stand
-# beside the port, so that the port net, which the bank branch shares, stays
-# short, and the first of them drives the long wire down to the trunk head.
+# until the banks lead the registers' mean by the bank advance, less what the
+# lead grows by once routed. They stand beside the port, so that the port net,
+# which the bank branch shares, stays short, and the first of them drives the
+# long wire down to the trunk head.
+# The register tree's long wires read slower routed than on placement
+# estimates, while the short bank branch does not. From this stage to the
+# routed layout the lead grew by 0.13 ns in the build without branch balance
+# and by 0.18 ns in the first build with it (run tree-trunk-2).
+set routed_growth 0.15
 set lead [bank_lead]
 set step 0.0
 set stages 0
 puts "Clock trunk: banks lead by [format %.3f $lead] ns before the trunk"
-while {$lead + $step / 2 < $bank_advance} {
+while {$lead + $step / 2 < $bank_advance - $routed_growth} {
   set cell [expr {$stages == 0 ? $head_cell : $trunk_cell}]
   incr stages
   set trunk_head [insert_buffer -load_pins [get_pins [get_full_name $trunk_head]/A] \
@@ -288,5 +447,22 @@ while {$lead + $step / 2 < $bank_advance} {
     error "Clock trunk: stage $stages added no delay"
   }
 }
-puts "Clock trunk: $stages stages, banks lead by [format %.3f $lead] ns"
+
+# Bank branch delay
+# Where the balanced branches alone put the registers more than the advance
+# behind the banks, the bank branch takes delay stages beside the port instead.
+set bank_stages 0
+set step $pad_delay
+while {$stages == 0 && $lead - $step / 2 > $bank_advance - $routed_growth} {
+  incr bank_stages
+  set bank_head [insert_buffer -load_pins [get_pins [get_full_name $bank_head]/A] \
+    -buffer_cell $trunk_cell -location [list $port_x [expr {$port_y + 5}]] -buffer_name bank_delay -net_name bank_delay]
+  set previous $lead
+  set lead [bank_lead]
+  set step [expr {$previous - $lead}]
+  if {$step <= 0} {
+    error "Clock trunk: bank stage $bank_stages added no delay"
+  }
+}
+puts "Clock trunk: $stages trunk stages, $bank_stages bank stages, banks lead by [format %.3f $lead] ns"
 report_clock_skew

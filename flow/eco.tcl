@@ -39,6 +39,13 @@ report_modes
 # with sign-off's within 5 ps on the worst paths, and its extractor reads long
 # nets about 2% heavier. 0.02 ns covers both.
 set hold_margin 0.02
+
+# The trunk above the gates (CLOCK_TREE=trunk) balances its branches at the slow corner
+# alone, so its fast-corner hold comes out lower, and it repairs hold up to release 2.1's
+# +0.070 ns plus that 0.02 ns (run tree-trunk-2)
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "trunk"} {
+  set hold_margin 0.09
+}
 set worst_hold [worst_slack -min]
 puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns"
 
