@@ -1436,9 +1436,15 @@ netlist, with every gate at a leaf, it met sign-off at +0.2915 ns setup and
 the registers behind the nested gates did not balance with the rest. As first
 written it got no trunk stage at all and read -0.42 ns at the tree stage on a
 bank read path, and with each coarse branch's own registers grouped like its
-nested gates the routed block read -0.146 ns on an MBIST compare path. That
-is why the release uses the tree builder's tree, and why the trunk's idle
-saving is not taken (section Power states).
+nested gates the routed block read -0.146 ns on an MBIST compare path. A
+second version balances the mean register arrival of every leaf, nested gate
+and top branch with delay stages, deepest first, and splits register groups
+by spread (run tree-trunk-2). It met sign-off setup and hold at +0.188 and
++0.121 ns, but only after the hold repair added 1,304 buffers (2,028 hold
+cells in the block against 282 in release 2.1), since the balancing works at
+the slow corner alone, and seven register clock pins below small groups broke
+the 150 ps clock slew limit. That is why the release uses the tree builder's
+tree, and why the trunk's idle saving is not taken (section Power states).
 
 ``make clock-report`` gives the depth of every gate and the cells and load of
 every level for either tree.
