@@ -52,4 +52,6 @@ gyantse_rcw_150,setup_slack_ns,0.244484
 gyantse_rcw_150,synth_cells,24732
 gyantse_rcw_150,timed_endpoints,26070
 gyantse_rcw_150,wire_length_um,3.91702e+06
-gyantse_rcw_150-mbist,power_mw,39.4847
+gyantse_rcw_150-idle,power_mw,3.96242
+gyantse_rcw_150-mbist,power_mw,25.2996
+gyantse_rcw_150-readout,power_mw,20.72
