@@ -11,14 +11,14 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The views are those of release 2.1, the 150 MHz grade with the memory
-self-test, taken from the base layout that ``make`` builds in ``build/pnr``. It
-keeps the outline, pins, supply taps, domains, grid and bank placement of
-releases 1.2 and 2.0, and while no self-test runs its ports behave on the same
-cycles as release 2.0's. The views of the layout of run signoff-mbist-1 were
-read back before that run and again at the release (runs/release-2.1.rst), and
-every read passed. Release 2.0's views, from the layout of run signoff-150-1,
-were read back in run views-6.
+The views are those of release 2.2, the 150 MHz grade with the memory
+self-test and clock gating, taken from the base layout that ``make`` builds in
+``build/pnr``. It keeps the outline, pins, supply taps, domains, grid and bank
+placement of releases 1.2 to 2.1, and its ports behave on the same cycles as
+release 2.1's. The views of the release layout were read back at the release
+(runs/release-2.2.rst), and every read passed. Release 2.1's views, from the
+layout of run signoff-mbist-1, were read back at its release, and release
+2.0's in run views-6.
 Figures marked views-5 or signoff-eco-2 come from release 1.2 (the release 1.1
 layout with the DATA_LOST ECO, at 8.333 and 16.666 ns), whose views were read
 back as a top would read them, and figures marked views-4 from release 1.1's
@@ -215,63 +215,49 @@ x = 511.30, 1,513.73, 2,516.16, 3,518.59 and 4,521.02 um.
 Both supplies are nominally 1.2 V, and no level shifter is needed. The chip's
 grid must connect all five taps of every net. The block's IR analysis holds
 each rail to 1.6% at peak power with ideal supplies at the taps. At 150 MHz
-the static drop is 0.415% on VDD_AO, 0.206% on VDD_CUBE and 0.214% on VSS, and
-the block draws 52.17 mW at the typical corner in the workload run, whose
-clocks were 6.668 and 13.336 ns (signoff-mbist-1). A whole MBIST run draws
-39.48 mW with a drop of 0.4135%, 0.146% and 0.154%, so the functional workload
-stays the peak. Release 2.0 had 0.378%, 0.190% and 0.231% at 50.21 mW
-(signoff-150-1), and release 1.2 0.25%, 0.14% and 0.14% (signoff-eco-2). The chip's own drop up to the taps adds to the
-block's, so the chip must budget for it.
+the static drop is 0.116% on VDD_AO, 0.199% on VDD_CUBE and 0.211% on VSS at
+the workload's 47.04 mW, and 0.129%, 0.091% and 0.121% in a whole MBIST run at
+25.30 mW, so the functional workload stays the peak (runs/release-2.2.rst).
+Release 2.1 had 0.415%, 0.206% and 0.214% at 52.17 mW (signoff-mbist-1), and
+release 1.2 0.25%, 0.14% and 0.14% (signoff-eco-2). The chip's own drop up to
+the taps adds to the block's, so the chip must budget for it.
 
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 48
-
-   * - Edge
-     - Ports
-     - Place
-   * - north
-     - ``clk``, ``rst_n``, sample stream (83 pins)
-     - Metal2 and Metal4, die x = 2,468.52 to 2,648.52 um
-   * - south
-     - Doppler read port (206 pins)
-     - Metal2 and Metal4, die x = 2,468.52 to 2,648.52 um
-   * - west
-     - ``axi_clk``, ``axi_rst_n``, AXI4-Lite, power handshake, scan (144 pins)
-     - Metal3
-   * - east
-     - none
-     -
-
-The pins sit on the block's tracks, which have a pitch of 0.48 um in x and
-0.42 um in y from the block's origin. When the origin is placed on a multiple of
-both, the kit's default tracks run through every pin. Placed so in a probe top,
-the router found access to all 433 signal pins (views-3, with the same pins as
-views-4). The abstract
-obstructs every routing layer over the whole outline, so the top routes nothing
-across the block and joins it only at the edge pins and the supply taps.
-
-Clocks
-======
+For the SoC's power budget, the block's power at the typical corner in each
+state, from the sign-off command's power check on the final netlist over
+windows of the block's testbench (specification, section Power states):
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 40 15 15
 
-   * - Clock
-     - Port
-     - func
-     - shift
-   * - core_clk
-     - ``clk``
-     - 6.667 ns (150 MHz)
-     - 40 ns (25 MHz)
-   * - axi_clk
-     - ``axi_clk``
-     - 13.334 ns (75 MHz)
-     - 40 ns (25 MHz)
+   * - State
+     - Traffic
+     - Release 2.1
+     - Release 2.2
+   * - peak
+     - one sample beat a cycle and a read in every free cycle
+     - 52.17 mW
+     - 47.04 mW
+   * - read-out
+     - a read request every cycle, no samples
+     - 35.95 mW
+     - 20.72 mW
+   * - idle
+     - clocks running, port enabled, AXI accesses only
+     - 19.83 mW
+     - 3.96 mW
+   * - MBIST run
+     - a whole self-test, ports held
+     - 39.48 mW
+     - 25.30 mW
+   * - parked
+     - VDD_CUBE off, ``axi_clk`` running
+     - at most 2.13 mW on VDD_AO
+     - at most 0.75 mW on VDD_AO
+
+The parked row is VDD_AO's share of the idle window, which holds 94 AXI
+accesses, so it bounds the parked figure from above. A parked window was not
+measured. Leakage is 0.013 mW of every figure at the typical corner.
 
 The two clocks are synchronous and are timed together, with no synchronizer
 between them. In func, ``axi_clk`` must rise on every other rising edge of
@@ -286,9 +272,9 @@ registers, as it would for any sink. That insertion delay depends on the bank
 clock plan. The banks' clock pins run 1.2 ns ahead of the registers' mean
 arrival at the slow corner, and because a branch from the root reaches the
 banks in about 0.8 ns, the register tree is later by the rest. The sign-off run
-of the release 2.1 layout (signoff-mbist-1) gave the mean clock arrival at the
-port registers below, with at most 0.102 ns of skew among those registers.
-Release 2.0 (signoff-150-1) had 2.158 and 2.194 ns at the slow corner.
+of the release 2.2 layout gave the mean clock arrival at the port registers
+below, with at most 0.116 ns of skew among those registers. Release 2.1
+(signoff-mbist-1) had 2.109 and 2.216 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -297,22 +283,27 @@ Release 2.0 (signoff-150-1) had 2.158 and 2.194 ns at the slow corner.
      - core_clk
      - axi_clk
    * - slow (1.08 V, 125 C)
-     - 2.109 ns
-     - 2.216 ns
+     - 2.170 ns
+     - 2.495 ns
    * - typical (1.20 V, 25 C)
-     - 1.365 ns
-     - 1.422 ns
+     - 1.390 ns
+     - 1.573 ns
    * - fast (1.32 V, -40 C)
-     - 0.943 ns
-     - 0.985 ns
+     - 0.948 ns
+     - 1.058 ns
 
-The bank clock pins run 1.12 to 1.18 ns ahead of the registers' mean arrival
-at the slow corner and 0.46 to 0.53 ns at the fast corner, as measured with
-the router's extraction in run place-mbist-1. The hand-off Liberty models carry
-the insertion delay of each corner, the typical one included, inside their
-arcs, and a chip flow should balance to those rather than to the table. The
-8.333 ns layout of releases 1.1 and 1.2, with the banks 1.0 ns ahead, had
-1.76 ns at the slow corner and 0.79 ns at the fast one (core_clk, views-4).
+The bank clock pins run 1.14 to 1.17 ns ahead of the registers' mean arrival
+at the slow corner and 0.47 to 0.51 ns at the fast corner, as measured with
+the router's extraction (``make bank-report``, run bank-gating-1). The hand-off
+Liberty models carry the insertion delay of each corner, the typical one
+included, inside their arcs, and a chip flow should balance to those rather
+than to the table. The 8.333 ns layout of releases 1.1 and 1.2, with the banks
+1.0 ns ahead, had 1.76 ns at the slow corner and 0.79 ns at the fast one
+(core_clk, views-4).
+
+Nearly every register of release 2.2 sits behind a clock gate whose test enable
+is ``scan_en``, so in shift every gate passes the clock and the chains are as
+before. In capture the gates follow their functional enables.
 
 Both clocks must run whenever VDD_CUBE is up and during every reset.
 ``axi_clk`` must also run while VDD_CUBE is off, because the power controller
@@ -577,8 +568,10 @@ Scan
 The block has 16 scan chains of muxed scan flops. Chain 0 holds the PD_AO
 flops on axi_clk, DATA_LOST among them, and chains 1 to 15 hold the PD_CUBE
 flops on core_clk, cut by location into chains of nearly equal length. The
-scan check of the release 2.1 layout shifted through all 16 chains, with 5,888
-flops in total (signoff-mbist-1), the MBIST's registers among them. The length of each chain was not recorded. In
+scan check of the release 2.2 layout shifted through all 16 chains, with 5,896
+flops in total, the MBIST's registers among them: 339 in chain 0, 371 in each of
+chains 1 to 14 and 363 in chain 15, so the longest chain loads in 14.8 us. The
+clock gates pass the clock in shift, since their test enable is ``scan_en``. In
 release 1.2 there were 5,677 flops, 286 in chain 0 and 351 to 360 in each of
 the others (run eco-1), so the longest chain loaded in 14.4 us. To shift, the
 tester sets ``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz.

@@ -28,8 +28,8 @@ section "Block Scaling").
 Targets
 =======
 
-These are the specification's limits for the 150 MHz grade (releases 2.0 and
-2.1), which ``signoff/gyantse_rcw_150.limits.toml`` also holds. Release 1.2 is the 120 MHz
+These are the specification's limits for the 150 MHz grade (releases 2.0, 2.1
+and 2.2), which ``signoff/gyantse_rcw_150.limits.toml`` also holds. Release 1.2 is the 120 MHz
 grade of the same function and keeps its own limits in its commit
 (``be0096f``). Every limit below other than the two functional clock periods is
 the same for both grades.
@@ -1449,6 +1449,65 @@ tree, and why the trunk's idle saving is not taken (section Power states).
 ``make clock-report`` gives the depth of every gate and the cells and load of
 every level for either tree.
 
+Power states
+------------
+
+The table gives the block's power at the typical corner in each state, each
+measured by the sign-off command's power check on the final netlist with its
+extracted parasitics, over the same window of the locked testbench on both
+releases (run power-base-1 for release 2.1, rebuilt from ``8a62667``, and run
+release-2.2). The windows are given as times of the bench's run, because the
+bench is cycle-exact and prints no figure for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 14 14 14
+
+   * - State
+     - Window
+     - Release 2.1 (mW)
+     - Release 2.2 (mW)
+     - Target
+   * - peak
+     - the whole workload run: the full-rate stream with a read in every
+       free cycle, then the read-back
+     - 52.17
+     - 47.04
+     - at most 52.17
+   * - read-out
+     - the workload run's read-back of all 2,048 frames, 109,921 to
+       123,605 ns, no sample traffic
+     - 35.95
+     - 20.72 (58%)
+     - at most 85%
+   * - idle
+     - the axi run from 3,620 ns to its end at 8,001 ns, clocks running, port
+       enabled, no sample, read or MBIST traffic, with 19 AXI writes and 75
+       reads
+     - 19.83
+     - 3.96 (20%)
+     - at most 50%
+   * - MBIST run
+     - the mbist run's whole self-test, from its start to DONE
+     - 39.48
+     - 25.30
+     -
+   * - parked, VDD_AO
+     - VDD_AO's share of the idle window (the ``u_ao`` cells and the axi_clk
+       tree), which bounds the parked figure from above, since a park has no
+       AXI traffic
+     - 2.13
+     - 0.75
+     -
+
+In idle, release 2.2 spends 2.41 mW in the clock tree, 1.44 mW in
+registers and 0.10 mW in logic, against 8.05, 11.68 and 0.10 mW. What is
+left is the tree above the gates, which runs in every cycle, and the 211
+registers on the free clocks. The peak stays the larger of the workload and the
+MBIST run, so the IR check runs at the workload's power. No parked window was
+measured. The VDD_AO row gives that domain's share of the idle window instead,
+which is an upper bound, because a park has no AXI traffic.
+
 Timing at 150 MHz
 =================
 
@@ -2422,6 +2481,13 @@ Change record
        select and the twelve compares in ``rcw_banks``, the words MBIST_CTRL,
        MBIST_STATUS and MBIST_FAIL at 0x044 to 0x04C, and 37 clamps
      - all layers, in the outline and pins of release 2.0
+   * - 2.2
+     - release 2.2 cuts idle power: 17 new clock gates (three coarse gates on
+       the datapath, the read path and the MBIST controller, and fine gates on
+       rarely loaded fields, the event pairs and the always-on words), with
+       the same function and cycles at every port and register
+     - all layers, in the outline, pins, domains, grid and bank placement of
+       release 2.1
 
 Release 1.2 (commit ``be0096f``) answered one change request. Firmware must
 learn from one STATUS read whether any sample data was lost since it last
@@ -2443,6 +2509,14 @@ the base layout is built with it.
 Release 1.1 and earlier have no flag and read 0 in STATUS bit 5. Firmware
 that must also run on them cannot take a 0 there as "no loss" and has to
 compare the counters as before.
+
+Release 2.2 cuts the power of the states in which the block waits with its
+clocks running (section Clock gating). Idle power falls to 20% of release
+2.1's, read-out power to 58% and the workload's peak by 10% (section Power
+states). Every port and register behaves on the same cycle as in release 2.1,
+whose testbench, locked, passes its twelve runs unchanged on the new RTL, as
+release 2.0's passes its eleven. The register map, the interface
+specification and the firmware sequences are unchanged.
 
 Release 2.1 adds the memory built-in self-test (section Memory built-in
 self-test) to the 150 MHz grade. While no run is busy, every port and register
