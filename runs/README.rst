@@ -493,6 +493,24 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0 (router)
      - 677,637
+   * - bank-gating-1
+     - 75ff8ba
+     - bank clock advance 1.2, 1.3 and 1.4 ns on the gated netlist: setup +0.155/+0.301/+0.298, hold +0.109/+0.083/+0.093 at sign-off, so E stays 1.2 ns; the read branch buffer (36499f4) gives +0.2445/+0.0841
+     - +0.2445
+     - 0
+     - +0.0841
+     -
+     - 0
+     - 670,023
+   * - release-2.2
+     - f886db7
+     - make signoff and --release SIGNOFF PASS in clean clones, views read back; power peak 47.04, read-out 20.72, idle 3.96, MBIST 25.30 mW
+     - +0.2445
+     - 0
+     - +0.0841
+     - 0
+     - 0
+     - 670,023
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
@@ -503,9 +521,10 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
 ``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``,
-``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``. ``spare-map.rst`` maps the spare clusters of
-signoff-mbist-1's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
-(release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of
-signoff-mbist-1 for ``gyantse_rcw_150`` (the 150 MHz grade with the MBIST) and of its MBIST
-power run for ``gyantse_rcw_150-mbist``, which later runs of each configuration are held
-to, and ``layout.png`` is the placement density of signoff-mbist-1's layout. Hold is the worst over both modes and all corners.
+``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``. ``spare-map.rst`` maps the spare clusters of
+release 2.2's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
+(release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of release
+2.2's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and idle power runs for
+``gyantse_rcw_150-mbist``, ``-readout`` and ``-idle``, which later runs of each
+configuration are held to, and ``layout.png`` is the placement density of release 2.2's
+layout. Hold is the worst over both modes and all corners.
