@@ -493,6 +493,15 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0 (router)
      - 677,637
+   * - place-gating-1
+     - 8afc8e8
+     - first layouts of the gated netlist: test enable slew at sign-off fixed by moving each gate's test enable, a response path miss by sizing up size 1 drivers of long nets; no timing class fails at placement or the tree stage
+     - +0.155
+     - 0
+     - +0.109
+     -
+     - 0
+     -
    * - bank-gating-1
      - 75ff8ba
      - bank clock advance 1.2, 1.3 and 1.4 ns on the gated netlist: setup +0.155/+0.301/+0.298, hold +0.109/+0.083/+0.093 at sign-off, so E stays 1.2 ns; the read branch buffer (36499f4) gives +0.2445/+0.0841
@@ -521,7 +530,7 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
 ``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``,
-``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``. ``spare-map.rst`` maps the spare clusters of
+``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``. ``spare-map.rst`` maps the spare clusters of
 release 2.2's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
 (release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of release
 2.2's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and idle power runs for
