@@ -7,14 +7,14 @@ layout was traced to its cause and fixed in the flow. All builds ran on 4 thread
 the same synthesis, floorplan and placement, and were judged by the sign-off command's
 slack, electrical and clocks checks.
 
-=====  ========================================================  ==============  ==========
-Build  Change                                                    Sign-off        Verdict
-=====  ========================================================  ==============  ==========
-1      release 2.1's flow                                        +0.173/+0.097   slew FAIL
-2      test enables of the gates moved to a near branch          -0.018/+0.104   setup FAIL
-3      size 1 drivers of nets over 300 um sized up               +0.155/+0.109   below 2.1
-4      one buffer below the read gate (release, 36499f4)         +0.2445/+0.0841 PASS
-=====  ========================================================  ==============  ==========
+=====  ========================================================  ================  ==========
+Build  Change                                                    Sign-off          Verdict
+=====  ========================================================  ================  ==========
+1      release 2.1's flow                                        +0.173/+0.097     slew FAIL
+2      test enables of the gates moved to a near branch          -0.018/+0.104     setup FAIL
+3      size 1 drivers of nets over 300 um sized up               +0.155/+0.109     below 2.1
+4      one buffer below the read gate (release, 36499f4)         +0.2445/+0.0841   PASS
+=====  ========================================================  ================  ==========
 
 Build 1 failed the slew limit of 2.507 ns on 18 pins: the test enables of four clock gates
 and the scan flops beside them on one net, worst 3.35 ns at
