@@ -1331,6 +1331,36 @@ register of the branch can load.
      - 34 (read data and response)
      - ``reset`` or the AXI read ready
      -
+   * - ``u_stage.gen_buffer[b].gen_beat[n].u_gate``, sixteen
+     - release 2.1's
+     - 64 each (one slice of a block buffer)
+     - an accepted beat for that slice, with ``slice_armed``
+     -
+   * - ``u_banks.u_write_gate``
+     - release 2.1's
+     - 192 (write data)
+     - ``frame_valid`` or an MBIST write
+     -
+   * - ``u_align.gen_slot[s].gen_beat[n].u_gate``, 24
+     - release 2.1's, below the datapath gate
+     - 64 each (one slice of a slot)
+     - ``copy_valid`` at that slot and beat
+     -
+   * - ``u_search.gen_cost_step[i].u_gate``, four
+     - release 2.1's, below the datapath gate
+     - 50 each (the costs of one step)
+     - ``beat_sum_valid``
+     -
+   * - ``u_banks.gen_group[g].gen_slice[s].u_dout_gate``, twelve
+     - release 2.1's, below the read gate
+     - 64 each (one bank's output register)
+     - ``read_pending`` or ``mbist_pending`` of the group
+     -
+   * - ``u_read.u_response_gate``
+     - release 2.1's, below the read gate
+     - 192 (response data)
+     - any ``group_loaded``
+     -
 
 Release 2.1's 58 gates stay as they were: the 16 slice gates of staging and
 the write data gate on the free clock, the 24 slot gates of the alignment
