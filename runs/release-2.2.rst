@@ -209,5 +209,5 @@ Not run or not met
 * No parked window was measured. The specification's VDD_AO row gives that domain's
   share of the idle window (0.75 mW, against 2.13 mW in release 2.1) as an upper bound.
 * Scan capture with the gates' enables functional is not simulated, and no ATPG is run.
-* The metal-only ECO stage was not tried on this layout, and ``make timing-compare`` was
-  not run on it.
+* The metal-only ECO stage was not tried on this layout. ``make timing-compare`` ran
+  after the release (timing-gating-1) and failed its 10 ps rule in shift only.
