@@ -203,7 +203,8 @@ Not run or not met
   release 2.1's port hold slacks were already below +0.186 ns.
 * The kit's extra DRC rules are left out of sign-off, as at a release of over 10,000
   cells (``[decks] extra_rules = false``). Run drc-extra-6 started them apart on this
-  layout after the release runs, and its record says which parts ended. Density rules
+  layout after the release runs: four of the extra parts found no marker, and the
+  front-end extras and the latch-up rules had not ended, so they are unchecked. Density rules
   were not checked, and
   the banks are checked as the kit's black boxes.
 * No parked window was measured. The specification's VDD_AO row gives that domain's
