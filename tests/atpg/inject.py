@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from gate_netlist import Drivers, Library, Netlist, reference  # noqa: E402
 
 SELECT = "rcw_fault_select"
+INSTANCE_HEAD = re.compile(r"^ *([A-Za-z_][\w$]*) +(\\\S+|[A-Za-z_][\w$]*) *\(", re.M)
 
 
 def net_text(net):
@@ -136,14 +137,25 @@ class Injector:
 
     def write(self, path, active=-1):
         text = self.text
+
+        # One pass over the instance statements, since a search per instance takes minutes on the full netlist
+        wanted = {(self.netlist.instances[instance][0], reference(instance).rstrip()): instance
+                  for instance in self.touched}
+        found = defaultdict(list)
+        for match in INSTANCE_HEAD.finditer(text):
+            instance = wanted.get((match.group(1), match.group(2)))
+            if instance is not None:
+                found[instance].append(match.start())
+        pieces = []
+        done = 0
+        for start, instance in sorted((starts[0], instance) for instance, starts in found.items()):
+            pieces += [text[done:start], self.statement(instance)]
+            done = text.index(");", start) + 2
+        pieces.append(text[done:])
         for instance in self.touched:
-            cell = self.netlist.instances[instance][0]
-            start = re.compile(rf"^ *{re.escape(cell)} +{re.escape(reference(instance).rstrip())} *\(", re.M)
-            found = list(start.finditer(text))
-            if len(found) != 1:
-                raise ValueError(f"inject: instance {instance} found {len(found)} times in the text")
-            end = text.index(");", found[0].start()) + 2
-            text = text[:found[0].start()] + self.statement(instance) + text[end:]
+            if len(found[instance]) != 1:
+                raise ValueError(f"inject: instance {instance} found {len(found[instance])} times in the text")
+        text = "".join(pieces)
         head = (f"  integer {SELECT};\n"
                 f"  initial if (!$value$plusargs(\"fault=%d\", {SELECT})) {SELECT} = {active};\n")
         body = head + "\n".join(self.extra) + "\n"
