@@ -381,6 +381,10 @@ def generate(group):
             return group, "RE", "redundant_sat", None
         for cause, mode in (("bank_output", "protocol"), ("scan_mode", "scan_mode"), ("scan_en", "scan_en")):
             if observes(frame, reach(frame, KNOWN[mode], location, stuck)) and query.solve((cause,)):
+                # A fault that only scan_en high lets through acts in shift, where the patterns'
+                # loads can show it, so it is left not detected rather than called untestable
+                if cause == "scan_en":
+                    return group, "ND", "shift_only", None
                 return group, "AU", cause, None
         if observes(frame, cone, banks=True) and query.solve(("bank_input",)):
             return group, "AU", "bank_input", None
