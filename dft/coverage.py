@@ -59,7 +59,7 @@ def read_credit(path, faults):
         if fault is None or fault["site"] != row["site"] or fault["stuck"] != row["stuck"]:
             raise CoverageError(f"{path}:{number}: fault {row['id']} {row['site']} stuck-at {row['stuck']} "
                                 "is not that fault of the fault list")
-        if row["result"] not in ("detected", "undetected", "timeout"):
+        if row["result"] not in ("detected", "undetected", "unknown", "timeout"):
             raise CoverageError(f"{path}:{number}: result {row['result']!r}")
         if row["id"] in credit:
             raise CoverageError(f"{path}:{number}: fault {row['id']} credited twice")
@@ -148,7 +148,7 @@ def main():
         f"simulation together cover the collapsed stuck-at faults as below. The scan figures come from the "
         f"generator's run with seed {summary['seed']}. The MBIST credit is read from ``{args.mbist}``, "
         f"in which {len(credit)} faults were simulated ({results['detected']} detected, {results['undetected']} "
-        f"undetected, {results['timeout']} timed out). Only a detected fault that the scan patterns left "
+        f"undetected, {results['unknown']} unknown, {results['timeout']} timed out). Only a detected fault that the scan patterns left "
         "ATPG-untestable, aborted or not detected moves to DM.", "",
         "Targets", "-------", "",
     ]

@@ -376,6 +376,20 @@ module mbist_faultsim_tb;
     $display("MBIST_FAULTSIM START fault=%0d polls=%0d margin=%0d bank_init=%0d reference=%0d", fault, polls, margin,
              bank_init, reference_count);
 
+    // Power-up content of the registers
+    // With +bank_init the chains are shifted full of the same value before the reset, so the
+    // registers without a reset start from it like the banks' rows. Chain 0 shifts on axi_clk,
+    // at half the rate.
+    if (bank_init >= 0) begin
+      scan_mode = 1'b1;
+      scan_en = 1'b1;
+      scan_in = {16{bank_init[0]}};
+      core_cycles(800);
+      scan_en = 1'b0;
+      scan_mode = 1'b0;
+      scan_in = '0;
+    end
+
     // Reset, then a fixed wait for the wake that follows it with pwr_down_req low
     axi_cycles(8);
     rst_n = 1'b1;
