@@ -87,6 +87,59 @@ bench-assert-fault:
 	$(BENCH_ASSERT)_fault/sim/obj/bench +verilator+seed+1 +test=workload +period_ns=6.667 > $(BENCH_ASSERT)_fault/run.log 2>&1; \
 	grep -m1 "Assertion failed in gyantse_rcw_tb.dut.u_cube.datapath_gate_hidden" $(BENCH_ASSERT)_fault/run.log
 
+# Production test of the final netlist: stuck-at patterns and their STIL, the patterns and the
+# generator's claims judged in the gate-level simulator and by a second engine, the MBIST credit
+# for the faults that the banks hide, the coverage table, and the capture case's timing
+ATPG := $(BUILD)/atpg
+ATPG_NETLIST ?= $(LAYOUT)/final.v
+ATPG_DEF ?= $(LAYOUT)/final.def
+ATPG_JOBS ?= 4
+TEST_JOBS ?= 8
+ATPG_SOURCES := $(wildcard dft/*.py) tests/gate_netlist.py tests/scan_shift.py
+
+.PHONY: atpg atpg-small atpg-stil-cases atpg-validate mbist-faultsim atpg-proofs atpg-coverage capture-sta production-test
+
+atpg: $(ATPG)/patterns.stil
+
+$(ATPG)/patterns.stil: $(ATPG_NETLIST) $(ATPG_DEF) $(ATPG_SOURCES)
+	$(PYTHON) dft/atpg.py --netlist $(ATPG_NETLIST) --def $(ATPG_DEF) --out $(ATPG) --jobs $(ATPG_JOBS) --seed 1
+
+# The generator on a small netlist with known classes, and on four planted bad inputs
+atpg-small:
+	$(PYTHON) tests/atpg_small/run.py
+	$(PYTHON) tests/atpg_small/run.py --bad
+
+# The patterns and the generator's claims in the gate-level simulator. ATPG_VALIDATE_ARGS and
+# ATPG_INCLUDE serve the bad-input runs, which need the good machine and the planted fault only.
+ATPG_VALIDATE_ARGS ?=
+ATPG_INCLUDE ?=
+
+atpg-validate: $(ATPG)/patterns.stil
+	$(PYTHON) tests/atpg/validate.py --netlist $(ATPG_NETLIST) --stil $(ATPG)/patterns.stil --faults $(ATPG)/faults.tsv \
+		--work $(BUILD)/atpg_validate --jobs $(TEST_JOBS) --seed 1 --untestable 12 --redundant 4 \
+		$(ATPG_VALIDATE_ARGS) $(if $(ATPG_INCLUDE),--include-id $(ATPG_INCLUDE))
+
+# The STIL reader on a hand-written file and on damaged copies of it
+atpg-stil-cases:
+	$(PYTHON) tests/atpg/cases/run.py
+
+mbist-faultsim: $(ATPG)/patterns.stil
+	$(PYTHON) tests/mbist_faultsim/run.py --netlist $(ATPG_NETLIST) --faults $(ATPG)/faults.tsv \
+		--work $(BUILD)/mbist_faultsim --jobs $(TEST_JOBS)
+
+atpg-proofs: $(ATPG)/patterns.stil
+	$(PYTHON) tests/atpg_proofs/run.py --netlist $(ATPG_NETLIST) --faults $(ATPG)/faults.tsv \
+		--work $(BUILD)/atpg_proofs --untestable 100 --jobs $(TEST_JOBS) --seed 1
+
+atpg-coverage: mbist-faultsim
+	$(PYTHON) dft/coverage.py --faults $(ATPG)/faults.tsv --mbist $(BUILD)/mbist_faultsim/credit.tsv --out $(ATPG)/coverage
+
+capture-sta: views
+	$(PYTHON) tests/capture_sta/run.py --netlist $(VIEWS)/final.v --views $(VIEWS) --platform $(PLATFORM_DIR) \
+		--work $(BUILD)/capture_sta --threads $(THREADS)
+
+production-test: atpg-validate atpg-proofs atpg-coverage capture-sta
+
 # Mutants, and coverage since the RTL freeze
 mutants:
 	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_mutants
@@ -230,14 +283,20 @@ picture: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench bench-assert bench-2.0 mbist-faults activity-fault activity mutants formal place equivalence io-paths early check-floorplan
+ci: model-test bench bench-assert bench-2.0 mbist-faults activity-fault activity mutants formal atpg-small atpg-stil-cases \
+	place equivalence io-paths early check-floorplan
 
 # The own checks on the layout, then its sign-off
 signoff: all
 	$(MAKE) netsim check-final check-spares check-upf
 	$(MAKE) io-paths IO_PATHS_DEF=$(LAYOUT)/final.def
-	signoff run $(CONFIG)
+	$(MAKE) -j 2 signoff-run production-test
 	$(MAKE) mbist-power power-windows
+
+# The sign-off command's run, beside the production test's simulations
+.PHONY: signoff-run
+signoff-run:
+	signoff run $(CONFIG)
 
 # Power and IR of the layout in a whole MBIST run, beside the functional peak of the run above
 mbist-power: $(LAYOUT)/final.def
@@ -294,7 +353,12 @@ $(VIEWS)/gyantse_rcw_flat.upf: $(HANDOFF_DEF) $(HANDOFF_NETLIST) upf/gyantse_rcw
 	$(PYTHON) flow/handoff_upf.py --def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) --upf upf/gyantse_rcw.upf \
 		$(addprefix --lef ,$(HANDOFF_LEFS)) --out $@
 
-views: $(VIEWS)/gyantse_rcw_flat.upf
+views: $(VIEWS)/gyantse_rcw_flat.upf $(VIEWS)/gyantse_rcw.stil
+
+# The test patterns, as the tester takes them
+$(VIEWS)/gyantse_rcw.stil: $(ATPG)/patterns.stil
+	mkdir -p $(VIEWS)
+	cp $< $@
 
 # Hand-off views read back as a top would: the abstract in the router, the netlist with its
 # SPEF and SDC and each Liberty model in the timer, and the UPF against the netlist
@@ -302,7 +366,7 @@ VIEWS_CHECK := $(BUILD)/views_check
 VIEWS_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS)) WORK_DIR=$(abspath $(VIEWS_CHECK))
 VIEWS_CHECK_SESSIONS := func@slow_1p08V_125C func@typ_1p20V_25C func@fast_1p32V_m40C shift@slow_1p08V_125C shift@fast_1p32V_m40C
 
-views-check: views-lef views-netlist views-liberty views-upf
+views-check: views-lef views-netlist views-liberty views-upf views-stil
 
 views-lef: views
 	mkdir -p $(VIEWS_CHECK)
@@ -331,4 +395,7 @@ views-upf: views
 	$(PYTHON) tests/views/upf.py --flat --upf $(VIEWS)/gyantse_rcw_flat.upf --rtl-upf upf/gyantse_rcw.upf \
 		--netlist $(VIEWS)/final.v --def $(HANDOFF_DEF)
 
-.PHONY: views-check views-lef views-netlist views-liberty views-upf
+views-stil: views
+	$(PYTHON) tests/views/stil.py --stil $(VIEWS)/gyantse_rcw.stil --netlist $(VIEWS)/final.v
+
+.PHONY: views-check views-lef views-netlist views-liberty views-upf views-stil

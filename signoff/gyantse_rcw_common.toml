@@ -167,3 +167,63 @@ build = "python3 tests/faults/mbist_compare_tied.py netlist"
 command = "make -o build/pnr/final.def netsim-mbist-faults LAYOUT=build/pnr THREADS=1"
 says = "cases differ from the model"
 needs = ["build/pnr/final.v"]
+
+# Production test: the capture case's timing, and the second-engine proofs of the test
+# generator's untestable claims
+[[fault]]
+name = "capture_skew_past_hold"
+build = "python3 tests/faults/capture_skew_past_hold.py"
+command = "make -o build/pnr/final.def -o build/pnr/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf -o build/views/gyantse_rcw.stil capture-sta THREADS=2"
+says = "capture slow_1p08V_125C: hold slack -"
+needs = ["build/views/final.v", "build/views/gyantse_rcw_slow_1p08V_125C.spef", "build/views/gyantse_rcw_fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "capture_reset_input_late"
+build = "python3 tests/faults/capture_reset_input_late.py"
+command = "make -o build/pnr/final.def -o build/pnr/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf -o build/views/gyantse_rcw.stil capture-sta THREADS=2"
+says = "ns from rst_n to"
+needs = ["build/views/final.v", "build/views/gyantse_rcw_slow_1p08V_125C.spef", "build/views/gyantse_rcw_fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "capture_outputs_unconstrained"
+build = "python3 tests/faults/capture_outputs_unconstrained.py"
+command = "make -o build/pnr/final.def -o build/pnr/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf -o build/views/gyantse_rcw.stil capture-sta THREADS=2"
+says = "unconstrained endpoints, func has"
+needs = ["build/views/final.v", "build/views/gyantse_rcw_slow_1p08V_125C.spef", "build/views/gyantse_rcw_fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "atpg_planted_redundant"
+build = "python3 tests/faults/atpg_planted_redundant.py"
+command = "python3 tests/atpg_proofs/run.py --netlist build/pnr/final.v --faults build/atpg/faults.tsv --work build/atpg_proofs --untestable 100 --jobs 2 --seed 1"
+says = "claims refuted by a counterexample: fault"
+needs = ["build/pnr/final.v", "build/atpg/faults.tsv"]
+
+[[fault]]
+name = "mbist_credit_compare_tied"
+build = "python3 tests/faults/mbist_credit_compare_tied.py build/pnr/final.v build/mbist_faultsim_bad"
+command = "python3 tests/mbist_faultsim/run.py --netlist build/mbist_faultsim_bad/build/pnr/final.v --faults build/mbist_faultsim_bad/faults.tsv --work build/mbist_faultsim_bad/run --jobs 4"
+says = "FAIL mbist_faultsim: 5 checks fail, first: control"
+needs = ["build/pnr/final.v"]
+
+# The test patterns judged in the gate-level simulator: a flipped expected bit, a fault that no
+# pattern detects filed as detected, and the tester's reading of a STIL with two cells swapped
+[[fault]]
+name = "atpg_flipped_bit"
+build = "python3 tests/faults/atpg_flipped_bit.py"
+command = "make -o build/pnr/final.def -o build/pnr/final.v -o build/atpg/patterns.stil -o build/atpg/faults.tsv atpg-validate LAYOUT=build/pnr TEST_JOBS=4 ATPG_VALIDATE_ARGS=--include-only"
+says = "MISMATCH fault -1 cycle"
+needs = ["build/pnr/final.v", "build/atpg/patterns.stil", "build/atpg/faults.tsv"]
+
+[[fault]]
+name = "atpg_false_detect"
+build = "python3 tests/faults/atpg_false_detect.py"
+command = "make -o build/pnr/final.def -o build/pnr/final.v -o build/atpg/patterns.stil -o build/atpg/faults.tsv atpg-validate LAYOUT=build/pnr TEST_JOBS=4 ATPG_VALIDATE_ARGS=--include-only ATPG_INCLUDE=@build/atpg/planted_ids.txt"
+says = "changes no strobe"
+needs = ["build/pnr/final.v", "build/atpg/patterns.stil", "build/atpg/faults.tsv"]
+
+[[fault]]
+name = "atpg_stil_cells_swapped"
+build = "python3 tests/faults/atpg_stil_cells_swapped.py"
+command = "python3 tests/views/stil.py --stil build/atpg/patterns.stil --netlist build/views/final.v"
+says = "MISMATCH chain c1: cell 0"
+needs = ["build/atpg/patterns.stil", "build/views/final.v"]
