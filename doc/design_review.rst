@@ -34,6 +34,12 @@ power recovery (release 2.2), renamed because P1 to P6 already name the spare
 cell rows, and rows CG-G1 to CG-G4 are the clock gating's own risks. The
 locked testbench of release 2.1 runs unchanged on the gated RTL, so the runs
 named there are its runs.
+Rows T1 to T4 are the findings of the design review of the production test
+(release 2.3), and rows PT-G1 to PT-G5 are the test's own risks. They name
+the make targets of the test (``make atpg``, ``atpg-coverage``,
+``atpg-validate``, ``mbist-faultsim``, ``atpg-proofs`` and ``capture-sta``)
+and the runs that hold their figures: atpg-base-1, which measured the test on
+release 2.2's final netlist, and the release record runs/release-2.3.rst.
 
 .. list-table::
    :header-rows: 1
@@ -765,10 +771,12 @@ named there are its runs.
      - low
      - The test enable of every gate is ``scan_en``, so every gate is
        transparent in shift and the 16 chains are unchanged. Capture with
-       functional enables is the normal case for integrated gates; no ATPG is
-       run for this block, so the coverage of enable faults is not measured.
-     - ``make netsim-scan`` (shift through every chain on the final netlist).
-       Capture is not simulated, and that is listed in the README.
+       functional enables is the normal case for integrated gates. Release
+       2.2 ran no ATPG, so the coverage of enable faults was not measured
+       then. Release 2.3 models and simulates capture with the enables
+       functional (row PT-G2).
+     - ``make netsim-scan`` (shift through every chain on the final netlist),
+       and from release 2.3 the rows of PT-G2.
    * - CG-G4
      - The first beat after a long idle, or the first request, meets a branch
        that has been closed for thousands of cycles.
@@ -779,3 +787,130 @@ named there are its runs.
      - the workload, reads, resets and park runs of the locked bench, which
        start traffic after idle stretches, with the assertions of
        ``make bench-assert``.
+   * - T1
+     - A generator that proves faults untestable "under the protocol" and
+       takes them out of the denominator would file what only the protocol or
+       the banks hide as redundant: the D pins of the 768 group registers, the
+       buffers from ``write_data`` to the banks' data pins and the clamps'
+       enables held by ``scan_mode``, about 2,500 to 3,500 faults. The first
+       measurement would then have read about 98% with no test point.
+     - high
+     - A fault is redundant only if it is untestable with every input free,
+       ``scan_mode`` and ``scan_en`` included, the banks' outputs as free
+       inputs and the banks' inputs observed. What the protocol or the banks
+       alone hide is AU with its cause and stays in both denominators
+       (specification, section Production test).
+     - the classes and causes of the fault list (``make atpg`` and ``make
+       atpg-coverage``, run atpg-base-1), and the second-engine proof of
+       every RE claim (row T4).
+   * - T2
+     - Observe points written on RTL nets would not reach the macro pins.
+       Each ``write_data`` bit is one register driving the same slice of all
+       four groups across the outline, and the 48 bank control registers in
+       the centre gap reach 912 macro pins, all through the layout's
+       buffers. An XOR tap on the register's net is one more sink, which
+       repair buffers wherever it lands, so the branches to the pins stay
+       unobserved.
+     - medium
+     - The MBIST run, which drives the banks through the same registers, is
+       fault-simulated on the final netlist for credit first. An observe
+       point may only sit on the macro pin's own net, after the last buffer
+       and beside its bank, with a check that fails on a bank input net
+       without its tap.
+     - ``make mbist-faultsim``, whose control faults at one bank's macro
+       pins must all be detected and which fails with the MBIST compare tied
+       off; the test coverage with the credit in run atpg-base-1, which
+       decides whether any tap is needed.
+   * - T3
+     - A control point in front of the group registers would not help. The
+       D pins of the group registers (about 1,536 faults) sit 12 um from the
+       banks' outputs with nothing between. A mux on ``scan_mode`` there
+       moves those faults to its bank-side input, which is still unknown,
+       adds select faults that are untestable too, and takes slack from the
+       read path, one of the block's worst setup paths.
+     - medium
+     - No control point on the bank read path. The D pins are credited only
+       by the MBIST fault simulation, since March C- reads every output bit
+       as 0 and as 1 and compares at the group register.
+     - ``make mbist-faultsim`` (a group register's D pin among the control
+       faults), and the read path slack of release 2.2's layout, which
+       release 2.3 keeps (runs/release-2.2.rst).
+   * - T4
+     - Checking untestable claims only by injecting a sample over the final
+       patterns, which no pattern aimed at, would rarely catch a testable
+       fault that the generator proved untestable (a clause missing from its
+       cone), and could not see an AU fault filed as RE at all.
+     - medium
+     - Every RE claim and at least 100 AU claims, spread over the causes,
+       are proved again by a second engine that shares no code with the
+       generator, on the fault's cone with and without the fault under the
+       constraints of its class. A counterexample, an undecided proof or a
+       time-out fails.
+     - ``make atpg-proofs`` and its bad input (a DT fault relabelled RE, and
+       one relabelled AU, must fail by name), run atpg-base-1; the untestable
+       sample of ``make atpg-validate``.
+   * - PT-G1
+     - The banks' outputs are unknown in capture and reach the group
+       registers. A strobe that depends on them, expected as 0 or 1, would
+       fail good parts on the tester or pass bad ones at random.
+     - high
+     - The frame carries unknowns with exact per-cell semantics, each
+       strobe that is unknown in the fault-free frame is masked (X in the
+       STIL file), and a fault counts as detected only where it gives a known
+       value opposite to the known fault-free one.
+     - ``make atpg-validate``: every pattern applied serially from the STIL
+       file to the final netlist in the gate-level simulator with the banks'
+       outputs unknown, so an unmasked strobe that depends on them reads X
+       and fails. Every unmasked strobe must match, and a flipped expected bit
+       is seen to fail.
+   * - PT-G2
+     - In capture the gates' enables are functional. A frame that took the
+       gates as open, or a latch as taking its enable at the wrong time, would
+       give wrong expected values for the gated registers, and the enable
+       faults would be wrongly classified.
+     - medium
+     - Each latch holds GATE or SCE as computed in the frame, a flop is
+       clocked only if every gate on its clock path is open (nested gates
+       included), and a flop behind a closed gate keeps its loaded value.
+     - ``make atpg-validate`` (the kit's latch models in the gate-level
+       simulation, all strobes, and the DT sample each with its first
+       detecting pattern); the clock gate of ``tests/atpg_small``.
+   * - PT-G3
+     - ``scan_mode`` is 1 for the whole test, so the functional legs of the
+       reset bypass, the isolation enable and the clamps' enables cannot be
+       tested by a pattern.
+     - medium
+     - These faults are AU with cause ``scan_mode`` and stay in both
+       denominators. The MBIST fault simulation runs with ``scan_mode`` at 0
+       and credits those that it detects.
+     - the coverage record by cause (run atpg-base-1), ``make
+       mbist-faultsim``, and the AU proofs of ``make atpg-proofs``, which
+       include this cause.
+   * - PT-G4
+     - The chain test's credit is given by rule. A fault in the rule that
+       the flush does not see would be counted as found: a gate's SCE stuck
+       at 0 while its functional enable stays 1, a buffer that the scan path
+       shares with function, or a group register's SCE stuck at 0, which
+       makes the flop load the bank's unknown output in every shift.
+     - medium
+     - A fault is DI only where the chain test sees its effect, and the rule
+       is written down with the generator. The generator simulates the chain
+       test three-valued for the scan enable faults, with the flops starting
+       unknown and the banks' outputs unknown, and keeps as DI only those
+       that give a known wrong value at ``scan_out``. All other faults go to
+       the patterns.
+     - the DI sample of ``make atpg-validate`` (at least 100 faults, SCE
+       stuck at 0, SCD and clock path faults among them, each injected into
+       the chain test alone and each changing a ``scan_out`` strobe).
+   * - PT-G5
+     - The tester drives ``clk`` and ``axi_clk`` from two pins, and their
+       skew adds to the hold between the two clocks in the capture cycle. The
+       paths that exist only with ``scan_mode`` at 1 (the resets from the
+       ports, the clamps held open) are timed by neither sign-off mode.
+     - medium
+     - The capture case at 40 ns adds the tester's skew to the setup and hold
+       uncertainty between the clocks, times the ``scan_mode`` paths, and
+       finds the largest skew at which hold still passes. The integration
+       notes give the skew that the SoC's test controller must keep.
+     - ``make capture-sta`` at the slow and fast corners (run capture-sta-1),
+       which fails with the skew raised far past the hold margin.

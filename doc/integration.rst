@@ -15,8 +15,10 @@ The views are those of release 2.2, the 150 MHz grade with the memory
 self-test and clock gating, taken from the base layout that ``make`` builds in
 ``build/pnr``. It keeps the outline, pins, supply taps, domains, grid and bank
 placement of releases 1.2 to 2.1, and its ports behave on the same cycles as
-release 2.1's. The views of the release layout were read back at the release
-(runs/release-2.2.rst), and every read passed. Release 2.1's views, from the
+release 2.1's. Release 2.3 keeps this layout and adds the production test's
+patterns as a view (section Scan and production test). The views of the
+release layout were read back at the release (runs/release-2.2.rst), and every
+read passed. Release 2.1's views, from the
 layout of run signoff-mbist-1, were read back at its release, and release
 2.0's in run views-6.
 Figures marked views-5 or signoff-eco-2 come from release 1.2 (the release 1.1
@@ -72,6 +74,10 @@ Hand-off views
        ``gyantse_rcw_fast_1p32V_m40C.spef``
      - the kit's nominal rules with wire capacitance scaled by 1.12, 1.0 and
        0.88, as sign-off extracts the corners
+   * - test patterns
+     - ``patterns.stil``, in ``build/atpg``
+     - STIL of the chain test and the stuck-at patterns for ``final.v``,
+       written by ``make atpg`` (section Scan and production test)
 
 The routed DEF, with the power domains as regions and the supply taps as pins,
 stays in ``build/pnr/final.def``.
@@ -445,8 +451,9 @@ at least two cycles of that clock.
        contents are lost.
 
 In ``scan_mode`` both resets bypass their synchronizers, and the tester must
-hold them inactive while shifting. The edge-by-edge view is in the interface
-specification.
+hold them inactive while shifting. In a capture cycle they take the pattern's
+values (section Scan and production test). The edge-by-edge view is in the
+interface specification.
 
 Power manager handshake
 =======================
@@ -562,8 +569,8 @@ while VDD_AO is up.
 
 The UPF declares no isolation on the inputs of PD_CUBE.
 
-Scan
-====
+Scan and production test
+========================
 
 The block has 16 scan chains of muxed scan flops. Chain 0 holds the PD_AO
 flops on axi_clk, DATA_LOST among them, and chains 1 to 15 hold the PD_CUBE
@@ -573,9 +580,59 @@ flops in total, the MBIST's registers among them: 339 in chain 0, 371 in each of
 chains 1 to 14 and 363 in chain 15, so the longest chain loads in 14.8 us. The
 clock gates pass the clock in shift, since their test enable is ``scan_en``. In
 release 1.2 there were 5,677 flops, 286 in chain 0 and 351 to 360 in each of
-the others (run eco-1), so the longest chain loaded in 14.4 us. To shift, the
-tester sets ``scan_mode`` and ``scan_en`` to 1 and runs both clocks at 25 MHz.
-``scan_mode`` holds isolation off, so VDD_CUBE must be up. Only shift is
-constrained, and no capture mode was timed. In functional operation
-``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` follows the last flop
-of each chain, so it must be ignored there.
+the others (run eco-1), so the longest chain loaded in 14.4 us. In functional
+operation ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` follows the
+last flop of each chain, so it must be ignored there.
+
+The production test of release 2.3 (specification, section Production test)
+is a chain test followed by stuck-at patterns, all from one STIL file, at
+25 MHz. The SoC's test controller must:
+
+* keep VDD_AO and VDD_CUBE up for the whole test, whatever ``pwr_down_ack``
+  reads. ``scan_mode`` holds isolation off, so the PD_CUBE chains and outputs
+  pass their clamps, and the patterns drive ``pwr_down_req`` and load the power
+  controller's state like any other data,
+* hold ``scan_mode`` at 1 from before the chain test to after the last unload,
+  with ``scan_en`` at 1 in every shift cycle and 0 in each capture cycle,
+* drive ``clk`` and ``axi_clk`` from the tester at 25 MHz, both pulsing in
+  every shift cycle and together in the capture cycle, with no more than
+  0.20 ns of skew between the two pins at the block,
+* drive ``rst_n`` and ``axi_rst_n`` straight from the tester, 1 in shift and
+  the pattern's value in capture. With ``scan_mode`` at 1 they reach the
+  registers without the synchronizers, so no SoC reset logic may hold or
+  delay them,
+* give the tester the block's other inputs and all its outputs, because each
+  capture cycle drives all inputs and strobes all outputs,
+* apply the chain test first and then the patterns in the order of the file,
+  ending with the last unload.
+
+The capture cycle is timed with the netlist and the SPEF of each corner in the
+capture case ``constraints/gyantse_rcw_capture.sdc`` (``make capture-sta``),
+with the skew above added to the uncertainty between the two clocks. Hold still
+passes with up to 0.203 ns (0.273 ns at zero slack) of skew (run capture-sta-1). The
+skew counts at the block's pins, so the SoC's own clock routing from the tester
+pins is part of it. The Liberty models cover func only, and a top that times a
+test mode of its own takes the block's capture figures from that run.
+
+The coverage counts the MBIST's credit (class DM), so the memory self-test
+(section Memory self-test on the tester) must follow the patterns in the same
+test program. It runs in functional mode with ``scan_mode`` at 0 and starts
+with both resets and a wake, so the state that the patterns leave behind does
+not matter. A
+program without it loses the 5,883 DM faults from the test
+coverage.
+
+The STIL file is written by the test generator (``make atpg``) for release
+2.2's ``final.v``. Its first lines name the generator and the SHA-256 of the
+netlist, and it fits no other netlist. It holds all ports as signals, the
+16 chains with their cells from ``scan_in`` to ``scan_out``, the 40 ns
+waveform, the procedures ``load_unload`` and ``capture``, and the patterns with
+masked strobes as X. ``make views-check`` reads it back as a tester would and
+checks that its signals are the ports of ``final.v``, that its chains have the
+lengths and cells of the chains traced in the netlist, and that the period and
+waveforms are those of the protocol.
+
+The test takes 742 cycles for the chain test and 372 for each pattern, plus
+371 for the last unload, all at 40 ns. With the 2,986 patterns
+of run atpg-base-1 that is 1,111,905 cycles, or 44.48 ms.
+The memory self-test adds its 0.27 ms at the functional clocks.

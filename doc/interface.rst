@@ -8,7 +8,8 @@ AXI4-Lite configuration port and the handshake with the chip's power manager.
 This document gives everything that is seen at the ports and registers, and
 the outcome wherever two requests meet on one address or resource. The
 compression rule, the frame format, the power sequence and the memory
-self-test's algorithm are in the specification.
+self-test's algorithm are in the specification. The test pins serve only the
+production test (section Test pins).
 
 Edges are rising clock edges. "Accepted at edge A" means that valid and ready
 are both high at edge A. Core edges are counted on core_clk. Every axi_clk
@@ -277,14 +278,14 @@ outputs, while isolation is on.
      - in
      - none
      - west
-     - constant in each mode (0 func, 1 shift)
+     - 0 in func, 1 throughout the test
      - 
    * - ``scan_en``
      - 1
      - in
      - none
      - west
-     - constant in each mode (0 func, 1 shift)
+     - 0 in func, 1 in shift, 0 in capture (section Test pins)
      - 
    * - ``scan_in``
      - 16
@@ -1025,3 +1026,68 @@ a clock edge.
        sample and read ports accept transfers again at the second core edge
        after the port enable rises (axi_clk edge Y + 9, with Y the first edge
        after the reset at which the controller sees the request low).
+
+Test pins
+=========
+
+The test pins are ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and
+``scan_out[15:0]``, all on the west edge. ``scan_mode`` must be 0 in
+functional operation. While it is 1 both resets come straight from their ports
+without the synchronizers and isolation is held off, so the behaviour described
+above does not hold. ``scan_en`` must be 0 there too, because it opens every
+clock gate and switches every flop to its scan input.
+
+Bit c of ``scan_in`` and ``scan_out`` belongs to chain c. Chain 0 holds the
+339 PD_AO flops on axi_clk, and chains 1 to 15 hold the PD_CUBE flops on
+core_clk, 371 in each of chains 1 to 14 and 363 in chain 15 (specification,
+section Scan). The tester's test cycle is 40 ns on both clocks. Inputs change
+at 0 ns, outputs are strobed at 10 ns, and in a cycle with a pulse ``clk`` and
+``axi_clk`` are high together from 20 to 30 ns and low otherwise
+(specification, section Production test).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 31 31
+
+   * - Pin
+     - Function
+     - Shift (load_unload)
+     - Capture
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``scan_in[c]``
+     - not read
+     - the bit of chain c's load for this shift cycle, a pad 0 in the first
+       371 - n cycles of a chain of n flops
+     - the pattern's value, not read by the chains
+   * - ``scan_out[c]``
+     - follows the last flop of chain c and must be ignored
+     - strobed at 10 ns: the bit of chain c's unload for this shift cycle,
+       masked in the last 371 - n cycles
+     - strobed at 10 ns with the other outputs, before the pulse
+   * - ``rst_n``, ``axi_rst_n``
+     - as in section Resets
+     - 1
+     - the pattern's value, taken at the pulse as a reset of the domain's
+       registers
+   * - ``clk``, ``axi_clk``
+     - 6.667 and 13.334 ns
+     - one pulse on both in each shift cycle
+     - one pulse on both together
+
+The other inputs are 0 in shift and take the pattern's values in capture. Of
+a chain's load, the first bit after the pads ends in the flop nearest
+``scan_out``. In shift cycle t of an unload the pin shows the value captured
+by the flop t places before the chain's end (t = 0 for the last flop). The
+values in the STIL file are those at the pins, so a chain that inverts is
+already accounted for. A test starts with the chain test
+(two load_unloads, 742 cycles with ``scan_en`` at 1), and each pattern's
+unload shares its shift cycles with the next pattern's load. ``scan_out[15:1]``
+pass their clamps, which ``scan_mode`` holds open, so they read 0 only in
+functional operation while isolation is on.

@@ -1125,9 +1125,11 @@ controller cannot know whether VDD_CUBE is up. The cycle-by-cycle view at the
 ports is in the interface specification.
 
 The modes are func and shift. In shift, ``scan_mode`` and ``scan_en`` are 1 and
-both clocks run at 25 MHz. In func both are 0. ``scan_mode`` takes both resets
-straight from their ports, bypassing the synchronizers, and holds isolation off.
-Every clock gate's test enable is ``scan_en``.
+both clocks run at 25 MHz. In func both are 0. The production test's capture
+cycle keeps ``scan_mode`` at 1 with ``scan_en`` at 0 (section Production test).
+``scan_mode`` takes both resets straight from their ports, bypassing the
+synchronizers, and holds isolation off. Every clock gate's test enable is
+``scan_en``.
 
 Bank clock
 ----------
@@ -2205,19 +2207,19 @@ into 15 chains by x, and each chain snakes over 60 um bands of y.
 
    * - Chain
      - Domain and clock
-     - Flops (signoff-1)
+     - Flops (release-2.2)
    * - 0
      - PD_AO, axi_clk
-     - 285
+     - 339
    * - 1 to 15
      - PD_CUBE, core_clk
-     - 351 to 360 (360 in chains 1 to 14, 351 in chain 15)
+     - 363 to 371 (371 in chains 1 to 14, 363 in chain 15)
    * - all
      -
-     - 5,676
+     - 5,896
 
 No chain exceeds about 600 flops, and at 25 MHz the longest chain shifts in
-360 x 40 ns = 14.4 us. In the RTL ``scan_in`` is unread and ``scan_out[0]``
+371 x 40 ns = 14.84 us. In the RTL ``scan_in`` is unread and ``scan_out[0]``
 is tied low. ``u_cube`` has a scan output for each of chains 1 to 15, tied low,
 which leaves through its clamp in ``u_iso`` (``gen_scan_out[N]``) to
 ``scan_out[N]``, like every other PD_CUBE output. The layout connects
@@ -2227,12 +2229,470 @@ adds no clamp of its own. A chain never ends on the first flop of a
 synchronizer. The spare flops are on no chain (section Spare cells) unless a
 metal-only ECO stitches one in. The DATA_LOST flop is a register of
 ``rcw_regs`` like any other, so layout stitches it into chain 0 with the rest
-of PD_AO. Signoff-1 came before the flag, so the table's count for chain 0
-leaves it out. At 150 MHz the scan check of signoff-150-1 shifted through the
+of PD_AO. At 150 MHz the scan check of signoff-150-1 shifted through the
 16 chains with 5,693 flops in total, and the length of each chain was not
 recorded. Release 2.1 adds 195 flops in synthesis, 142 in PD_CUBE (120 in
 ``rcw_mbist`` and 22 in ``rcw_banks``) and 53 in PD_AO (``rcw_regs``), which
-the layout stitches into the chains of their domains like the rest.
+the layout stitches into the chains of their domains like the rest. The table
+gives the chains of release 2.2's layout, through which the scan check of its
+release run shifted. In signoff-1 there were 285 flops in chain 0, before the
+DATA_LOST flag, and 351 to 360 in the others, 5,676 in all.
+
+Production test
+===============
+
+Release 2.3 adds the production test of the 150 MHz grade to release 2.2's
+final netlist, with no change to the RTL or the layout. Stuck-at patterns from
+the project's own generator are shifted through the 16 chains at 25 MHz and
+captured with one slow pulse on both clocks. The MBIST run (section Memory
+built-in self-test) screens the banks, and a fault simulation of that run
+credits the logic next to the banks that scan cannot see. The patterns, the
+protocol and the chains leave the block as a STIL file.
+
+Protocol
+--------
+
+A test cycle is 40 ns long and always has the same waveform. The clocks are
+return-to-zero, so in a cycle without a pulse they stay at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Time in the cycle
+     - Event
+   * - 0 ns
+     - the inputs other than ``clk`` and ``axi_clk`` take their new values
+   * - 10 ns
+     - the outputs are strobed
+   * - 20 ns
+     - ``clk`` and ``axi_clk`` rise together, in a cycle with a pulse
+   * - 30 ns
+     - ``clk`` and ``axi_clk`` fall
+   * - 40 ns
+     - the next cycle starts
+
+A pattern is one load_unload of 371 shift cycles, the length of the longest
+chain, followed by one capture cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Input or output
+     - load_unload (each shift cycle)
+     - capture (one cycle)
+   * - ``scan_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk``, ``axi_clk``
+     - one pulse on both
+     - one pulse on both
+   * - ``rst_n``, ``axi_rst_n``
+     - 1
+     - from the pattern
+   * - ``scan_in[15:0]``
+     - one bit of each chain's load
+     - from the pattern
+   * - other inputs
+     - 0
+     - from the pattern
+   * - strobed
+     - ``scan_out[15:0]``, one bit of each chain's unload
+     - all outputs, before the pulse
+
+A chain shorter than 371 flops takes pad zeros first (32 in chain 0 and 8 in
+chain 15), and its last strobes are masked. The unload of a pattern shares its
+shift cycles with the load of the next one, so a pattern costs 372 cycles, and
+one more load_unload with pad data unloads the last pattern. Values are those
+at the pins, so an inverting chain has its data inverted in the file.
+
+The sign-off modes are func and shift, so the capture cycle is timed by the
+project's own STA in a capture case (``make capture-sta``, with
+``constraints/gyantse_rcw_capture.sdc``) on the final netlist and its SPEF at
+the slow and fast corners. Both clocks have a 40 ns period and rise at 20 ns,
+``scan_mode`` is 1 and ``scan_en`` 0 by case analysis, the inputs change at
+0 ns and the outputs are strobed at 10 ns. The tester's skew between the two
+clock pins, 0.20 ns, is added to the setup and hold
+uncertainty between core_clk and axi_clk. The case covers the paths that exist
+only while ``scan_mode`` is 1, from ``rst_n`` and ``axi_rst_n`` through the
+reset bypass to the flops' D pins and the gates' enables, and through the
+clamps held open. Since the resets are synchronous, there is no recovery or
+removal check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Capture case (run capture-sta-1)
+     - Slow corner
+     - Fast corner
+   * - worst setup (ns)
+     - +13.605
+     - +17.575
+   * - worst hold (ns)
+     - +0.309
+     - +0.073
+   * - worst path that exists only with ``scan_mode`` at 1, setup / hold (ns)
+     - +13.605 / +0.478
+     - +17.575 / +0.073
+   * - worst clock gate enable hold with ``scan_en`` at 0 (ns)
+     - +0.909
+     - +0.268
+
+Hold between the two clocks still passes with up to
+0.203 ns (0.273 ns at zero slack) of skew between the clock pins.
+
+Chain test
+----------
+
+The chain test comes before the first pattern. It loads 0011 repeated into
+all chains and unloads it with a second load_unload, with ``scan_en`` held at
+1 and no capture cycle, which takes 742 cycles. All ``scan_out`` strobes are
+compared. A broken or stuck scan path, a clock that does not reach a flop and
+a scan enable stuck at 0 all change the sequence that comes out, so these
+faults are counted as found by the chain test (class DI below).
+
+Capture frame
+-------------
+
+The generator, the validation and the second-engine proofs model the capture
+cycle in the same way, as one combinational frame between the scan cells.
+
+* The scan cells hold their loaded values, and the inputs hold the pattern's
+  values with ``scan_mode`` at 1 and ``scan_en`` at 0. The clocks are not
+  data.
+* Each clock gate's latch is transparent while its clock is low, so at the
+  pulse it holds GATE or SCE as computed in the frame. SCE is ``scan_en``, so
+  in capture the latch holds the functional enable. A flop is clocked only if
+  every gate on its clock path is open, and a flop behind a closed gate keeps
+  its loaded value, which the unload then shows.
+* ``scan_mode`` takes both resets straight from the ports, so a pattern with
+  ``rst_n`` or ``axi_rst_n`` at 0 loads the reset values of that domain's
+  registers at the pulse. The resets are synchronous and the flops' RESET_B
+  pins are tied high, so they act through the flops' D logic and the gates'
+  enables like any other data.
+* ``scan_mode`` holds isolation off, so the clamps pass their PD_CUBE signals.
+* The banks are black boxes. Their outputs are unknown, and a cell's output is
+  known only if every completion of its unknown inputs gives the same value.
+  A strobe of an output or a captured value that stays unknown is masked.
+  The banks' inputs are not observed.
+
+The observed points are the outputs at the strobe and the chained flops' next
+states at the unload. The next state is the loaded value if the clock path
+is closed, and SCD or D by SCE otherwise. The banks'
+outputs reach only the group registers' D pins, so in one frame only the group
+registers capture unknown values.
+
+Fault model and classes
+-----------------------
+
+The faults are single stuck-at 0 and 1 faults at every pin of every standard
+cell of the final netlist and at every port bit. A macro pin counts as a site
+on the net that reaches it. Faults are collapsed by equivalence (a fanout-free
+net's driver and its one reader, and the input and output rules of inverters,
+buffers and the AND, NAND, OR and NOR cells), and each collapsed fault carries
+the number of pin faults it stands for. The universe has
+256,544 pin faults and 179,077 collapsed
+faults (run atpg-base-1), and the counts below are of collapsed faults.
+
+Each fault is in one class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 76 16
+
+   * - Class
+     - Rule
+     - In the test coverage denominator
+   * - DT
+     - Detected by a pattern: at some observed point the frame gives a known
+       value without the fault and the opposite known value with it. The
+       first detecting pattern is recorded.
+     - yes
+   * - DM
+     - Left AU, AB or ND by the generator and detected by the fault
+       simulation of the MBIST run (below).
+     - yes
+   * - DI
+     - Detected by the chain test, by rule: faults on the scan path (SCD
+       pins, buffers that only the scan path uses, ``scan_in`` and
+       ``scan_out`` and the clamps' pins on the scan path), on the clock
+       paths (flop CLK pins, clock buffers, the gates' CLK and GCLK pins),
+       and SCE stuck at 0 on scan flops and gates, each only where the chain
+       test sees its effect. The scan enable faults are checked by a
+       three-valued simulation of the chain test, with the flops starting
+       unknown and the banks' outputs unknown, and only those that give a
+       known wrong value at ``scan_out`` are DI.
+     - yes
+   * - UU
+     - On a spare cell, on a tie that feeds only spares, or on an antenna
+       diode.
+     - no
+   * - TI
+     - A fault at the value that its tie already gives.
+     - no
+   * - RE
+     - Redundant: untestable in the frame with every input free,
+       ``scan_mode`` and ``scan_en`` included, the banks' outputs as free
+       inputs and the banks' inputs observed (design review, row T1).
+     - no
+   * - AU
+     - Untestable under the protocol but not redundant, with its cause:
+       ``bank_output`` (blocked by a bank's unknown output),
+       ``bank_input`` (reaches only bank inputs), ``scan_mode`` (held by
+       ``scan_mode`` at 1) or ``protocol`` (any other part of the
+       protocol, such as a group register's scan enable stuck at 0, which
+       in shift takes the bank's unknown output).
+     - yes
+   * - AB
+     - The generator gave up at its stated limit
+       (20,000 conflicts a SAT call).
+     - yes
+   * - ND
+     - Not detected and in no class above. This holds the faults that only
+       ``scan_en`` at 1 lets through and that the chain test rule does not
+       credit (cause ``shift_only``). They act in shift, where the loads of
+       the patterns can show them, so they are not called untestable.
+     - yes
+
+A fault that only the protocol or the black-box banks make untestable is AU,
+never RE. The group registers' D pins, the branches from the write data and
+bank control registers to the macro pins and the clamps' enables are the usual
+examples. An RE fault is one that no input at all can show, such as an AXI
+address bit that the register decode never reads. The two coverage figures are
+
+* test coverage = (DT + DM + DI) / (all - UU - TI - RE),
+* fault coverage = (DT + DM + DI) / all,
+
+so AU and AB stay in both denominators. The target is a test coverage of at
+least 98.0%.
+
+MBIST credit
+------------
+
+Scan cannot see the branches from the write data and bank control registers to
+the macro pins, nor the group registers' D pins behind the banks' outputs. The
+MBIST run drives the banks through the same registers, writes and reads every
+address, data and enable pin of every bank as 0 and as 1, and compares at the
+group registers. Those faults are credited by a fault simulation of that run on
+the final netlist in the gate-level simulator (``make mbist-faultsim``), not by
+the frame model.
+
+Every AU, AB and ND fault is simulated. The banks are the kit's models and have
+no fault. With ``scan_mode`` and ``scan_en`` at 0 the block is reset and woken,
+the run is started with MBIST_CTRL = 0x4D42_0001, MBIST_STATUS is polled and
+MBIST_FAIL is read at the end, all at the AXI port and at the fixed times of
+the fault-free run, as a tester applies it. The result is read with a margin of
+2,048 core cycles (5% of the run) after the fault-free run's end, so a fault
+that delays DONE by more than that reads BUSY. A fault is detected when a
+strobe at the AXI port reads a known value other than the fault-free run's (the
+PASS flag, the failure count or the first failure). An unknown value is no
+detection, and a simulation that crashes or times out is never credited.
+
+A fault that leaves a result unknown is run again twice, with the banks'
+storage and every register without a reset first at 0 and then at 1 (the
+registers are set by shifting the chains full of that value before the reset),
+and is credited only if both runs detect it. On silicon the cells and those
+registers hold whatever they powered up with, and March C- reads every bit as
+0 and as 1, so a bank that is never written (``A_WEN`` stuck, or ``A_MEN``
+stuck at 0) or a group register that captures an unloaded register instead of
+its bank (its scan enable stuck at 1) fails whatever that value is. To keep the run time down, faults whose cones share no cell and
+reach the port only through the banks' fail registers share one simulation,
+up to 12 at a time, and each is decided at the first edge at which its own fail
+registers leave 0. A sample of these decisions is run again with the fault
+alone and must agree.
+
+The fault-free run must read PASS with a failure count of 0, and five control
+faults of one bank (``A_MEN`` stuck at 0, ``A_WEN`` stuck at 1, an address bit
+and a data bit at the macro pins, and a group register's D pin) must all be
+detected. ``make atpg-coverage`` then merges the credit into the fault list,
+where only a detected fault moves to DM.
+
+Test points
+-----------
+
+Test points are added only if the test coverage with the MBIST credit stays
+below 98.0%, and only for a cause that the coverage record names. A control
+point in front of the group registers is not used, because the bank output
+behind it is still unknown, its own select faults are untestable too, and it
+takes slack from the read path. An observe point serves only on the net that
+reaches a macro pin, after the last buffer and beside its bank, and a check
+must then fail on a bank input net without its tap. Test logic runs on
+``scan_mode`` alone, and none is added to a port path or to the bank read path.
+
+On release 2.2's final netlist the test coverage with the MBIST credit is
+98.19% (run atpg-base-1), so release 2.3 adds no test point and
+keeps the layout of release 2.2.
+
+Coverage
+--------
+
+The table gives the classes of the collapsed faults from the generator alone
+and after the MBIST credit (run atpg-base-1). The split by unit and by domain
+is in the run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Generator
+     - With the MBIST credit
+   * - DT
+     - 113,358
+     - 113,358
+   * - DM
+     - 0
+     - 5,883
+   * - DI
+     - 44,640
+     - 44,640
+   * - UU
+     - 2,630
+     - 2,630
+   * - TI
+     - 9,113
+     - 9,113
+   * - RE
+     - 432
+     - 432
+   * - AU, ``bank_output``
+     - 2,427
+     - 32
+   * - AU, ``bank_input``
+     - 5,224
+     - 1,744
+   * - AU, ``scan_mode``
+     - 331
+     - 323
+   * - AU, ``scan_en``
+     - 0
+     - 0
+   * - AU, ``protocol``
+     - 844
+     - 844
+   * - AB
+     - 0
+     - 0
+   * - ND
+     - 78
+     - 78
+   * - all
+     - 179,077
+     - 179,077
+   * - test coverage
+     - 94.67%
+     - 98.19%
+   * - fault coverage
+     - 88.23%
+     - 91.51%
+
+Generator
+---------
+
+The generator (``dft/atpg.py``, ``make atpg``) reads the final netlist, takes
+each cell's function from the kit's typical Liberty, and stops on a cell that it
+cannot model. It traces the chains from ``scan_in`` to ``scan_out`` and builds
+the capture frame above, levelized. A bit-parallel three-valued simulator (one
+known-1 and one known-0 mask per net) runs random patterns with fault dropping
+until a batch finds few new faults. Each remaining fault then goes to a SAT
+solver (python-sat) on its cone, in a dual-rail ternary form with the banks'
+outputs unknown and the protocol's constants. A satisfiable cone gives a test
+cube, whose free inputs are filled at random. An unsatisfiable one makes the
+fault untestable under the protocol, and the cone is tried again in the free
+model of class RE, which makes it RE or AU with its cause. A fault that reaches
+the conflict limit is AB. Compatible cubes are merged into one pattern, each new
+pattern is simulated against all remaining faults, and a reverse-order pass at
+the end drops patterns that detect nothing new. The final set is simulated once
+more in its written order to give each DT fault its first detecting pattern.
+
+The run writes the fault list, the STIL file and a report with the counts and
+coverage by class, cause, unit and domain, the pattern count and the test time.
+It stops on a chain that does not trace, a scan string that is not 371
+characters long and a DT fault without a pattern. A small netlist of kit cells
+in ``tests/atpg_small`` (two chains, a clock gate, a black-box stand-in, a
+redundant fault and a fault held by ``scan_mode``) checks the class counts in
+CI and is seen to fail on a planted bad input. On the final netlist the run
+gives 2,986 patterns in 12.0 min with 4 processes
+(run atpg-base-1).
+
+Validation
+----------
+
+The generator is judged by the gate-level simulator and by a second engine,
+neither of which shares its code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - What is run and what it must show
+     - Seen to fail on
+   * - ``make atpg-validate``
+     - Every pattern, chain test included, is applied serially from the STIL
+       file through the chains of the final netlist, with the banks' outputs
+       unknown as in the frame, and each unmasked strobe matches. At least
+       500 DT faults, sampled over the units, are injected one at a time with their first detecting pattern alone, and
+       each changes an unmasked strobe. A sample of 12 AU faults over their
+       causes and 4 RE faults are injected over the whole set, and none
+       changes a strobe. At least 100 DI faults are injected into the chain
+       test alone, and each changes a ``scan_out`` strobe.
+     - one expected bit flipped in the STIL file, and an AU fault relabelled
+       DT with a pattern
+   * - ``make atpg-proofs``
+     - Every RE fault and at least 100 AU faults over their causes are proved
+       untestable again on the fault's cone with and without the fault, under
+       the constraints of their class, by the equivalence checker. A
+       counterexample, an undecided proof or a time-out fails, and ten DT
+       faults run as controls must each give a counterexample.
+     - a DT fault relabelled RE, and one relabelled AU
+   * - ``make mbist-faultsim``
+     - the fault-free run, the control faults and the sample of shared runs
+       above
+     - the MBIST compare tied off in a copy of the netlist
+   * - ``make capture-sta``
+     - setup, hold and the clock-gating checks of the capture case at both
+       corners
+     - the tester's skew raised far past the hold margin
+
+On the final netlist ``make atpg-validate`` took 8.5 min with 8 jobs and
+``make atpg-proofs`` 91 s with 3 jobs, and ``make mbist-faultsim``
+simulated 8,904 faults in 48 min with 8 jobs
+(run atpg-base-1).
+
+Tester view
+-----------
+
+The STIL file (IEEE 1450) holds all ports as signals, scan ports by bit, with
+the groups ``pi`` (the inputs other than the clocks) and ``po`` (the
+outputs). It names the 16 chains with their length, scan input and output,
+inversion, master clock and cells from ``scan_in`` to ``scan_out``, the 40 ns
+waveform above and the procedures ``load_unload`` and ``capture``. The pattern
+block holds the chain test and then each pattern as one load_unload and one
+capture, ending with a load_unload that only unloads. Each scan string is 371
+characters in shift order. A masked strobe is X. The file's first lines name
+the generator and the SHA-256 of the netlist that it was made from.
+
+With N patterns the test takes 742 + 372 N + 371 cycles of 40 ns. For the
+2,986 patterns of run atpg-base-1 that is
+1,111,905 cycles, or 44.48 ms at 25 MHz, to which the MBIST
+sequence on the tester adds 0.27 ms at the functional clocks.
+
+Not covered
+-----------
+
+* Transition and other at-speed patterns, which need the SoC's clocking. The
+  capture pulse is slow, so delay defects are not targeted. Only the MBIST run
+  exercises the bank paths at the functional clocks.
+* IDDQ.
+* Faults inside the banks beyond what March C- finds, such as retention and
+  read disturbs (section Memory built-in self-test), and the macros' own BIST
+  port, which is tied off.
 
 Spare cells
 ===========
@@ -2518,6 +2978,11 @@ Change record
        the same function and cycles at every port and register
      - all layers, in the outline, pins, domains, grid and bank placement of
        release 2.1
+   * - 2.3
+     - production test of the 150 MHz grade: stuck-at patterns from the
+       project's own generator, their coverage with the MBIST's credit, the
+       capture case timed, and the STIL file as a hand-off view
+     - all layers unchanged, the layout of release 2.2
 
 Release 1.2 (commit ``be0096f``) answered one change request. Firmware must
 learn from one STATUS read whether any sample data was lost since it last
@@ -2539,6 +3004,14 @@ the base layout is built with it.
 Release 1.1 and earlier have no flag and read 0 in STATUS bit 5. Firmware
 that must also run on them cannot take a 0 there as "no loss" and has to
 compare the counters as before.
+
+Release 2.3 adds the production test (section Production test) to release
+2.2's final netlist. The RTL and the layout of release 2.2 are unchanged, and
+the STIL file of the patterns joins its hand-off views. The
+test coverage with the MBIST's credit is 98.19% against the
+target of 98.0%, with 2,986 patterns in 44.48 ms at
+25 MHz (run atpg-base-1). The interface specification gains the test pins'
+protocol, and the integration notes what the SoC's test controller drives.
 
 Release 2.2 cuts the power of the states in which the block waits with its
 clocks running (section Clock gating). Idle power falls to 20% of release

@@ -538,6 +538,24 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      - 0
      -
+   * - atpg-base-1
+     - f886db7 layout, release 2.3 code
+     - stuck-at patterns and MBIST fault simulation on release 2.2's final netlist: 98.19% test coverage with the credit (94.67% from scan), 2,986 patterns, 44.48 ms at 25 MHz
+     -
+     -
+     -
+     -
+     -
+     -
+   * - capture-sta-1
+     - f886db7 layout, release 2.3 code
+     - scan capture case at 40 ns: fails hold at the fast corner at 0.5 ns of skew between the clock pins (-0.227 ns), passes at 0.20 ns (setup +13.605, hold +0.073 ns)
+     - +13.605
+     -
+     - +0.073
+     -
+     -
+     -
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
@@ -548,7 +566,7 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
 ``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``,
-``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``. ``spare-map.rst`` maps the spare clusters of
+``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``, ``atpg-base-1.rst`` (atpg-base-1 and capture-sta-1). ``spare-map.rst`` maps the spare clusters of
 release 2.2's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
 (release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of release
 2.2's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and idle power runs for

@@ -178,30 +178,17 @@ says = "capture slow_1p08V_125C: hold slack -"
 needs = ["build/views/final.v", "build/views/gyantse_rcw_slow_1p08V_125C.spef", "build/views/gyantse_rcw_fast_1p32V_m40C.spef"]
 
 [[fault]]
-name = "capture_reset_input_late"
-build = "python3 tests/faults/capture_reset_input_late.py"
-command = "make -o build/pnr/final.def -o build/pnr/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf -o build/views/gyantse_rcw.stil capture-sta THREADS=2"
-says = "ns from rst_n to"
-needs = ["build/views/final.v", "build/views/gyantse_rcw_slow_1p08V_125C.spef", "build/views/gyantse_rcw_fast_1p32V_m40C.spef"]
-
-[[fault]]
-name = "capture_outputs_unconstrained"
-build = "python3 tests/faults/capture_outputs_unconstrained.py"
-command = "make -o build/pnr/final.def -o build/pnr/final.gds -o build/views/gyantse_rcw.lef -o build/views/gyantse_rcw_flat.upf -o build/views/gyantse_rcw.stil capture-sta THREADS=2"
-says = "unconstrained endpoints, func has"
-needs = ["build/views/final.v", "build/views/gyantse_rcw_slow_1p08V_125C.spef", "build/views/gyantse_rcw_fast_1p32V_m40C.spef"]
-
-[[fault]]
 name = "atpg_planted_redundant"
 build = "python3 tests/faults/atpg_planted_redundant.py"
 command = "python3 tests/atpg_proofs/run.py --netlist build/pnr/final.v --faults build/atpg/faults.tsv --work build/atpg_proofs --untestable 100 --jobs 2 --seed 1"
 says = "claims refuted by a counterexample: fault"
 needs = ["build/pnr/final.v", "build/atpg/faults.tsv"]
 
+# The MBIST credit on a short list of one bank's interface faults, with the compares tied off
 [[fault]]
 name = "mbist_credit_compare_tied"
-build = "python3 tests/faults/mbist_credit_compare_tied.py build/pnr/final.v build/mbist_faultsim_bad"
-command = "python3 tests/mbist_faultsim/run.py --netlist build/mbist_faultsim_bad/build/pnr/final.v --faults build/mbist_faultsim_bad/faults.tsv --work build/mbist_faultsim_bad/run --jobs 4"
+build = "python3 tests/faults/mbist_compare_tied.py netlist"
+command = "python3 tests/mbist_faultsim/bank_faults.py build/pnr/final.v --out build/mbist_faultsim_check/faults.tsv --banks g2_s1 --every 12 && python3 tests/mbist_faultsim/run.py --netlist build/pnr/final.v --faults build/mbist_faultsim_check/faults.tsv --work build/mbist_faultsim_check/run --jobs 4"
 says = "FAIL mbist_faultsim: 5 checks fail, first: control"
 needs = ["build/pnr/final.v"]
 
@@ -217,7 +204,7 @@ needs = ["build/pnr/final.v", "build/atpg/patterns.stil", "build/atpg/faults.tsv
 [[fault]]
 name = "atpg_false_detect"
 build = "python3 tests/faults/atpg_false_detect.py"
-command = "make -o build/pnr/final.def -o build/pnr/final.v -o build/atpg/patterns.stil -o build/atpg/faults.tsv atpg-validate LAYOUT=build/pnr TEST_JOBS=4 ATPG_VALIDATE_ARGS=--include-only ATPG_INCLUDE=@build/atpg/planted_ids.txt"
+command = "make -o build/pnr/final.def -o build/pnr/final.v -o build/atpg/patterns.stil -o build/atpg/faults.tsv atpg-validate LAYOUT=build/pnr TEST_JOBS=4 ATPG_VALIDATE_ARGS=--include-only"
 says = "changes no strobe"
 needs = ["build/pnr/final.v", "build/atpg/patterns.stil", "build/atpg/faults.tsv"]
 

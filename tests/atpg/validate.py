@@ -203,6 +203,9 @@ def samples(faults, args, patterns):
             raise Failure(f"--include-id {number} is not in the fault list")
         forced.append(faults[number])
 
+    # A DT fault comes from a random or a SAT pattern, so any other cause is always shown
+    forced += [fault for fault in by_class["DT"] if fault["cause"] not in ("random", "sat") and fault not in forced]
+
     if args.include_only:
         args.detected = args.untestable = args.redundant = args.implied = 0
     detected = spread(by_class["DT"], lambda fault: fault["unit"], args.detected, generator)

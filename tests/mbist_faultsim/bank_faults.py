@@ -68,6 +68,7 @@ def main():
         group, slice_number = (int(part[1:]) for part in bank.split("_"))
         sites += [site for site in bank_sites(netlist, drivers, group, slice_number) if site not in sites]
     sites = sites[::args.every]
+    args.out.parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w") as out:
         out.write(f"# trial list: interface of banks {args.banks} of {args.netlist}, not collapsed\n")
         out.write(HEADER)
