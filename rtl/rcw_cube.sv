@@ -153,6 +153,7 @@ module rcw_cube
   logic [1:0] packing_blocks;
   logic [EVENT_CLASSES-1:0] event_pulse;
   logic event_pending;
+  logic event_on_way;
   logic busy;
 
   // Chains are stitched in layout, which puts each chain's last flop in place
@@ -474,13 +475,14 @@ module rcw_cube
     .axi_phase       (axi_phase),
     .event_pulse     (event_pulse),
     .event_increment (event_increment),
-    .event_pending   (event_pending)
+    .event_pending   (event_pending),
+    .event_on_way    (event_on_way)
   );
 
   // Idle status: nothing in any stage, no read outstanding, no event left to count
   // and no self-test. A core in reset holds nothing, so it reports idle.
   assign busy = partial_busy | block_busy | search_busy | align_busy |
-                packing_blocks != 2'd0 | write_busy | ~read_idle | event_pending |
+                packing_blocks != 2'd0 | write_busy | ~read_idle | event_on_way |
                 mbist_hold | mbist_select;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Event increments for the always-on counters. Each class is summed over the
 // two core edges before every axi_clk edge and offered as a 0 to 2 increment
-// in a register that the counters add at that axi_clk edge. The axi_clk phase
-// comes from the always-on toggle register.
+// in a register that the counters add at the next axi_clk edge. The axi_clk
+// phase comes from the always-on toggle register.
 
 module rcw_events #(
   parameter int CLASSES = 7
@@ -13,7 +13,8 @@ module rcw_events #(
 
   input  logic [CLASSES-1:0] event_pulse,
   output logic [2*CLASSES-1:0] event_increment,
-  output logic event_pending
+  output logic event_pending,
+  output logic event_on_way
 );
 
   logic phase_last;
@@ -54,5 +55,11 @@ module rcw_events #(
   end
 
   assign event_pending = |event_first | |event_increment;
+
+  // For the idle status an event is on its way from the edge that raises it to the
+  // axi_clk edge that adds it: its pulse, then its pair register, then the increment
+  // until the edge that adds it. The gate above keeps the increment one edge longer,
+  // until the pair's end clears it.
+  assign event_on_way = |event_pulse | |event_first | (|event_increment & ~pair_end);
 
 endmodule

@@ -99,10 +99,12 @@ module rcw_mbist
     end
   end
 
-  // Start: the always-on register is high for two core edges, and we act on the first
+  // Start: the always-on register is high for two core edges, and we act on the first.
+  // A start level still high when the reset ends belongs to a start that the reset
+  // aborted, so the last level resets high.
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_last <= 1'b0;
+      start_last <= 1'b1;
     end else begin
       start_last <= start;
     end

@@ -209,8 +209,9 @@ module rcw_regs
   assign mbist_accept = mbist_request && port_enable && cube_idle && mbist_ready && !run_busy;
 
   // The core's busy is high by the first edge after the start, so it is looked at from
-  // the second edge on, once the start register has fallen
-  assign run_end = run_busy && !mbist_start && !mbist_busy;
+  // the second edge on, once the start register has fallen. A core that is in reset can
+  // no longer take the start, so then it need not wait for the start register.
+  assign run_end = run_busy && (!mbist_start || !mbist_ready) && !mbist_busy;
 
   always_ff @(posedge control_clock) begin
     if (reset) begin
