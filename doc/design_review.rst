@@ -245,7 +245,7 @@ release 2.2's final netlist, and the release record runs/release-2.3.rst.
        1, 2, 3, 9 and 14, and seeds 1 to 40 of the axi run)
    * - P1
      - The spare flop's reset input was tied low. Every register of the design
-       resets synchronously through its data input with ``RESET_B`` tied high,
+       that has a reset takes it synchronously through its data input with ``RESET_B`` tied high,
        so a spare flop used as a pipeline stage would have stayed cleared, and
        the cluster had no tie-high to release it.
      - high
@@ -350,7 +350,7 @@ release 2.2's final netlist, and the release record runs/release-2.3.rst.
        every park, since the power controller resets the core.
      - medium
      - The synchronized AXI reset clears the flag through its data input, as
-       every register of the design resets, and the core reset does not reach
+       every control register of the design resets, and the core reset does not reach
        it. At the head the flag is synthesized with that reset like every
        other register.
      - In release 1.2: data_lost run (kept through ``rst_n``, cleared by

@@ -448,7 +448,7 @@ at least two cycles of that clock.
      - resets the registers and counters and parks the power controller
        (isolation on, core reset on, ``pwr_down_ack`` high). When
        ``pwr_down_req`` is low a full wake follows at once, and the bank
-       contents are lost.
+       contents are kept while VDD_CUBE stays up.
 
 In ``scan_mode`` both resets bypass their synchronizers, and the tester must
 hold them inactive while shifting. In a capture cycle they take the pattern's

@@ -125,7 +125,7 @@ outputs, while isolation is on.
      - core_clk
      - south
      - 4.2 ns
-     - 0
+     - 0 while isolated
    * - ``axi_clk``
      - 1
      - in
@@ -374,7 +374,8 @@ answered in the cycle after edge B + 2.
 Each accepted request gets exactly one response, in request order. There is
 no back-pressure on responses, so the Doppler engine throttles by its
 requests. ``dop_rsp_data`` holds the 192-bit frame with bit 191 first, so the
-header is in bits 191:180. A frame whose address has not been written since
+header is in bits 191:180. ``dop_rsp_data`` is defined only while
+``dop_rsp_valid`` is high. A frame whose address has not been written since
 VDD_CUBE last came up holds unknown data.
 
 AXI4-Lite configuration port
@@ -497,8 +498,10 @@ T = 6 they reach 0x024.
      - 4
      - 0
      - no partial block, no block in the pipeline, no read outstanding and no
-       event on its way to a counter. It reads 0 while isolation is on,
-       because it passes a clamp.
+       event on its way to a counter. A read is outstanding until its
+       response register loads (A + 3 without contention). A core reset
+       empties the core at t + 3, so a read at t + 4 or later returns 1. It
+       reads 0 while isolation is on, because it passes a clamp.
    * - STATUS
      - DATA_LOST
      - 5
@@ -565,8 +568,8 @@ T = 6 they reach 0x024.
      - ABORTED
      - 4
      - 0
-     - the last run stopped early (park request, core reset) or never
-       started
+     - the last run stopped early (park request, core reset), lost its
+       result to a core reset, or never started
    * - MBIST_STATUS
      - REFUSED
      - 5
@@ -708,9 +711,10 @@ that a read with its handshake at W would return:
 * STATUS port_enable is 1, so the core is running and no park has begun,
 * STATUS cube_idle is 1,
 * MBIST_STATUS BUSY is 0,
-* the core has left reset. After a core reset, with s the first edge at which
-  ``rst_n`` is sampled high again (section Resets), a start whose handshake is
-  at s + 3 or earlier is refused and one at s + 4 or later can be accepted.
+* the core has left reset. With t and s the first edges at which ``rst_n`` is
+  sampled low and high again (section Resets), a start whose handshake is from
+  t + 4 to s + 3 is refused. One at t + 3 or earlier is accepted, and the reset
+  aborts it. One at s + 4 or later can be accepted.
 
 An accepted start loads DIAG_EN, DIAG_BANK and DIAG_ROW, clears DONE, PASS,
 FAIL, ABORTED, REFUSED, FAIL_COUNT and MBIST_FAIL, and sets BUSY. A refused
@@ -757,7 +761,10 @@ then goes as follows.
    * - C, the first axi_clk edge after B
      - MBIST_STATUS takes the result. A read whose handshake is at C returns
        BUSY = 1, and one at C + 2 or later returns BUSY = 0, DONE = 1, PASS or
-       FAIL, FAIL_COUNT and the first failure in MBIST_FAIL.
+       FAIL, FAIL_COUNT and the first failure in MBIST_FAIL. A core reset that
+       takes effect after B and before C (possible at B + 1 for an even d)
+       loses the result, and the words then read ABORTED = 1 with FAIL_COUNT
+       and MBIST_FAIL 0.
 
 Without a read at the start (d = 0), the readies are low at the edges
 W + 2 to W + 40,967 and high again at W + 40,968, the first edge at which a
@@ -766,10 +773,11 @@ still returns BUSY = 1, and one at W + 40,970 returns DONE = 1. In general C
 is W + 40,968 + d for an even d and W + 40,967 + d for an odd one.
 
 While a run is busy, ``dop_rsp_valid`` stays 0 except for the reads accepted
-at W - 1 to W + 1, the counters and DATA_LOST do not change, and STATUS reads
-port_enable 1 and cube_idle 0. Beats of a block accepted at W - 1 to W + 1 stay
-in staging and are neither dropped nor discarded. The block completes when its
-remaining beats are accepted after the run, and its frame is written as usual.
+at W - 1 to W + 1, and STATUS reads port_enable 1 and cube_idle 0. Beats
+accepted at W - 1 to W + 1 follow the beat rules, and their losses are the only
+change to the counters and DATA_LOST during a run. A partial block stays in
+staging and completes after the run, when its remaining beats are accepted,
+and its frame is written as usual.
 
 A run overwrites the whole cube. Afterwards a read of frame address
 {group, row} returns {word, word, word} with
@@ -796,7 +804,8 @@ Aborts
    * - Event during a run
      - Outcome
    * - Park request, first seen at axi_clk edge X
-     - The run stops at core edge X + 1. MBIST_STATUS takes the result at
+     - The run stops at core edge X + 1, also when X + 1 is B. MBIST_STATUS
+       takes the result at
        X + 2, so a read at X + 4 or later returns ABORTED = 1 and DONE = 0,
        with the failures counted before the stop in FAIL_COUNT and MBIST_FAIL.
        The park goes on as from idle, so ``pwr_down_ack`` rises at X + 10
@@ -807,8 +816,8 @@ Aborts
      - The run never starts. A read at W + 6 or later returns ABORTED = 1.
    * - Core reset, ``rst_n`` first sampled low at edge t
      - The run stops at t + 3, when the core takes its reset values, and
-       MBIST_STATUS reads ABORTED = 1 from the second axi_clk edge after
-       t + 3 on.
+       MBIST_STATUS reads ABORTED = 1, with FAIL_COUNT and MBIST_FAIL 0, from
+       the second axi_clk edge after t + 3 on.
    * - AXI reset
      - MBIST_CTRL, MBIST_STATUS and MBIST_FAIL take their reset values (0).
        The port enable falls, which stops the run at the next core edge, and
@@ -980,8 +989,9 @@ Resets
 ======
 
 Each reset port is sampled by a two-flop synchronizer in its own domain on
-assertion and on release, and every register uses the result as a synchronous
-reset. Let t be the first edge of the domain's clock at which the port is
+assertion and on release, and every control register uses the result as a
+synchronous reset. The data registers that are read only behind a valid bit
+have no reset. Let t be the first edge of the domain's clock at which the port is
 sampled low. The domain's readies are loaded low at edge t + 2, one edge
 before the domain takes its reset values at edge t + 3, so no port accepts a
 transfer at an edge at which the logic behind it is in reset. Work still in
@@ -1002,16 +1012,19 @@ a clock edge.
    * - ``rst_n`` (core)
      - ``rfft_ready`` and ``dop_req_ready`` low. Blocks and reads in flight
        are lost, so no frame is written for them, no response comes for them
-       and their step or raw events are not counted. A frame is either
-       written whole or not at all. The bank contents, the registers
-       (DATA_LOST included), the counters and the power controller are not
-       changed, and the AXI port works throughout. A self-test run is aborted
-       (section Aborts), and the self-test words keep their values.
+       and their step or raw events are not counted. A partial block is lost
+       uncounted, and a drop or discard event that has not reached its
+       counter by t + 3 is lost. A frame is either written whole or not at
+       all. The bank contents, the registers (DATA_LOST included), the
+       counters and the power controller are not changed, and the AXI port
+       works throughout. A self-test run is aborted (section Aborts). Apart
+       from that abort, the self-test words keep their values.
      - A beat or read request held valid from the first cycle after the reset
        is accepted by core edge s + 4 and handled normally, if the power
        controller is running. A read of a frame written before the reset
-       returns it unchanged. A self-test start is refused up to edge s + 3
-       and can be accepted from s + 4.
+       returns it unchanged. A self-test start whose handshake is from
+       t + 4 to s + 3 is refused, one at t + 3 or earlier is accepted and
+       aborted by the reset, and one at s + 4 or later can be accepted.
    * - ``axi_rst_n`` (AXI)
      - AXI readies low and ``s_axi_bvalid`` and ``s_axi_rvalid`` 0. CONFIG,
        STATUS (DATA_LOST 0), the counters and the three self-test words take

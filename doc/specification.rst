@@ -421,8 +421,9 @@ or raw event when rate control decides. Dropped beats and discarded blocks are
 raised by the input stage, and may come in consecutive cycles. The counters are
 in the always-on domain on axi_clk. The core counts each class over each pair of
 core cycles that ends on an axi_clk edge and sends a 0 to 2 increment, which the
-counter adds at that edge. The core learns the axi_clk phase from a toggle
-register in the always-on domain. No event is lost or counted twice. The
+counter adds at the next axi_clk edge. The core learns the axi_clk phase from a toggle
+register in the always-on domain. Outside a core reset no event is lost or
+counted twice. The
 increment leaves a core_clk register and must land within one core period. A
 carry through 32 bits did not fit that at 6.667 ns, so each counter forms
 count + 1 and count + 2 from its own value, and the increment only selects one
@@ -968,8 +969,11 @@ contents are then those of a partial run.
 
 The controller also keeps a PD_CUBE out-of-reset register, reset to 0 and set
 at the first edge after the core reset is released, which the always-on side
-reads through a clamp. A start during a core reset, or before that register is
-set, is therefore refused and not lost.
+reads through a clamp. A start whose handshake comes after the edge at which
+the core takes its reset values, and before that register is set, is therefore
+refused and not lost. A start accepted before the reset takes effect is aborted
+by it. The controller's last start level resets high, so a start level still
+high when the reset ends starts nothing.
 
 Results
 -------
@@ -1090,8 +1094,9 @@ input to an output.
 
 Each reset port passes a ``rcw_sync`` in its own domain on assertion and on
 release, and one more register delays it by an edge, so that the domain's
-readies are already low at the first edge in reset. Every register in the
-design uses the result as a synchronous reset, and only the first flop of each
+readies are already low at the first edge in reset. Every control register in
+the design uses the result as a synchronous reset, the data registers that are
+read only behind a valid bit have none, and only the first flop of each
 synchronizer sees the raw port. The core reset is ``rst_n`` low or the power
 controller's core reset, which is an axi_clk register and therefore joins
 behind the synchronizer. Because the registers that drive the bank pins, the
