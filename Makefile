@@ -212,6 +212,22 @@ mbist-faults: $(RTL)
 netsim-mbist-faults: $(NETSIM_NETLIST)
 	$(PYTHON) tests/mbist_faults/run.py --netlist $(NETSIM_NETLIST) --work $(BUILD)/netsim/mbist_faults --jobs $(THREADS)
 
+# Directed cases of the idle status, the self-test start and its aborts, on the RTL, and on a
+# copy patched back to release 2.2, where every case but the guards must fail on its own checks
+DIRECTED := $(BUILD)/directed
+DIRECTED_JOBS ?= 4
+
+.PHONY: directed directed-before
+directed: $(RTL)
+	$(PYTHON) tests/directed/run.py --rtl $(RTL) --models $(BENCH_MODELS) --work $(DIRECTED) --jobs $(DIRECTED_JOBS)
+
+directed-before: $(RTL)
+	rm -rf $(DIRECTED)_before && mkdir -p $(DIRECTED)_before/rtl
+	cp $(RTL) $(DIRECTED)_before/rtl/
+	patch -d $(DIRECTED)_before -p1 < tests/directed/release_2_2.patch
+	$(PYTHON) tests/directed/run.py --rtl $(addprefix $(DIRECTED)_before/,$(RTL)) --models $(BENCH_MODELS) \
+		--work $(DIRECTED)_before/run --jobs $(DIRECTED_JOBS) --expect-fail
+
 # Clock edges at every gate of the RTL in the idle window and in reset, under the locked testbench
 .PHONY: activity
 
@@ -283,8 +299,8 @@ picture: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_HEATMAP=1 PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=runs/layout.png \
 		openroad -exit flow/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
-ci: model-test bench bench-assert bench-2.0 mbist-faults activity-fault activity mutants formal atpg-small atpg-stil-cases \
-	place equivalence io-paths early check-floorplan
+ci: model-test bench bench-assert bench-2.0 mbist-faults directed directed-before activity-fault activity mutants formal \
+	atpg-small atpg-stil-cases place equivalence io-paths early check-floorplan
 
 # The own checks on the layout, then its sign-off
 signoff: all
