@@ -1,4 +1,4 @@
-# Hold ECO on the routed design, timed on extracted wires, then fill
+# Timing ECO on the routed design, timed on extracted wires, then fill
 
 set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(PLATFORM_DIR)
@@ -49,7 +49,13 @@ if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "trunk"} {
 set worst_hold [worst_slack -min]
 puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns"
 
-if {$worst_hold < $hold_margin} {
+# Setup misses left by the router are sized away here, on the extracted wires, with
+# the same reach as the hold cells: no buffer, no move and no change to the tree.
+set setup_margin 0.05
+set worst_setup [worst_slack -max]
+puts "ECO: worst setup slack [format %.3f $worst_setup] ns"
+
+if {$worst_hold < $hold_margin || $worst_setup < $setup_margin} {
   # Cells as they stand, so that only new and resized cells move
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -57,9 +63,12 @@ if {$worst_hold < $hold_margin} {
       [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
 
-  # Hold repair
+  # Setup and hold repair
   global_route -start_incremental
   lift_regions
+  if {$worst_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
+  }
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
   restore_regions
 

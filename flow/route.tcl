@@ -85,18 +85,31 @@ report_tns -min
 # the hold margin, so a second round wins it back on the new routes. Hold is
 # repaired in both modes.
 # Size 1 drivers of long wires
-# The timer here reads the slew of a size 1 inverter or buffer on a long wire far below
-# sign-off's, so repair leaves such cells on paths that sign-off then fails. Every one
-# whose net spans more than 300 um goes up to size 4 before the repair rounds.
+# The timer here reads the slew of a size 1 cell on a long wire far below sign-off's,
+# so repair leaves such cells on paths that sign-off then fails. Every inverter or
+# buffer whose net spans more than 300 um goes up to size 4, and every gate with a
+# size 2 twin up to size 2, before the repair rounds.
 set db [ord::get_db]
 set upsized 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_(inv|buf)_1$} $master -> kind]} {
+  if {![regexp {^sg13g2_([a-z0-9]+)_1$} $master -> kind] || [$inst isDoNotTouch]} {
     continue
   }
-  set net [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+  if {$kind in {inv buf}} {
+    set bigger [$db findMaster sg13g2_${kind}_4]
+  } elseif {$kind in {a21o a21oi and2 and3 and4 mux2 nand2 nand2b nor2 nor2b nor3 nor4 or2 or3 or4}} {
+    set bigger [$db findMaster sg13g2_${kind}_2]
+  } else {
+    continue
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
   set xs {}
@@ -108,11 +121,11 @@ foreach inst [$block getInsts] {
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDefUnits])}]
   if {$span > 300} {
-    $inst swapMaster [$db findMaster sg13g2_${kind}_4]
+    $inst swapMaster $bigger
     incr upsized
   }
 }
-puts "Repair: $upsized size 1 drivers of nets over 300 um set to size 4"
+puts "Repair: $upsized size 1 drivers of nets over 300 um sized up"
 
 for {set round 1} {$round <= 2} {incr round} {
   lift_regions
