@@ -46,16 +46,19 @@ set hold_margin 0.02
 if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "trunk"} {
   set hold_margin 0.09
 }
+
+# Setup misses left by the router are mended here on the extracted wires by sizing
+# and buffering, with the same reach as the hold cells: no move of a placed cell and
+# no change to the tree. This timer read the MBIST failure count paths 0.09 ns below
+# sign-off's, and the margin keeps sign-off's setup above release 2.1's +0.186 ns
+# (design review CG-P3). The wires routed again cost some of what a round wins, so
+# a second round starts from the new extraction.
+set setup_margin 0.15
 set worst_hold [worst_slack -min]
-puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns"
-
-# Setup misses left by the router are sized away here, on the extracted wires, with
-# the same reach as the hold cells: no buffer, no move and no change to the tree.
-set setup_margin 0.05
 set worst_setup [worst_slack -max]
-puts "ECO: worst setup slack [format %.3f $worst_setup] ns"
+puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns, worst setup slack [format %.3f $worst_setup] ns"
 
-if {$worst_hold < $hold_margin || $worst_setup < $setup_margin} {
+for {set round 1} {$round <= 2 && ($worst_hold < $hold_margin || $worst_setup < $setup_margin)} {incr round} {
   # Cells as they stand, so that only new and resized cells move
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -67,9 +70,11 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin} {
   global_route -start_incremental
   lift_regions
   if {$worst_setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp
   }
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  if {$worst_hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  }
   restore_regions
 
   # New, resized and moved cells, and the nets on their pins
@@ -88,7 +93,7 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin} {
       $inst setPlacementStatus LOCKED
     }
   }
-  puts "ECO: [llength $changed] cells new, resized or moved"
+  puts "ECO round $round: [llength $changed] cells new, resized or moved"
 
   # Legalization
   detailed_placement
@@ -118,12 +123,16 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [dict size $touched] nets routed again"
+  puts "ECO round $round: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-} else {
-  puts "ECO: nothing to repair"
+
+  # Timing on the new wires
+  extract_modes $platform $::env(RESULTS_DIR)
+  set worst_hold [worst_slack -min]
+  set worst_setup [worst_slack -max]
+  puts "ECO round $round: worst hold slack [format %.3f $worst_hold] ns, worst setup slack [format %.3f $worst_setup] ns"
 }
 
 # Fill: plain fill cells only, since the kit's decap cells break M1.b
