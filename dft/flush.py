@@ -1,9 +1,9 @@
 """Sequential three-valued simulation of the chain test, one fault per bit lane.
 
 Lane 0 is the good machine, which starts unknown. Each fault has one lane for each start state of
-the flops (all 0, all 1 and two random states), and it counts as seen only if every one of its lanes
-shows a known value opposite to the good one at a scan_out strobe of the unloading pass. The banks
-stay X throughout."""
+the flops, and it counts as seen only if every one of its lanes shows a known value opposite to the
+good one at a scan_out strobe of the unloading pass. The starts are all 0, all 1, the flush sequence
+laid along each chain at four offsets, and two random states. The banks stay X throughout."""
 
 import multiprocessing
 import random
@@ -13,7 +13,8 @@ from stil import FLUSH
 
 FRAME = None
 FAULTS = None
-STARTS = 4
+OFFSETS = 4
+STARTS = 2 + OFFSETS + 2
 SEED = 1
 
 
@@ -50,17 +51,22 @@ def run(lanes):
         else:
             branches.setdefault(location[1], []).append((location[2], stuck, mask))
 
-    # Start states: all 0, all 1, then random
-    flops = [(frame.flop_nodes[member]["loaded"], next_node)
+    # Start states: all 0, all 1, the flush sequence at each offset, then random
+    flops = [(frame.flop_nodes[member]["loaded"], next_node, member)
              for next_node, (kind, member) in frame.observed.items() if kind == "flop"]
+    place = {member: position for chain in frame.chains for position, member in enumerate(chain["members"])}
     block = (1 << len(lanes)) - 1
     generator = random.Random(SEED)
     state = {}
-    for loaded, _ in flops:
+    for loaded, _, member in flops:
         high = block << (1 + len(lanes))
-        for start in range(2, STARTS):
+        for offset in range(OFFSETS):
+            if member in place and FLUSH[(place[member] + offset) % len(FLUSH)] == "1":
+                high |= block << (1 + (2 + offset) * len(lanes))
+        for start in range(2 + OFFSETS, STARTS):
             high |= generator.getrandbits(len(lanes)) << (1 + start * len(lanes))
         state[loaded] = (high, (full & ~1) ^ high)
+    flops = [(loaded, next_node) for loaded, next_node, _ in flops]
     ports = {bit: node for node, (kind, bit) in frame.observed.items() if kind == "po"}
     outputs = [(chain, ports[chain["scan_out"]]) for chain in frame.chains]
     length = frame.length

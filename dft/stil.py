@@ -2,7 +2,26 @@
 
 from frame import CLOCKS, ordered_ports, port_bits
 
-FLUSH = "0011"
+
+def shift_register_sequence(stages=9, taps=(9, 5)):
+    """One period of a maximal-length shift register sequence, from the all-ones state."""
+    state = (1 << stages) - 1
+    bits = []
+    for _ in range((1 << stages) - 1):
+        bits.append(str(state >> (stages - 1) & 1))
+        feedback = 0
+        for tap in taps:
+            feedback ^= state >> (tap - 1) & 1
+        state = (state << 1 | feedback) & ((1 << stages) - 1)
+    return "".join(bits)
+
+
+# The chain test loads a sequence that repeats nowhere within a chain, not a short repeat such
+# as 0011. A scan enable stuck at 0 can close a loop of cells in a chain, which keeps its start
+# values, and a loop of four could hold 0011 in step and unload as a good chain would. The
+# sequence is turned to begin with 0011, so that short chains still see both edges.
+SEQUENCE = shift_register_sequence()
+FLUSH = SEQUENCE[SEQUENCE.index("0011"):] + SEQUENCE[:SEQUENCE.index("0011")]
 SHIFT_HIGH = ("scan_mode", "scan_en", "rst_n", "axi_rst_n")
 
 

@@ -895,13 +895,16 @@ release 2.2's final netlist, and the release record runs/release-2.3.rst.
      - medium
      - A fault is DI only where the chain test sees its effect, and the rule
        is written down with the generator. The generator simulates the chain
-       test three-valued for the scan enable faults, with the flops starting
-       unknown and the banks' outputs unknown, and keeps as DI only those
-       that give a known wrong value at ``scan_out``. All other faults go to
-       the patterns.
+       test three-valued for the scan enable faults from eight start states of
+       the flops, with the banks' outputs unknown, and keeps as DI only those
+       that give a known wrong value at ``scan_out`` from every start. The
+       chain test loads a sequence that repeats nowhere within a chain, so a
+       loop of cells that a stuck scan enable closes cannot unload as a good
+       chain. All other faults go to the patterns.
      - the DI sample of ``make atpg-validate`` (at least 100 faults, SCE
        stuck at 0, SCD and clock path faults among them, each injected into
-       the chain test alone and each changing a ``scan_out`` strobe).
+       the chain test alone after a fault-free one and each changing a
+       ``scan_out`` strobe).
    * - PT-G5
      - The tester drives ``clk`` and ``axi_clk`` from two pins, and their
        skew adds to the hold between the two clocks in the capture cycle. The

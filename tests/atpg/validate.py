@@ -233,9 +233,12 @@ class Job:
         self.runs = []
         self.cost = 0
 
-    def add(self, fault, segment, strobe_from, stop):
+    def add(self, fault, segment, strobe_from, stop, preamble=False):
         first, last = segment
         self.segments.setdefault(segment, None)
+        if preamble:
+            self.runs.append((-1, segment, strobe_from, False))
+            self.cost += last - first
         self.runs.append((fault, segment, strobe_from, stop))
         self.cost += last - first
 
@@ -435,8 +438,11 @@ def main():
             pattern = int(fault["pattern"])
             units.append((int(fault["id"]), stil_reader.pattern_rows(cycles, pattern, pattern),
                           cycles.call_rows[3 + 2 * pattern][0], True))
+        # A chain test run starts where the run before it left the flops. A fault-free chain test
+        # ahead of each one gives every DI fault the same known start, which a clock fault's flop
+        # then holds. From an unknown start that flop would stay unknown and show nothing.
         for fault in implied:
-            units.append((int(fault["id"]), cycles.chain_test_rows, 0, True))
+            units.append((int(fault["id"]), cycles.chain_test_rows, 0, True, True))
         whole = []
         for fault in untestable:
             for _, _, segment, strobe_from in pieces:
