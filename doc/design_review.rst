@@ -833,8 +833,8 @@ release 2.2's final netlist, and the release record runs/release-2.3.rst.
        by the MBIST fault simulation, since March C- reads every output bit
        as 0 and as 1 and compares at the group register.
      - ``make mbist-faultsim`` (a group register's D pin among the control
-       faults), and the read path slack of release 2.2's layout, which
-       release 2.3 keeps (runs/release-2.2.rst).
+       faults), and the read path slack of the release layout (release 2.4:
+       +0.353 ns in ``make bank-report``, runs/release-2.4.rst).
    * - T4
      - Checking untestable claims only by injecting a sample over the final
        patterns, which no pattern aimed at, would rarely catch a testable

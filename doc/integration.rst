@@ -11,14 +11,15 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The views are those of release 2.2, the 150 MHz grade with the memory
-self-test and clock gating, taken from the base layout that ``make`` builds in
-``build/pnr``. It keeps the outline, pins, supply taps, domains, grid and bank
-placement of releases 1.2 to 2.1, and its ports behave on the same cycles as
-release 2.1's. Release 2.3 keeps this layout and adds the production test's
-patterns as a view (section Scan and production test). The views of the
-release layout were read back at the release (runs/release-2.2.rst), and every
-read passed. Release 2.1's views, from the
+The views are those of release 2.4, the 150 MHz grade with the memory
+self-test, clock gating and the production test's patterns, taken from the
+layout that ``make`` builds in ``build/pnr``. It keeps the outline, pins,
+supply taps, domains, grid and bank placement of releases 1.2 to 2.3, and its
+ports behave on the same cycles as release 2.3's, apart from the idle status
+and the self-test's start and abort after a core reset (specification, section
+Change record). The views of the release layout were read back at the release
+(runs/release-2.4.rst), and every read passed. Release 2.2's views, which
+release 2.3 kept, were read back in runs/release-2.2.rst. Release 2.1's views, from the
 layout of run signoff-mbist-1, were read back at its release, and release
 2.0's in run views-6.
 Figures marked views-5 or signoff-eco-2 come from release 1.2 (the release 1.1
@@ -278,9 +279,10 @@ registers, as it would for any sink. That insertion delay depends on the bank
 clock plan. The banks' clock pins run 1.2 ns ahead of the registers' mean
 arrival at the slow corner, and because a branch from the root reaches the
 banks in about 0.8 ns, the register tree is later by the rest. The sign-off run
-of the release 2.2 layout gave the mean clock arrival at the port registers
-below, with at most 0.116 ns of skew among those registers. Release 2.1
-(signoff-mbist-1) had 2.109 and 2.216 ns at the slow corner.
+of the release 2.4 layout gave the mean clock arrival at the port registers
+below, with at most 0.148 ns of skew among those registers. Release 2.2 had
+2.170 and 2.495 ns at the slow corner, and release 2.1 (signoff-mbist-1) 2.109
+and 2.216 ns.
 
 .. list-table::
    :header-rows: 1
@@ -289,25 +291,26 @@ below, with at most 0.116 ns of skew among those registers. Release 2.1
      - core_clk
      - axi_clk
    * - slow (1.08 V, 125 C)
-     - 2.170 ns
-     - 2.495 ns
+     - 2.172 ns
+     - 2.157 ns
    * - typical (1.20 V, 25 C)
-     - 1.390 ns
-     - 1.573 ns
+     - 1.402 ns
+     - 1.370 ns
    * - fast (1.32 V, -40 C)
-     - 0.948 ns
-     - 1.058 ns
+     - 0.957 ns
+     - 0.938 ns
 
-The bank clock pins run 1.14 to 1.17 ns ahead of the registers' mean arrival
-at the slow corner and 0.47 to 0.51 ns at the fast corner, as measured with
-the router's extraction (``make bank-report``, run bank-gating-1). The hand-off
+The bank clock pins run 1.16 to 1.24 ns ahead of the registers' mean arrival
+at the slow corner and 0.50 to 0.53 ns at the fast corner, as measured with
+the router's extraction (``make bank-report`` on the release 2.4 layout,
+runs/release-2.4.rst). The hand-off
 Liberty models carry the insertion delay of each corner, the typical one
 included, inside their arcs, and a chip flow should balance to those rather
 than to the table. The 8.333 ns layout of releases 1.1 and 1.2, with the banks
 1.0 ns ahead, had 1.76 ns at the slow corner and 0.79 ns at the fast one
 (core_clk, views-4).
 
-Nearly every register of release 2.2 sits behind a clock gate whose test enable
+Since release 2.2 nearly every register sits behind a clock gate whose test enable
 is ``scan_en``, so in shift every gate passes the clock and the chains are as
 before. In capture the gates follow their functional enables.
 
@@ -575,7 +578,7 @@ Scan and production test
 The block has 16 scan chains of muxed scan flops. Chain 0 holds the PD_AO
 flops on axi_clk, DATA_LOST among them, and chains 1 to 15 hold the PD_CUBE
 flops on core_clk, cut by location into chains of nearly equal length. The
-scan check of the release 2.2 layout shifted through all 16 chains, with 5,896
+scan check of the release 2.4 layout shifted through all 16 chains, with 5,896
 flops in total, the MBIST's registers among them: 339 in chain 0, 371 in each of
 chains 1 to 14 and 363 in chain 15, so the longest chain loads in 14.8 us. The
 clock gates pass the clock in shift, since their test enable is ``scan_en``. In
@@ -584,7 +587,7 @@ the others (run eco-1), so the longest chain loaded in 14.4 us. In functional
 operation ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` follows the
 last flop of each chain, so it must be ignored there.
 
-The production test of release 2.3 (specification, section Production test)
+The production test (specification, section Production test)
 is a chain test followed by stuck-at patterns, all from one STIL file, at
 25 MHz. The SoC's test controller must:
 
@@ -608,8 +611,9 @@ is a chain test followed by stuck-at patterns, all from one STIL file, at
 
 The capture cycle is timed with the netlist and the SPEF of each corner in the
 capture case ``constraints/gyantse_rcw_capture.sdc`` (``make capture-sta``),
-with the skew above added to the uncertainty between the two clocks. Hold still
-passes with up to 0.203 ns (0.273 ns at zero slack) of skew (run capture-sta-1). The
+with the skew above added to the uncertainty between the two clocks. Hold keeps
++0.070 ns with up to 0.217 ns of skew and passes with up to 0.287 ns on release
+2.4's layout (runs/release-2.4.rst). The
 skew counts at the block's pins, so the SoC's own clock routing from the tester
 pins is part of it. The Liberty models cover func only, and a top that times a
 test mode of its own takes the block's capture figures from that run.
@@ -619,11 +623,11 @@ The coverage counts the MBIST's credit (class DM), so the memory self-test
 test program. It runs in functional mode with ``scan_mode`` at 0 and starts
 with both resets and a wake, so the state that the patterns leave behind does
 not matter. A
-program without it loses the 5,883 DM faults from the test
+program without it loses the 5,842 DM faults from the test
 coverage.
 
 The STIL file is written by the test generator (``make atpg``) for release
-2.2's ``final.v``. Its first lines name the generator and the SHA-256 of the
+2.4's ``final.v``. Its first lines name the generator and the SHA-256 of the
 netlist, and it fits no other netlist. It holds all ports as signals, the
 16 chains with their cells from ``scan_in`` to ``scan_out``, the 40 ns
 waveform, the procedures ``load_unload`` and ``capture``, and the patterns with
@@ -633,6 +637,6 @@ lengths and cells of the chains traced in the netlist, and that the period and
 waveforms are those of the protocol.
 
 The test takes 742 cycles for the chain test and 372 for each pattern, plus
-371 for the last unload, all at 40 ns. With the 2,986 patterns
-of run atpg-base-1 that is 1,111,905 cycles, or 44.48 ms.
+371 for the last unload, all at 40 ns. With the 3,254 patterns
+of release 2.4 that is 1,211,601 cycles, or 48.46 ms.
 The memory self-test adds its 0.27 ms at the functional clocks.

@@ -2239,15 +2239,16 @@ of PD_AO. At 150 MHz the scan check of signoff-150-1 shifted through the
 recorded. Release 2.1 adds 195 flops in synthesis, 142 in PD_CUBE (120 in
 ``rcw_mbist`` and 22 in ``rcw_banks``) and 53 in PD_AO (``rcw_regs``), which
 the layout stitches into the chains of their domains like the rest. The table
-gives the chains of release 2.2's layout, through which the scan check of its
-release run shifted. In signoff-1 there were 285 flops in chain 0, before the
-DATA_LOST flag, and 351 to 360 in the others, 5,676 in all.
+gives the chains of release 2.4's layout, through which the scan check of its
+release run shifted. Release 2.2's layout had the same lengths. In signoff-1
+there were 285 flops in chain 0, before the DATA_LOST flag, and 351 to 360 in
+the others, 5,676 in all.
 
 Production test
 ===============
 
-Release 2.3 adds the production test of the 150 MHz grade to release 2.2's
-final netlist, with no change to the RTL or the layout. Stuck-at patterns from
+The production test of the 150 MHz grade runs on the final netlist of the
+release layout. Stuck-at patterns from
 the project's own generator are shifted through the 16 chains at 25 MHz and
 captured with one slow pulse on both clocks. The MBIST run (section Memory
 built-in self-test) screens the banks, and a fault simulation of that run
@@ -2332,31 +2333,36 @@ removal check.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Capture case (run capture-sta-1)
+   * - Capture case (release 2.4 layout, runs/release-2.4.rst)
      - Slow corner
      - Fast corner
    * - worst setup (ns)
-     - +13.605
-     - +17.575
+     - +15.024
+     - +18.244
    * - worst hold (ns)
-     - +0.309
-     - +0.073
+     - +0.350
+     - +0.087
    * - worst path that exists only with ``scan_mode`` at 1, setup / hold (ns)
-     - +13.605 / +0.478
-     - +17.575 / +0.073
+     - +15.024 / +0.664
+     - +18.244 / +0.087
    * - worst clock gate enable hold with ``scan_en`` at 0 (ns)
-     - +0.909
-     - +0.268
+     - +0.930
+     - +0.313
 
-Hold between the two clocks still passes with up to
-0.203 ns (0.273 ns at zero slack) of skew between the clock pins.
+Hold between the two clocks keeps +0.070 ns with up to 0.217 ns of skew
+between the clock pins, and passes with up to 0.287 ns. On release 2.2's
+layout the two figures were 0.203 and 0.273 ns (run capture-sta-1).
 
 Chain test
 ----------
 
-The chain test comes before the first pattern. It loads 0011 repeated into
-all chains and unloads it with a second load_unload, with ``scan_en`` held at
-1 and no capture cycle, which takes 742 cycles. All ``scan_out`` strobes are
+The chain test comes before the first pattern. It loads the first 371 bits of
+a 9-stage maximal-length shift register sequence, turned to begin with 0011,
+into all chains and unloads them with a second load_unload, with ``scan_en``
+held at 1 and no capture cycle, which takes 742 cycles. The bits repeat
+nowhere within a chain, so a loop of cells that a scan enable stuck at 0
+closes cannot give back what a good shift would, as a loop of four could with
+0011 repeated. All ``scan_out`` strobes are
 compared. A broken or stuck scan path, a clock that does not reach a flop and
 a scan enable stuck at 0 all change the sequence that comes out, so these
 faults are counted as found by the chain test (class DI below).
@@ -2401,8 +2407,9 @@ on the net that reaches it. Faults are collapsed by equivalence (a fanout-free
 net's driver and its one reader, and the input and output rules of inverters,
 buffers and the AND, NAND, OR and NOR cells), and each collapsed fault carries
 the number of pin faults it stands for. The universe has
-256,544 pin faults and 179,077 collapsed
-faults (run atpg-base-1), and the counts below are of collapsed faults.
+256,328 pin faults and 178,908 collapsed
+faults on release 2.4's netlist (runs/release-2.4.rst), and the counts below are
+of collapsed faults.
 
 Each fault is in one class.
 
@@ -2529,16 +2536,16 @@ reaches a macro pin, after the last buffer and beside its bank, and a check
 must then fail on a bank input net without its tap. Test logic runs on
 ``scan_mode`` alone, and none is added to a port path or to the bank read path.
 
-On release 2.2's final netlist the test coverage with the MBIST credit is
-98.19% (run atpg-base-1), so release 2.3 adds no test point and
-keeps the layout of release 2.2.
+The test coverage with the MBIST credit is 98.19% on release 2.2's final
+netlist (run atpg-base-1) and on release 2.4's (runs/release-2.4.rst), so
+the design has no test point.
 
 Coverage
 --------
 
 The table gives the classes of the collapsed faults from the generator alone
-and after the MBIST credit (run atpg-base-1). The split by unit and by domain
-is in the run's record.
+and after the MBIST credit on release 2.4's netlist (runs/release-2.4.rst).
+The split by unit and by domain is in the release record.
 
 .. list-table::
    :header-rows: 1
@@ -2548,52 +2555,52 @@ is in the run's record.
      - Generator
      - With the MBIST credit
    * - DT
-     - 113,358
-     - 113,358
+     - 113,375
+     - 113,375
    * - DM
      - 0
-     - 5,883
+     - 5,842
    * - DI
-     - 44,640
-     - 44,640
+     - 44,510
+     - 44,510
    * - UU
      - 2,630
      - 2,630
    * - TI
-     - 9,113
-     - 9,113
+     - 9,120
+     - 9,120
    * - RE
-     - 432
-     - 432
+     - 409
+     - 409
    * - AU, ``bank_output``
-     - 2,427
+     - 2,434
      - 32
    * - AU, ``bank_input``
-     - 5,224
-     - 1,744
+     - 5,174
+     - 1,742
    * - AU, ``scan_mode``
+     - 339
      - 331
-     - 323
    * - AU, ``scan_en``
      - 0
      - 0
    * - AU, ``protocol``
-     - 844
-     - 844
+     - 852
+     - 852
    * - AB
      - 0
      - 0
    * - ND
-     - 78
-     - 78
+     - 65
+     - 65
    * - all
-     - 179,077
-     - 179,077
+     - 178,908
+     - 178,908
    * - test coverage
-     - 94.67%
+     - 94.68%
      - 98.19%
    * - fault coverage
-     - 88.23%
+     - 88.25%
      - 91.51%
 
 Generator
@@ -2621,9 +2628,8 @@ It stops on a chain that does not trace, a scan string that is not 371
 characters long and a DT fault without a pattern. A small netlist of kit cells
 in ``tests/atpg_small`` (two chains, a clock gate, a black-box stand-in, a
 redundant fault and a fault held by ``scan_mode``) checks the class counts in
-CI and is seen to fail on a planted bad input. On the final netlist the run
-gives 2,986 patterns in 12.0 min with 4 processes
-(run atpg-base-1).
+CI and is seen to fail on a planted bad input. On release 2.4's final netlist
+the run gives 3,254 patterns in 6.3 min with 4 processes (runs/release-2.4.rst).
 
 Validation
 ----------
@@ -2646,7 +2652,8 @@ neither of which shares its code.
        each changes an unmasked strobe. A sample of 12 AU faults over their
        causes and 4 RE faults are injected over the whole set, and none
        changes a strobe. At least 100 DI faults are injected into the chain
-       test alone, and each changes a ``scan_out`` strobe.
+       test alone, each after a fault-free chain test, and each changes a
+       ``scan_out`` strobe.
      - one expected bit flipped in the STIL file, and an AU fault relabelled
        DT with a pattern
    * - ``make atpg-proofs``
@@ -2665,10 +2672,9 @@ neither of which shares its code.
        corners
      - the tester's skew raised far past the hold margin
 
-On the final netlist ``make atpg-validate`` took 8.5 min with 8 jobs and
-``make atpg-proofs`` 91 s with 3 jobs, and ``make mbist-faultsim``
-simulated 8,904 faults in 48 min with 8 jobs
-(run atpg-base-1).
+On release 2.4's final netlist ``make atpg-validate`` took 5.3 min and
+``make atpg-proofs`` 24 s, and ``make mbist-faultsim`` simulated 8,864 faults
+in 13.5 min, each with 8 jobs (runs/release-2.4.rst).
 
 Tester view
 -----------
@@ -2684,8 +2690,8 @@ characters in shift order. A masked strobe is X. The file's first lines name
 the generator and the SHA-256 of the netlist that it was made from.
 
 With N patterns the test takes 742 + 372 N + 371 cycles of 40 ns. For the
-2,986 patterns of run atpg-base-1 that is
-1,111,905 cycles, or 44.48 ms at 25 MHz, to which the MBIST
+3,254 patterns of release 2.4 that is 1,211,601 cycles, or 48.46 ms at
+25 MHz, to which the MBIST
 sequence on the tester adds 0.27 ms at the functional clocks.
 
 Not covered
@@ -2988,6 +2994,16 @@ Change record
        project's own generator, their coverage with the MBIST's credit, the
        capture case timed, and the STIL file as a hand-off view
      - all layers unchanged, the layout of release 2.2
+   * - 2.4
+     - STATUS cube_idle counts a dropped beat or a discarded block from the
+       edge that raises its event to the axi_clk edge that adds it, a
+       self-test start that a core reset aborts no longer starts the
+       controller when the reset ends, and MBIST_STATUS reads ABORTED from the
+       second axi_clk edge after t + 3 also when the reset takes effect at W
+       or W + 1. Every other port and register behaves on the same cycle as in
+       release 2.3.
+     - all layers, a new layout in the outline, pins, domains, grid and bank
+       placement of release 2.2
 
 Release 1.2 (commit ``be0096f``) answered one change request. Firmware must
 learn from one STATUS read whether any sample data was lost since it last
@@ -3009,6 +3025,13 @@ the base layout is built with it.
 Release 1.1 and earlier have no flag and read 0 in STATUS bit 5. Firmware
 that must also run on them cannot take a 0 there as "no loss" and has to
 compare the counters as before.
+
+Release 2.4 mends three behaviours at the registers (row 2.4 above) and is
+laid out anew in release 2.3's outline, pins, domains, grid and bank placement.
+The production test was generated again for its netlist, with a chain test that
+loads a sequence that repeats nowhere within a chain (section Chain test). The
+test coverage with the MBIST's credit is 98.19%, with 3,254 patterns in
+48.46 ms at 25 MHz (runs/release-2.4.rst).
 
 Release 2.3 adds the production test (section Production test) to release
 2.2's final netlist. The RTL and the layout of release 2.2 are unchanged, and

@@ -565,6 +565,69 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0
      -
+   * - directed-1
+     - 46a1a57
+     - directed cases of the idle status and the self-test's start and aborts: the six required cases fail on release 2.2's RTL and pass on a53c8ea's, the two guards pass on both
+     -
+     -
+     -
+     -
+     -
+     -
+   * - layout-2.4-1
+     - a53c8ea
+     - new RTL through release 2.3's flow, routed: setup missed on a bank fail register behind two size 1 gates
+     - -0.077
+     - -0.08
+     - +0.082
+     - 0
+     - 0
+     -
+   * - layout-2.4-5
+     - c683ef0
+     - size 1 gates on long nets sized up, two setup ECO rounds: sign-off slack, electrical and clocks PASS (builds 2 to 4 in release-2.4)
+     - +0.2223
+     - 0
+     - +0.0871
+     - 0
+     - 0
+     - 667,915
+   * - signoff-2.4-1
+     - c683ef0
+     - working sign-off run with --record on layout-2.4-5: SIGNOFF PASS, 30 passed; power rows of the three windows renewed
+     - +0.2223
+     - 0
+     - +0.0871
+     - 0
+     - 0
+     - 667,915
+   * - atpg-2.4-1
+     - c683ef0
+     - production test on layout-2.4-5: validation fails on 2 of 100 DI samples (a scan-enable loop under the 0011 flush, a clock fault's flop left unknown)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - atpg-2.4-2
+     - 3179f90
+     - production test with the shift register flush and eight start states: PASS, 98.19% test coverage (94.68% from scan), 3,254 patterns, 48.46 ms; capture hold +0.087 ns at 0.20 ns skew
+     -
+     -
+     -
+     -
+     -
+     -
+   * - timing-compare-2.4
+     - c683ef0
+     - flow against signoff-2.4-1: hold within 1.8 ps, setup up to 73 ps pessimistic at the slow corner on the MBIST failure count paths, so the 10 ps rule fails
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
@@ -575,10 +638,10 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
 ``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``,
-``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``, ``atpg-base-1.rst`` (atpg-base-1 and capture-sta-1), ``release-2.3.rst``. ``spare-map.rst`` maps the spare clusters of
+``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``, ``atpg-base-1.rst`` (atpg-base-1 and capture-sta-1), ``release-2.3.rst``, ``release-2.4.rst`` (directed-1, layout-2.4-1 to -5, signoff-2.4-1, atpg-2.4-1 and -2, timing-compare-2.4). ``spare-map.rst`` maps the spare clusters of
 release 2.2's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
-(release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of release
-2.2's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and idle power runs for
-``gyantse_rcw_150-mbist``, ``-readout`` and ``-idle``, which later runs of each
-configuration are held to, and ``layout.png`` is the placement density of release 2.2's
-layout. Hold is the worst over both modes and all corners.
+(release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of
+signoff-2.4-1 on release 2.4's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and
+idle power runs for ``gyantse_rcw_150-mbist``, ``-readout`` and ``-idle``, which later runs
+of each configuration are held to, and ``layout.png`` is the placement density of release
+2.4's layout. Hold is the worst over both modes and all corners.
