@@ -628,6 +628,15 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      -
      -
+   * - release-2.4
+     - d1f634c
+     - release runs in clean clones: make signoff 63 min 0 s and --release 38 min 9 s, both SIGNOFF PASS; layout-2.4-5's layout, 98.19% test coverage, views and STIL read back, CI 8 min 8 s
+     - +0.222
+     -
+     - +0.087
+     - 0
+     - 0
+     - 667,915
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
@@ -638,7 +647,7 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
 ``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``,
-``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``, ``atpg-base-1.rst`` (atpg-base-1 and capture-sta-1), ``release-2.3.rst``, ``release-2.4.rst`` (directed-1, layout-2.4-1 to -5, signoff-2.4-1, atpg-2.4-1 and -2, timing-compare-2.4). ``spare-map.rst`` maps the spare clusters of
+``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``, ``atpg-base-1.rst`` (atpg-base-1 and capture-sta-1), ``release-2.3.rst``, ``release-2.4.rst`` (directed-1, layout-2.4-1 to -5, signoff-2.4-1, atpg-2.4-1 and -2, timing-compare-2.4, release-2.4). ``spare-map.rst`` maps the spare clusters of
 release 2.2's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
 (release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of
 signoff-2.4-1 on release 2.4's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and

@@ -225,7 +225,51 @@ at 88.98%. The test takes 1,211,601 cycles, 48.46 ms at 25 MHz.
 Release runs
 ------------
 
-The release runs are added below once they have ended.
+Release 2.4 is commit ``d1f634c``. It was built and signed off in clean clones beside the
+locked files, each with an empty build folder, on 4 threads, side by side on the shared
+machine, while CI ran in a third clone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` (RTL to GDS with the patterns, own checks, the production test
+       beside the whole sign-off run, MBIST, read-out and idle power)
+     - 63 min 0 s
+     - PASS
+   * - ``make`` then ``signoff run signoff/gyantse_rcw_150.toml --release -j 4``
+     - 8 min 7 s and 38 min 9 s
+     - PASS
+   * - ``make views-check`` (in the first clone, after ``make signoff``)
+     - 4 min 9 s
+     - PASS
+   * - ``.ci/run`` with an empty home folder (``make ci``, 8 threads)
+     - 8 min 8 s
+     - PASS
+
+The verdict lines::
+
+    SIGNOFF PASS gyantse_rcw_150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS gyantse_rcw_150: 31 passed; not applicable: frozen, rebuilt, levels
+
+Both runs compared the lock, and record held every figure to ``runs/signoff.csv`` (21 of
+21 items). The faults check caught all 18 bad inputs. The own checks of ``make signoff``
+passed on the final layout: scan shift through 16 chains and 5,896 flops, no control output
+unknown after reset from X, power-down and wake (and the copy with a reset register below a
+closed gate failing as it must), the faulty-memory test's 21 cases on the final netlist, the
+floorplan, 457 spares and 165 ties in 35 clusters as planned, the UPF with its 262 clamps and
+no input-to-output path. The production test gave the figures above, fault for fault, and
+the MBIST, read-out and idle configurations passed power and IR with 25.96, 20.96 and
+4.00 mW. Both clones built the working build's final DEF (SHA-256 beginning ``6afac576``),
+netlist (``d168e661``) and STIL file (``cb4da229``).
+
+``make views-check`` read back the LEF, the netlist with its SPEF in five sessions (worst
+setup +0.1758 ns and hold +0.0879 ns in func), the three Liberty models, both UPF files, and
+the STIL file as a tester would: 433 signals, 16 chains, 3,254 patterns and 1,211,601 cycles
+of 40 ns, which agree with the hand-off netlist.
 
 Not run
 -------
