@@ -120,6 +120,52 @@ proc place_domain {inst} {
   return PD_CUBE
 }
 
+# Rows of two boxes of one domain meet, but a cell must lie within one box:
+# a two-site fill cell across such an edge becomes two one-site fill cells.
+proc split_fill_at_box_edges {} {
+  set block [ord::get_db_block]
+  set one [[ord::get_db] findMaster sg13g2_fill_1]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set split 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_fill_2"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set inside 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && [$bbox yMin] >= $y0 && [$bbox yMax] <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set x [$bbox xMin]
+    set y [$bbox yMin]
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set step [$one getWidth]
+    odb::dbInst_destroy $inst
+    foreach half {0 1} {
+      set cell [odb::dbInst_create $block $one ${name}_$half]
+      $cell setOrient $orient
+      $cell setLocation [expr {$x + $half * $step}] $y
+      $cell setPlacementStatus $status
+    }
+    incr split
+  }
+  puts "Fill: $split two-site fill cells split at box edges"
+}
+
 # Puts every standard cell into its domain's group and ties its supply pins to
 # that domain's nets. Run after each step that adds cells and before each legalization.
 proc assign_domains {} {
@@ -239,15 +285,23 @@ if {[$block findRegion PD_AO] eq "NULL"} {
     }
   }
   set bank_edges [lsort -integer -index 0 $bank_edges]
-  set gap_x0 [expr {[lindex $bank_edges 2 1] + $halo}]
-  set gap_x1 [expr {[lindex $bank_edges 3 0] - $halo}]
+  # Box edges across rows stand on site boundaries, so that the rows of two
+  # boxes of one domain meet and fill closes them. An empty site between two
+  # rows' ends would leave the implants of the cells on either side closer than
+  # the kit's pSD spacing.
+  set site_step [expr {round($site_width * $dbu)}]
+  proc on_site {x lx site} {
+    return [expr {$lx + round(double($x - $lx) / $site) * $site}]
+  }
+  set gap_x0 [on_site [expr {[lindex $bank_edges 2 1] + $halo}] $lx $site_step]
+  set gap_x1 [on_site [expr {[lindex $bank_edges 3 0] - $halo}] $lx $site_step]
   set north_band [expr {[lindex $bank_edges 0 2] - $halo}]
   set north_band [expr {$ly + (($north_band - $ly) / $row) * $row}]
   set south_band [expr {$ly + ($uy - $north_band)}]
 
   # Always-on shapes: west region, corridors along both core edges, pockets in the gaps
   # Each pocket takes the corridor beside it, so that the grid can treat every box on its own.
-  set ao_x [expr {$lx + round($ao_width * $dbu)}]
+  set ao_x [on_site [expr {$lx + round($ao_width * $dbu)}] $lx $site_step]
   set corridor [expr {$corridor_rows * $row}]
   set south_pocket [expr {$ly + $corridor + 12 * $row}]
   set north_pocket [expr {$uy - $corridor - 2 * $row}]

@@ -17,6 +17,7 @@ source $flow_dir/wire_rc.tcl
 source $flow_dir/modes.tcl
 define_shift_mode $platform
 source $flow_dir/domains.tcl
+source $flow_dir/clock_cells.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -48,12 +49,73 @@ if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "trunk"} {
 }
 
 # Setup misses left by the router are mended here on the extracted wires by sizing
-# and buffering, with the same reach as the hold cells: no move of a placed cell and
-# no change to the tree. This timer read the MBIST failure count paths 0.09 ns below
-# sign-off's, and the margin keeps sign-off's setup above release 2.1's +0.186 ns
+# and buffering, with the same reach as the hold cells: no move of a placed cell,
+# and no change to the tree but the delay stages below. This timer read the MBIST
+# failure count paths 0.09 ns below sign-off's, and the margin keeps sign-off's setup above release 2.1's +0.186 ns
 # (design review CG-P3). The wires routed again cost some of what a round wins, so
 # a second round starts from the new extraction.
 set setup_margin 0.15
+
+# Port capture registers
+# Input budgets count from a register near the tree's mean arrival. The tree
+# builder balances on estimated wires, and a leaf that a port feeds can come
+# out of routing ahead of that register, which its port paths pay (0.16 ns on
+# the sample stream's compare registers, run layout-2.5-1). A register that is
+# short of the margin plus 0.1 ns on a port path, with 1 ns to spare on its own
+# paths and 0.2 ns of hold at its data input, moves one delay stage down its
+# leaf (about 0.2 ns at the slow corner and 0.09 ns at the fast). The extra
+# 0.1 ns covers this timer reading port paths up to 0.03 ns below sign-off.
+proc delay_port_capture {margin} {
+  global pad_cell
+  set loads [dict create]
+  foreach clock {core_clk axi_clk} {
+    foreach path [find_timing_paths -from [all_inputs] -to [get_clocks $clock] -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set end [get_property $path endpoint]
+      set register [get_cells -quiet -of_objects $end]
+      if {$register eq "" || [get_pins -quiet -of_objects $register -filter "name == D"] eq ""} {
+        continue
+      }
+      set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+      set leaf [get_nets -of_objects $clock_pin]
+      set leaf_driver [get_cells -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+      if {[string match port_skew* [get_full_name $leaf_driver]]} {
+        continue
+      }
+      set outputs [get_pins -of_objects $register -filter "direction == output"]
+      set launch_slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+      if {$launch_slack < 1.0 || [get_property $end slack_min] < 0.2} {
+        continue
+      }
+      dict lappend loads [get_full_name $leaf] [get_full_name $clock_pin]
+    }
+  }
+  set count 0
+  set registers {}
+  dict for {net pins} $loads {
+    set pins [lsort -unique $pins]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $pad_cell -buffer_name port_skew -net_name port_skew
+    incr count [llength $pins]
+    lappend registers {*}[get_cells -of_objects [get_pins $pins]]
+    puts "Port capture registers on $net: [join $pins]"
+  }
+  puts "Port capture registers: $count on [dict size $loads] leaves one stage later"
+
+  # The scan input's path from the chain's previous register is the shortest
+  # into each of them. Where the stage leaves an input below release 2.1's
+  # +0.070 ns of hold plus 0.02 ns (design review CG-P3), a buffer in front of
+  # it gives that back.
+  set held 0
+  foreach register $registers {
+    foreach pin [get_pins -of_objects $register -filter "direction == input && name != CLK"] {
+      if {[get_property $pin slack_min] < 0.09} {
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_1 -buffer_name port_hold -net_name port_hold
+        incr held
+      }
+    }
+  }
+  puts "Port capture registers: $held inputs buffered for hold"
+}
 set worst_hold [worst_slack -min]
 set worst_setup [worst_slack -max]
 puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns, worst setup slack [format %.3f $worst_setup] ns"
@@ -70,9 +132,12 @@ for {set round 1} {$round <= 2 && ($worst_hold < $hold_margin || $worst_setup < 
   global_route -start_incremental
   lift_regions
   if {$worst_setup < $setup_margin} {
+    delay_port_capture [expr {$setup_margin + 0.1}]
+  }
+  if {$worst_setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp
   }
-  if {$worst_hold < $hold_margin} {
+  if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
   }
   restore_regions
@@ -137,6 +202,7 @@ for {set round 1} {$round <= 2 && ($worst_hold < $hold_margin || $worst_setup < 
 
 # Fill: plain fill cells only, since the kit's decap cells break M1.b
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+split_fill_at_box_edges
 assign_domains
 check_placement -verbose
 
