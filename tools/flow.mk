@@ -75,7 +75,7 @@ $(PNR)/5_route.def: $(PNR)/route.sha
 	$(PNR_ENV) laypnr -exit flow/route.tcl > $(PNR)/route.log 2>&1 || (tail -20 $(PNR)/route.log; exit 1)
 
 # Hold ECO on the routed design; final.odb, .def and .v come from here
-$(PNR)/eco.sha: $(PNR)/5_route.def flow/eco.tcl flow/domains.tcl flow/modes.tcl $(SDC) flow/wire_rc.tcl
+$(PNR)/eco.sha: $(PNR)/5_route.def flow/eco.tcl flow/domains.tcl flow/modes.tcl flow/clock_cells.tcl $(SDC) flow/wire_rc.tcl
 	$(stamp)
 
 $(PNR)/final.def: $(PNR)/eco.sha
