@@ -15,7 +15,7 @@ BENCH_RUNS := $(shell cat tb/runs.txt | tr ' ' '@')
 # The own checks and the hand-off views run on this layout
 LAYOUT ?= $(BUILD)/pnr
 
-.PHONY: drc-extra netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths mbist-power
+.PHONY: drc-extra drc-windows drc-windows-fault netsim netsim-scan netsim-reset netsim-power unit-counts bench-fourstate io-paths mbist-power
 .PHONY: all ci model-test cases bench mutants bench-steps synth floorplan place resize cts route \
         final early check-floorplan check-final check-upf check-spares spare-map equivalence picture signoff clean
 
@@ -266,6 +266,34 @@ drc-extra: $(PNR)/final.gds
 	grep -q '^include = "$(DRC_EXTRA)/common.toml"' $(DRC_EXTRA)/gyantse_rcw.toml
 	signoff run $(DRC_EXTRA)/gyantse_rcw.toml -D layout=$(DRC_EXTRA) --only drc -j 4 --out $(DRC_EXTRA)/run
 
+# The kit's main and maximal decks on windows of the final layout: tiles of the whole
+# die with a margin, flat, markers counted in each tile's own part. The maximal deck holds
+# the front-end extras and latch-up rules that the sign-off run leaves out.
+DRC_WINDOWS := $(BUILD)/drc_windows
+DRC_JOBS ?= $(THREADS)
+
+drc-windows: $(LAYOUT)/final.gds $(LAYOUT)/final.def
+	rm -rf $(DRC_WINDOWS) && mkdir -p $(DRC_WINDOWS)
+	$(PYTHON) flow/drc_windows.py --gds $(LAYOUT)/final.gds --def $(LAYOUT)/final.def \
+		--out $(DRC_WINDOWS) --jobs $(DRC_JOBS) > $(DRC_WINDOWS)/report.txt; status=$$?; \
+		cat $(DRC_WINDOWS)/report.txt; exit $$status
+	grep -q '^PASS drc-windows' $(DRC_WINDOWS)/report.txt
+
+# Bad input: a copy of the final layout with a pSD shape 0.25 um from a cell's own,
+# which the check must count as pSD.b in its one window
+DRC_WINDOWS_FAULT := $(BUILD)/drc_windows_fault
+
+drc-windows-fault: $(LAYOUT)/final.gds $(LAYOUT)/final.def
+	rm -rf $(DRC_WINDOWS_FAULT) && mkdir -p $(DRC_WINDOWS_FAULT)
+	$(PYTHON) tests/faults/psd_gap.py --gds $(LAYOUT)/final.gds --def $(LAYOUT)/final.def \
+		--out $(DRC_WINDOWS_FAULT)/fault.gds > $(DRC_WINDOWS_FAULT)/place.txt
+	$(PYTHON) flow/drc_windows.py --gds $(DRC_WINDOWS_FAULT)/fault.gds --def $(LAYOUT)/final.def \
+		--out $(DRC_WINDOWS_FAULT)/run --deck maximal --window "$$(cat $(DRC_WINDOWS_FAULT)/place.txt)" \
+		--jobs 1 > $(DRC_WINDOWS_FAULT)/report.txt; status=$$?; cat $(DRC_WINDOWS_FAULT)/report.txt; \
+		test $$status -eq 1
+	grep -q '^MARKER maximal pSD.b: 1,' $(DRC_WINDOWS_FAULT)/report.txt
+	grep -q '^FAIL drc-windows: 1 windows, decks maximal, 1 markers counted, 0 errors' $(DRC_WINDOWS_FAULT)/report.txt
+
 # Placed-design rules: floorplan, domains, pins, layers and chains
 check-floorplan: $(BUILD)/pnr/place.def
 	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/pnr/place.def --limits signoff/gyantse_rcw_150.limits.toml
@@ -304,9 +332,9 @@ ci: model-test bench bench-assert bench-2.0 mbist-faults directed directed-befor
 
 # The own checks on the layout, then its sign-off
 signoff: all
-	$(MAKE) netsim check-final check-spares check-upf
+	$(MAKE) netsim check-final check-spares check-upf drc-windows-fault
 	$(MAKE) io-paths IO_PATHS_DEF=$(LAYOUT)/final.def
-	$(MAKE) -j 2 signoff-run production-test
+	$(MAKE) -j 3 signoff-run production-test drc-windows
 	$(MAKE) mbist-power power-windows
 
 # The sign-off command's run, beside the production test's simulations
