@@ -288,20 +288,22 @@ if {[$block findRegion PD_AO] eq "NULL"} {
   # Box edges across rows stand on site boundaries, so that the rows of two
   # boxes of one domain meet and fill closes them. An empty site between two
   # rows' ends would leave the implants of the cells on either side closer than
-  # the kit's pSD spacing.
+  # the kit's pSD spacing. Each edge moves away from the bank beside it, out of
+  # the bank's halo.
   set site_step [expr {round($site_width * $dbu)}]
-  proc on_site {x lx site} {
-    return [expr {$lx + round(double($x - $lx) / $site) * $site}]
+  proc on_site {x lx site rounding} {
+    set sites [tcl::mathfunc::$rounding [expr {double($x - $lx) / $site}]]
+    return [expr {$lx + int($sites) * $site}]
   }
-  set gap_x0 [on_site [expr {[lindex $bank_edges 2 1] + $halo}] $lx $site_step]
-  set gap_x1 [on_site [expr {[lindex $bank_edges 3 0] - $halo}] $lx $site_step]
+  set gap_x0 [on_site [expr {[lindex $bank_edges 2 1] + $halo}] $lx $site_step ceil]
+  set gap_x1 [on_site [expr {[lindex $bank_edges 3 0] - $halo}] $lx $site_step floor]
   set north_band [expr {[lindex $bank_edges 0 2] - $halo}]
   set north_band [expr {$ly + (($north_band - $ly) / $row) * $row}]
   set south_band [expr {$ly + ($uy - $north_band)}]
 
   # Always-on shapes: west region, corridors along both core edges, pockets in the gaps
   # Each pocket takes the corridor beside it, so that the grid can treat every box on its own.
-  set ao_x [on_site [expr {$lx + round($ao_width * $dbu)}] $lx $site_step]
+  set ao_x [on_site [expr {$lx + round($ao_width * $dbu)}] $lx $site_step floor]
   set corridor [expr {$corridor_rows * $row}]
   set south_pocket [expr {$ly + $corridor + 12 * $row}]
   set north_pocket [expr {$uy - $corridor - 2 * $row}]

@@ -50,11 +50,12 @@ if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "trunk"} {
 
 # Setup misses left by the router are mended here on the extracted wires by sizing
 # and buffering, with the same reach as the hold cells: no move of a placed cell,
-# and no change to the tree but the delay stages below. This timer read the MBIST
-# failure count paths 0.09 ns below sign-off's, and the margin keeps sign-off's setup above release 2.1's +0.186 ns
-# (design review CG-P3). The wires routed again cost some of what a round wins, so
-# a second round starts from the new extraction.
-set setup_margin 0.15
+# and no change to the tree but the delay stages below. This timer reads setup at
+# or below sign-off's (0.09 ns below on the MBIST failure count paths, 0.03 ns on
+# the sample stream's port paths), so a margin just above release 2.1's +0.186 ns
+# keeps sign-off's setup above it (design review CG-P3). The wires routed again
+# cost some of what a round wins, so a second round starts from the new extraction.
+set setup_margin 0.19
 
 # Port capture registers
 # Input budgets count from a register near the tree's mean arrival. The tree
@@ -116,11 +117,52 @@ proc delay_port_capture {margin} {
   }
   puts "Port capture registers: $held inputs buffered for hold"
 }
+# Hold between the clocks in the capture cycle
+# The tester drives clk and axi_clk from two pins up to 0.20 ns apart, which
+# the capture case adds to the hold uncertainty between the clocks
+# (constraints/gyantse_rcw_capture.sdc). A path from a register on one clock
+# to a register on the other that keeps less than that plus release 2.1's
+# +0.070 ns and the 0.02 ns margin in func at the fast corner gets a delay cell
+# in front of its end, where its setup has 1 ns to spare.
+set capture_hold [expr {0.20 + 0.07 + $hold_margin}]
+proc worst_between_clocks {} {
+  set worst 1.0
+  foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+        -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1] {
+      if {[string first / [get_full_name [get_property $path endpoint]]] >= 0} {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+  }
+  return $worst
+}
+proc hold_between_clocks {target} {
+  set ends {}
+  foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+        -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 -slack_max $target] {
+      set end [get_property $path endpoint]
+      if {[string first / [get_full_name $end]] >= 0 && [get_property $end slack_max] > 1.0} {
+        lappend ends [get_full_name $end]
+      }
+    }
+  }
+  foreach end [lsort -unique $ends] {
+    insert_buffer -load_pins [get_pins $end] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name capture_hold -net_name capture_hold
+    puts "Hold between the clocks: delay cell in front of $end"
+  }
+}
+
 set worst_hold [worst_slack -min]
 set worst_setup [worst_slack -max]
+set worst_capture [worst_between_clocks]
 puts "ECO: worst hold slack with margins [format %.3f $worst_hold] ns, worst setup slack [format %.3f $worst_setup] ns"
+puts "ECO: worst hold slack between the clocks [format %.3f $worst_capture] ns"
 
-for {set round 1} {$round <= 2 && ($worst_hold < $hold_margin || $worst_setup < $setup_margin)} {incr round} {
+for {set round 1} {$round <= 2 && ($worst_hold < $hold_margin || $worst_setup < $setup_margin \
+    || $worst_capture < $capture_hold)} {incr round} {
   # Cells as they stand, so that only new and resized cells move
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -140,6 +182,7 @@ for {set round 1} {$round <= 2 && ($worst_hold < $hold_margin || $worst_setup < 
   if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
   }
+  hold_between_clocks $capture_hold
   restore_regions
 
   # New, resized and moved cells, and the nets on their pins
@@ -196,8 +239,10 @@ for {set round 1} {$round <= 2 && ($worst_hold < $hold_margin || $worst_setup < 
   # Timing on the new wires
   extract_modes $platform $::env(RESULTS_DIR)
   set worst_hold [worst_slack -min]
+  set worst_capture [worst_between_clocks]
   set worst_setup [worst_slack -max]
   puts "ECO round $round: worst hold slack [format %.3f $worst_hold] ns, worst setup slack [format %.3f $worst_setup] ns"
+  puts "ECO round $round: worst hold slack between the clocks [format %.3f $worst_capture] ns"
 }
 
 # Fill: plain fill cells only, since the kit's decap cells break M1.b
