@@ -11,14 +11,14 @@ switches outside the block, and the registers, the power controller and the
 clamps are on VDD_AO. The port behaviour is specified in the interface
 specification, and the floorplan and grid in the specification.
 
-The views are those of release 2.4, the 150 MHz grade with the memory
+The views are those of release 2.5, the 150 MHz grade with the memory
 self-test, clock gating and the production test's patterns, taken from the
 layout that ``make`` builds in ``build/pnr``. It keeps the outline, pins,
-supply taps, domains, grid and bank placement of releases 1.2 to 2.3, and its
-ports behave on the same cycles as release 2.3's, apart from the idle status
-and the self-test's start and abort after a core reset (specification, section
+supply taps, domains, grid and bank placement of releases 1.2 to 2.4, and its
+ports behave on the same cycles as release 2.4's (specification, section
 Change record). The views of the release layout were read back at the release
-(runs/release-2.4.rst), and every read passed. Release 2.2's views, which
+(runs/release-2.5.rst), and every read passed. Release 2.4's views were read
+back in runs/release-2.4.rst. Release 2.2's views, which
 release 2.3 kept, were read back in runs/release-2.2.rst. Release 2.1's views, from the
 layout of run signoff-mbist-1, were read back at its release, and release
 2.0's in run views-6.
@@ -279,10 +279,14 @@ registers, as it would for any sink. That insertion delay depends on the bank
 clock plan. The banks' clock pins run 1.2 ns ahead of the registers' mean
 arrival at the slow corner, and because a branch from the root reaches the
 banks in about 0.8 ns, the register tree is later by the rest. The sign-off run
-of the release 2.4 layout gave the mean clock arrival at the port registers
-below, with at most 0.148 ns of skew among those registers. Release 2.2 had
-2.170 and 2.495 ns at the slow corner, and release 2.1 (signoff-mbist-1) 2.109
-and 2.216 ns.
+of the release 2.5 layout gave the mean clock arrival at the port registers
+below, with at most 0.309 ns of skew among the core_clk port registers and
+0.157 ns among the axi_clk ones at the slow corner. The layout flow clocks some
+sample port registers one delay stage later than the rest of their leaf where
+their port paths need it (``slice_armed[12]`` is the latest, at 2.817 ns), so
+the core_clk figure is wider than release 2.4's 0.148 ns. Release 2.4 had
+2.172 and 2.157 ns at the slow corner, release 2.2 2.170 and 2.495 ns, and
+release 2.1 (signoff-mbist-1) 2.109 and 2.216 ns.
 
 .. list-table::
    :header-rows: 1
@@ -291,19 +295,19 @@ and 2.216 ns.
      - core_clk
      - axi_clk
    * - slow (1.08 V, 125 C)
-     - 2.172 ns
-     - 2.157 ns
+     - 2.509 ns
+     - 2.514 ns
    * - typical (1.20 V, 25 C)
-     - 1.402 ns
-     - 1.370 ns
+     - 1.599 ns
+     - 1.590 ns
    * - fast (1.32 V, -40 C)
-     - 0.957 ns
-     - 0.938 ns
+     - 1.068 ns
+     - 1.084 ns
 
-The bank clock pins run 1.16 to 1.24 ns ahead of the registers' mean arrival
-at the slow corner and 0.50 to 0.53 ns at the fast corner, as measured with
-the router's extraction (``make bank-report`` on the release 2.4 layout,
-runs/release-2.4.rst). The hand-off
+The bank clock pins run 1.18 to 1.31 ns ahead of the registers' mean arrival
+at the slow corner and 0.49 to 0.56 ns at the fast corner, as measured with
+the router's extraction (``make bank-report`` on the release 2.5 layout,
+runs/release-2.5.rst). The hand-off
 Liberty models carry the insertion delay of each corner, the typical one
 included, inside their arcs, and a chip flow should balance to those rather
 than to the table. The 8.333 ns layout of releases 1.1 and 1.2, with the banks
@@ -578,7 +582,7 @@ Scan and production test
 The block has 16 scan chains of muxed scan flops. Chain 0 holds the PD_AO
 flops on axi_clk, DATA_LOST among them, and chains 1 to 15 hold the PD_CUBE
 flops on core_clk, cut by location into chains of nearly equal length. The
-scan check of the release 2.4 layout shifted through all 16 chains, with 5,896
+scan check of the release 2.5 layout shifted through all 16 chains, with 5,896
 flops in total, the MBIST's registers among them: 339 in chain 0, 371 in each of
 chains 1 to 14 and 363 in chain 15, so the longest chain loads in 14.8 us. The
 clock gates pass the clock in shift, since their test enable is ``scan_en``. In
@@ -612,8 +616,9 @@ is a chain test followed by stuck-at patterns, all from one STIL file, at
 The capture cycle is timed with the netlist and the SPEF of each corner in the
 capture case ``constraints/gyantse_rcw_capture.sdc`` (``make capture-sta``),
 with the skew above added to the uncertainty between the two clocks. Hold keeps
-+0.070 ns with up to 0.217 ns of skew and passes with up to 0.287 ns on release
-2.4's layout (runs/release-2.4.rst). The
++0.070 ns with up to 0.244 ns of skew and passes with up to 0.314 ns on release
+2.5's layout (runs/release-2.5.rst), where the layout flow puts a delay cell in
+front of each register path between the clocks that would keep less. The
 skew counts at the block's pins, so the SoC's own clock routing from the tester
 pins is part of it. The Liberty models cover func only, and a top that times a
 test mode of its own takes the block's capture figures from that run.
@@ -623,11 +628,11 @@ The coverage counts the MBIST's credit (class DM), so the memory self-test
 test program. It runs in functional mode with ``scan_mode`` at 0 and starts
 with both resets and a wake, so the state that the patterns leave behind does
 not matter. A
-program without it loses the 5,842 DM faults from the test
+program without it loses the 5,867 DM faults from the test
 coverage.
 
 The STIL file is written by the test generator (``make atpg``) for release
-2.4's ``final.v``. Its first lines name the generator and the SHA-256 of the
+2.5's ``final.v``. Its first lines name the generator and the SHA-256 of the
 netlist, and it fits no other netlist. It holds all ports as signals, the
 16 chains with their cells from ``scan_in`` to ``scan_out``, the 40 ns
 waveform, the procedures ``load_unload`` and ``capture``, and the patterns with
@@ -637,6 +642,6 @@ lengths and cells of the chains traced in the netlist, and that the period and
 waveforms are those of the protocol.
 
 The test takes 742 cycles for the chain test and 372 for each pattern, plus
-371 for the last unload, all at 40 ns. With the 3,254 patterns
-of release 2.4 that is 1,211,601 cycles, or 48.46 ms.
+371 for the last unload, all at 40 ns. With the 3,212 patterns
+of release 2.5 that is 1,195,977 cycles, or 47.84 ms.
 The memory self-test adds its 0.27 ms at the functional clocks.

@@ -2082,13 +2082,13 @@ The two bank rows, their halos and the corridors take 425.36 um of the height
 (2 x 11.34 + 2 x 191.34 + 4 x 5), which leaves 474.28 um between the halos
 (212.68 to 686.96). The band's region is cut to whole rows inside that, which
 gives 124 rows (468.72 um) from 215.46 to 684.18. The PD_CUBE rows start at
-x = 82.88, six sites east of the west region, because a vertical domain edge
+x = 82.56, six sites east of the west region, because a vertical domain edge
 would join the two supplies' rails. The band's 4,929.28 x 468.72 um of rows
 (2.31 mm2) would be 26% full even if every placed cell of signoff-1 sat in it,
 which leaves room for the 192-bit buses and their repeaters.
 
-In x, the west region spans 0 to 80.00, the west bank half 85.00 to 2,448.44,
-the center gap 2,448.44 to 2,648.44 and the east bank half 2,648.44 to
+In x, the west region spans 0 to 79.68 (80 um cut to whole sites), the west
+bank half 85.00 to 2,448.44, the center gap 2,448.44 to 2,648.44 and the east bank half 2,648.44 to
 5,011.88. Rows are cut 5 um around every bank. The stages run north to south
 below the north gap (staging, search, then the packer). The write bus runs
 from the packer west and east along the band to the banks' pin edges, and the
@@ -2098,8 +2098,13 @@ register just north of the south gap.
 PD_AO is one connected region. The west region runs the full core height, and
 a corridor of three rows (11.34 um) along the north and the south core edge
 runs the full core length from the west region to the east edge, through both
-gaps. The pockets sit in the gaps between the bank halos (2,453.44 to
-2,643.44). The south pocket is 15 rows deep with its corridor and the north
+gaps. The pockets sit in the gaps between the bank halos (2,453.76 to
+2,643.36). Every edge between two PD_AO boxes that crosses rows stands on a
+site boundary, on the side away from the bank beside it, so the rows of the two
+boxes meet and fill cells close them. An empty site there would leave the
+implants of the cells on either side closer than the kit's pSD spacing (rule
+pSD.b), which a cell whose pSD reaches 0.16 um past its outline broke in
+release 2.4. The south pocket is 15 rows deep with its corridor and the north
 pocket 5 rows. One row above the south pocket and one below the north pocket
 are left empty, because the grid generator can't strap a rail that two domains
 share. The isolation enable, the axi_clk tree and every buffer on an always-on
@@ -2239,8 +2244,8 @@ of PD_AO. At 150 MHz the scan check of signoff-150-1 shifted through the
 recorded. Release 2.1 adds 195 flops in synthesis, 142 in PD_CUBE (120 in
 ``rcw_mbist`` and 22 in ``rcw_banks``) and 53 in PD_AO (``rcw_regs``), which
 the layout stitches into the chains of their domains like the rest. The table
-gives the chains of release 2.4's layout, through which the scan check of its
-release run shifted. Release 2.2's layout had the same lengths. In signoff-1
+gives the chains of release 2.5's layout, through which the scan check of its
+release run shifted. The layouts of releases 2.2 and 2.4 had the same lengths. In signoff-1
 there were 285 flops in chain 0, before the DATA_LOST flag, and 351 to 360 in
 the others, 5,676 in all.
 
@@ -2333,25 +2338,29 @@ removal check.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Capture case (release 2.4 layout, runs/release-2.4.rst)
+   * - Capture case (release 2.5 layout, runs/release-2.5.rst)
      - Slow corner
      - Fast corner
    * - worst setup (ns)
-     - +15.024
-     - +18.244
+     - +15.828
+     - +18.437
    * - worst hold (ns)
-     - +0.350
-     - +0.087
+     - +0.183
+     - +0.084
    * - worst path that exists only with ``scan_mode`` at 1, setup / hold (ns)
-     - +15.024 / +0.664
-     - +18.244 / +0.087
+     - +15.828 / +0.777
+     - +18.437 / +0.114
    * - worst clock gate enable hold with ``scan_en`` at 0 (ns)
-     - +0.930
-     - +0.313
+     - +0.829
+     - +0.207
 
-Hold between the two clocks keeps +0.070 ns with up to 0.217 ns of skew
-between the clock pins, and passes with up to 0.287 ns. On release 2.2's
-layout the two figures were 0.203 and 0.273 ns (run capture-sta-1).
+Hold between the two clocks keeps +0.070 ns with up to 0.244 ns of skew
+between the clock pins, and passes with up to 0.314 ns. The layout flow puts a
+delay cell in front of each register end between the clocks whose functional
+hold at the fast corner would keep less than the 0.20 ns of skew plus
+0.070 ns and a 0.02 ns margin (six counter bits in release 2.5). On release
+2.4's layout the two figures were 0.217 and 0.287 ns, and on release 2.2's
+0.203 and 0.273 ns (run capture-sta-1).
 
 Chain test
 ----------
@@ -2407,8 +2416,8 @@ on the net that reaches it. Faults are collapsed by equivalence (a fanout-free
 net's driver and its one reader, and the input and output rules of inverters,
 buffers and the AND, NAND, OR and NOR cells), and each collapsed fault carries
 the number of pin faults it stands for. The universe has
-256,328 pin faults and 178,908 collapsed
-faults on release 2.4's netlist (runs/release-2.4.rst), and the counts below are
+257,530 pin faults and 179,200 collapsed
+faults on release 2.5's netlist (runs/release-2.5.rst), and the counts below are
 of collapsed faults.
 
 Each fault is in one class.
@@ -2536,15 +2545,16 @@ reaches a macro pin, after the last buffer and beside its bank, and a check
 must then fail on a bank input net without its tap. Test logic runs on
 ``scan_mode`` alone, and none is added to a port path or to the bank read path.
 
-The test coverage with the MBIST credit is 98.19% on release 2.2's final
-netlist (run atpg-base-1) and on release 2.4's (runs/release-2.4.rst), so
-the design has no test point.
+The test coverage with the MBIST credit is 98.19% on release 2.2's and
+release 2.4's final netlists (run atpg-base-1, runs/release-2.4.rst) and
+98.17% on release 2.5's (runs/release-2.5.rst), so the design has no test
+point.
 
 Coverage
 --------
 
 The table gives the classes of the collapsed faults from the generator alone
-and after the MBIST credit on release 2.4's netlist (runs/release-2.4.rst).
+and after the MBIST credit on release 2.5's netlist (runs/release-2.5.rst).
 The split by unit and by domain is in the release record.
 
 .. list-table::
@@ -2555,53 +2565,53 @@ The split by unit and by domain is in the release record.
      - Generator
      - With the MBIST credit
    * - DT
-     - 113,375
-     - 113,375
+     - 113,584
+     - 113,584
    * - DM
      - 0
-     - 5,842
+     - 5,867
    * - DI
-     - 44,510
-     - 44,510
+     - 44,525
+     - 44,525
    * - UU
      - 2,630
      - 2,630
    * - TI
-     - 9,120
-     - 9,120
+     - 9,117
+     - 9,117
    * - RE
-     - 409
-     - 409
+     - 425
+     - 425
    * - AU, ``bank_output``
-     - 2,434
+     - 2,437
      - 32
    * - AU, ``bank_input``
-     - 5,174
-     - 1,742
+     - 5,198
+     - 1,744
    * - AU, ``scan_mode``
-     - 339
-     - 331
+     - 341
+     - 333
    * - AU, ``scan_en``
      - 0
      - 0
    * - AU, ``protocol``
-     - 852
-     - 852
+     - 859
+     - 859
    * - AB
      - 0
      - 0
    * - ND
-     - 65
-     - 65
+     - 84
+     - 84
    * - all
-     - 178,908
-     - 178,908
+     - 179,200
+     - 179,200
    * - test coverage
-     - 94.68%
-     - 98.19%
+     - 94.66%
+     - 98.17%
    * - fault coverage
-     - 88.25%
-     - 91.51%
+     - 88.23%
+     - 91.50%
 
 Generator
 ---------
@@ -2628,8 +2638,8 @@ It stops on a chain that does not trace, a scan string that is not 371
 characters long and a DT fault without a pattern. A small netlist of kit cells
 in ``tests/atpg_small`` (two chains, a clock gate, a black-box stand-in, a
 redundant fault and a fault held by ``scan_mode``) checks the class counts in
-CI and is seen to fail on a planted bad input. On release 2.4's final netlist
-the run gives 3,254 patterns in 6.3 min with 4 processes (runs/release-2.4.rst).
+CI and is seen to fail on a planted bad input. On release 2.5's final netlist
+the run gives 3,212 patterns in 5.5 min with 4 processes (runs/release-2.5.rst).
 
 Validation
 ----------
@@ -2672,9 +2682,9 @@ neither of which shares its code.
        corners
      - the tester's skew raised far past the hold margin
 
-On release 2.4's final netlist ``make atpg-validate`` took 5.3 min and
-``make atpg-proofs`` 24 s, and ``make mbist-faultsim`` simulated 8,864 faults
-in 13.5 min, each with 8 jobs (runs/release-2.4.rst).
+On release 2.5's final netlist ``make atpg-validate`` took 6.0 min and
+``make atpg-proofs`` 31 s, and ``make mbist-faultsim`` simulated 8,919 faults
+in 21.1 min, each with 8 jobs on a loaded machine (runs/release-2.5.rst).
 
 Tester view
 -----------
@@ -2690,7 +2700,7 @@ characters in shift order. A masked strobe is X. The file's first lines name
 the generator and the SHA-256 of the netlist that it was made from.
 
 With N patterns the test takes 742 + 372 N + 371 cycles of 40 ns. For the
-3,254 patterns of release 2.4 that is 1,211,601 cycles, or 48.46 ms at
+3,212 patterns of release 2.5 that is 1,195,977 cycles, or 47.84 ms at
 25 MHz, to which the MBIST
 sequence on the tester adds 0.27 ms at the functional clocks.
 
@@ -3004,6 +3014,12 @@ Change record
        release 2.3.
      - all layers, a new layout in the outline, pins, domains, grid and bank
        placement of release 2.2
+   * - 2.5
+     - the RTL and synthesized netlist of release 2.4, laid out again with
+       the always-on boxes' edges on site boundaries, so that no empty site
+       is left between two rows of PD_AO (section Floorplan)
+     - all layers, a new layout in the outline, pins, domains, grid and bank
+       placement of release 2.4
 
 Release 1.2 (commit ``be0096f``) answered one change request. Firmware must
 learn from one STATUS read whether any sample data was lost since it last
@@ -3025,6 +3041,12 @@ the base layout is built with it.
 Release 1.1 and earlier have no flag and read 0 in STATUS bit 5. Firmware
 that must also run on them cannot take a 0 there as "no loss" and has to
 compare the counters as before.
+
+Release 2.5 removes a violation of the kit's rule pSD.b at a row end of the
+always-on region, which the sign-off run does not check, and lays the block
+out again (runs/release-2.5.rst). The production test was generated again for
+the new netlist. The test coverage with the MBIST's credit is 98.17%, with
+3,212 patterns in 47.84 ms at 25 MHz.
 
 Release 2.4 mends three behaviours at the registers (row 2.4 above) and is
 laid out anew in release 2.3's outline, pins, domains, grid and bank placement.

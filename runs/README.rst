@@ -637,6 +637,60 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      - 0
      - 0
      - 667,915
+   * - layout-2.5-1
+     - 7c3b03b
+     - release 2.4's netlist with the always-on box edges on the nearest site boundary, routed: sign-off setup on the sample port paths below design review row CG-P3's +0.186 ns
+     - +0.0584
+     - 0
+     - +0.0818
+     - 0
+     - 0
+     -
+   * - layout-2.5-5
+     - 7c3b03b
+     - delay stages on the leaves of 80 port capture registers in the routed ECO, 4 inputs buffered for hold (builds 2 to 4 in release-2.5): sign-off slack and electrical PASS, but the floorplan check (bank halos in PD_AO) and the capture case (+0.061 ns) fail
+     - +0.2037
+     - 0
+     - +0.0827
+     - 0
+     - 0
+     - 671,831
+   * - drc-windows-1
+     - 1622c4d
+     - the kit's main and maximal decks on 130 windows: release 2.4's layout one marker, pSD.b at (90.045, 900.740); layout-2.5-5 and layout-2.5-7 none
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - layout-2.5-7
+     - fabdc15
+     - box edges moved away from the banks, delay cells at six ends between the clocks, setup margin 0.19 ns (build 6 in release-2.5): sign-off slack and electrical PASS
+     - +0.1996
+     - 0
+     - +0.0829
+     - 0
+     - 0
+     - 671,611
+   * - signoff-2.5-1
+     - fabdc15
+     - working sign-off run with --record on layout-2.5-7: SIGNOFF PASS, 30 passed; power rows of the three windows renewed
+     - +0.1996
+     - 0
+     - +0.0829
+     - 0
+     - 0
+     - 671,611
+   * - atpg-2.5-1
+     - fabdc15
+     - production test on layout-2.5-7: PASS, 98.17% test coverage (94.66% from scan), 3,212 patterns, 47.84 ms; capture hold +0.084 ns at 0.20 ns skew
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,
@@ -647,10 +701,10 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 and signoff-eco-2), ``views-5.rst``, ``release-1.2.rst``, ``fold-1.rst``, ``place-150-1.rst``,
 ``place-150-2.rst``, ``bank-150-1.rst``, ``signoff-150-1.rst``, ``views-6.rst``,
 ``eco-trial-2.rst``, ``timing-150-1.rst``, ``release-2.0.rst``, ``drc-extra-3.rst``,
-``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``, ``atpg-base-1.rst`` (atpg-base-1 and capture-sta-1), ``release-2.3.rst``, ``release-2.4.rst`` (directed-1, layout-2.4-1 to -5, signoff-2.4-1, atpg-2.4-1 and -2, timing-compare-2.4, release-2.4). ``spare-map.rst`` maps the spare clusters of
+``place-mbist-1.rst``, ``signoff-mbist-1.rst``, ``release-2.1.rst``, ``drc-extra-4.rst``, ``timing-mbist-1.rst``, ``formal-1.rst``, ``eco-trial-3.rst``, ``drc-extra-5.rst``, ``gating-checks-1.rst``, ``power-base-1.rst``, ``tree-trunk-1.rst``, ``tree-trunk-2.rst``, ``place-gating-1.rst``, ``bank-gating-1.rst``, ``release-2.2.rst``, ``timing-gating-1.rst``, ``drc-extra-6.rst``, ``atpg-base-1.rst`` (atpg-base-1 and capture-sta-1), ``release-2.3.rst``, ``release-2.4.rst`` (directed-1, layout-2.4-1 to -5, signoff-2.4-1, atpg-2.4-1 and -2, timing-compare-2.4, release-2.4), ``release-2.5.rst`` (layout-2.5-1 to -7, drc-windows-1, signoff-2.5-1, atpg-2.5-1, release-2.5). ``spare-map.rst`` maps the spare clusters of
 release 2.2's layout. ``signoff.csv`` holds the figures of signoff-6 for ``gyantse_rcw``
 (release 1.1's base), of signoff-eco-2 for ``gyantse_rcw-eco`` (release 1.2), of
-signoff-2.4-1 on release 2.4's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and
+signoff-2.5-1 on release 2.5's layout for ``gyantse_rcw_150`` and of its MBIST, read-out and
 idle power runs for ``gyantse_rcw_150-mbist``, ``-readout`` and ``-idle``, which later runs
 of each configuration are held to, and ``layout.png`` is the placement density of release
-2.4's layout. Hold is the worst over both modes and all corners.
+2.5's layout. Hold is the worst over both modes and all corners.

@@ -39,19 +39,19 @@ gyantse_rcw_150,bench_mbist_end_ns,278526
 gyantse_rcw_150,bench_mbist_start_ns,5364
 gyantse_rcw_150,bench_read_latency_cycles,4
 gyantse_rcw_150,bench_write_latency_cycles,26
-gyantse_rcw_150,cell_area_um2,667915
+gyantse_rcw_150,cell_area_um2,671611
 gyantse_rcw_150,core_area_um2,4.50914e+06
 gyantse_rcw_150,die_area_um2,4.64141e+06
 gyantse_rcw_150,excepted_endpoints,16
 gyantse_rcw_150,exceptions,8
-gyantse_rcw_150,hold_slack_ns,0.087118
+gyantse_rcw_150,hold_slack_ns,0.082904
 gyantse_rcw_150,max_delays_ns,6.667
 gyantse_rcw_150,period_ns,6.667
-gyantse_rcw_150,power_mw,47.266
-gyantse_rcw_150,setup_slack_ns,0.222331
+gyantse_rcw_150,power_mw,47.3071
+gyantse_rcw_150,setup_slack_ns,0.19955
 gyantse_rcw_150,synth_cells,24760
 gyantse_rcw_150,timed_endpoints,26070
-gyantse_rcw_150,wire_length_um,3.94192e+06
-gyantse_rcw_150-idle,power_mw,3.99728
-gyantse_rcw_150-mbist,power_mw,25.9612
-gyantse_rcw_150-readout,power_mw,20.9593
+gyantse_rcw_150,wire_length_um,3.9964e+06
+gyantse_rcw_150-idle,power_mw,4.13324
+gyantse_rcw_150-mbist,power_mw,26.0781
+gyantse_rcw_150-readout,power_mw,21.0021
