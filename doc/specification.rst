@@ -2103,8 +2103,7 @@ gaps. The pockets sit in the gaps between the bank halos (2,453.76 to
 site boundary, on the side away from the bank beside it, so the rows of the two
 boxes meet and fill cells close them. An empty site there would leave the
 implants of the cells on either side closer than the kit's pSD spacing (rule
-pSD.b), which a cell whose pSD reaches 0.16 um past its outline broke in
-release 2.4. The south pocket is 15 rows deep with its corridor and the north
+pSD.b), since some cells' pSD reaches 0.16 um past their outline. The south pocket is 15 rows deep with its corridor and the north
 pocket 5 rows. One row above the south pocket and one below the north pocket
 are left empty, because the grid generator can't strap a rail that two domains
 share. The isolation enable, the axi_clk tree and every buffer on an always-on

@@ -691,6 +691,15 @@ uncertainty, in the functional mode unless noted. Overflow is the global router'
      -
      -
      -
+   * - release-2.5
+     - 50b5162
+     - release runs in clean clones: make signoff 73 min 35 s and --release 39 min 3 s, both SIGNOFF PASS; layout-2.5-7's layout, windowed DRC clean, 98.17% test coverage, views and STIL read back, CI 16 min 4 s
+     - +0.200
+     -
+     - +0.083
+     - 0
+     - 0
+     - 671,611
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``views-1.rst``, ``bank-1.rst``, ``timing-1.rst``,

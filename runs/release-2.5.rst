@@ -266,3 +266,49 @@ at 88.93%. The test takes 1,195,977 cycles, 47.84 ms at 25 MHz. The working buil
 same STIL file. ``make views-check`` in the same clone read every view back (LEF, five
 netlist sessions, three Liberty corners, both UPF, and the STIL file with its 3,212
 patterns).
+
+Release runs
+------------
+
+Release 2.5 is commit ``50b5162``. It was built and signed off in clean clones beside the
+locked files, each with an empty build folder, on 4 threads, side by side on the shared
+machine, while CI ran in a third clone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Run
+     - Time
+     - Result
+   * - ``make signoff`` (RTL to GDS with the patterns, own checks, the windowed DRC and
+       the production test beside the whole sign-off run, MBIST, read-out and idle power;
+       ``DRC_JOBS=6``)
+     - 73 min 35 s
+     - PASS
+   * - ``make`` then ``signoff run signoff/gyantse_rcw_150.toml --release -j 4``
+     - 8 min 52 s and 39 min 3 s
+     - PASS
+   * - ``make views-check`` (in the first clone, after ``make signoff``)
+     - 3 min 39 s
+     - PASS
+   * - ``.ci/run`` with an empty home folder (``make ci``, 8 threads, beside both runs)
+     - 16 min 4 s
+     - PASS
+
+The verdict lines::
+
+    SIGNOFF PASS gyantse_rcw_150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS gyantse_rcw_150: 31 passed; not applicable: frozen, rebuilt, levels
+
+Both runs compared the lock, and record held every figure to ``runs/signoff.csv`` (21 of
+21 items). The faults check caught all 18 bad inputs. The own checks of ``make signoff``
+passed on the final layout: scan shift through 16 chains and 5,896 flops, no control output
+unknown after reset, power-down and wake, 21 faulty-memory cases, the floorplan check, the
+spare cells (457 spares and 165 ties in 35 clusters), the UPF, no input-to-output path,
+the windowed DRC's bad input and the windowed DRC itself (130 windows, both decks, no
+marker), and the production test (98.17% test coverage, 3,212 patterns matching on every
+strobe, 425 RE and 100 AU claims proved, capture hold kept up to 0.244 ns of skew). The
+MBIST, read-out and idle power runs gave 26.08, 21.00 and 4.13 mW. Both clones and the
+working build made the same final DEF (``f3480b44``), netlist (``e6dd77d2``) and STIL file
+(``600b7439``).
